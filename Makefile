@@ -140,6 +140,26 @@ picture-slice: final-slice
 clean-flow:
 	rm -rf $(BUILD)/mxq_slice $(BUILD)/mxq
 
+# Sign-off of both levels from the RTL: each level to GDS, the slice's views, the signoff command on
+# the slice and then on the top (which reads the slice's report), and our own checks. Every part runs
+# whatever an earlier one gave, and the target fails if any of them failed. It runs outside CI.
+SIGNOFF_OUT := $(BUILD)/signoff
+
+.PHONY: signoff signoff-slice signoff-top
+signoff-slice: abstract-slice picture-slice
+	$(SIGNOFF) run signoff/mxq_slice.toml -j $(THREADS) --out $(SIGNOFF_OUT)/mxq_slice
+
+signoff-top: final-top
+	$(SIGNOFF) run signoff/mxq.toml -j $(THREADS) --out $(SIGNOFF_OUT)/mxq
+
+signoff:
+	@failed=""; \
+	for part in signoff-slice signoff-top own-checks own-checks-bad; do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$part || failed="$$failed $$part"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every part passed"
+
 # CI checks and the protocol models
 include $(PROJECT)/flow/ci.mk
 -include $(PROJECT)/murphi/model.mk

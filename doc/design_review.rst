@@ -48,8 +48,8 @@ are reviewed the same way and get rows here too.
      - serious
      - Separate per-core load and store queues. A load passes older waiting stores of its core whose
        byte ranges it does not overlap, and a store issues only after the older loads of its core.
-     - ``workload`` (double-buffered loop with stores in the measured window), ``overlap`` (a load
-       overlapping a waiting store reads the stored data)
+     - ``workload`` (double-buffered loop with stores in the measured window), ``hazards`` and
+       ``stores`` (a load overlapping a waiting store reads the stored data)
    * - R5
      - A stage is held from the first request of its tile to the end of its drain, ``L + 32`` cycles. At
        ``L = 24`` two stages give 2048 / 56 = 37 B/cycle and one stage 18, not the 64 first stated.
@@ -66,9 +66,9 @@ are reviewed the same way and get rows here too.
        it accepts transfers, and the partners clear credits and ids while they are low. The L2 returns
        credits only with nothing outstanding, the engine sends no ``eng_done`` for an operation from
        before the fall, and no command issues after reset until ``eng_cmd_ready``.
-     - ``reset_clk`` (``rst_n`` alone in mid-traffic), ``reset_ahb`` (``hresetn`` alone during a
-       handshake), ``first_access`` (a push, an L2 beat and an AHB access in the first cycle allowed
-       after each reset)
+     - ``reset_clk`` (``rst_n`` alone in mid-traffic, then a push, an L2 beat and a lane access in the
+       first cycle allowed), ``reset_ahb`` (``hresetn`` alone during a handshake, then an AHB access in
+       the first cycle allowed)
    * - R7
      - Slice 3's clock pin is about 453 um from the clock pin. At 0.72 to 0.82 ps/um a plain repeated
        trunk takes 365 to 410 ps with its root, and the total exceeds 595 ps.
@@ -100,6 +100,57 @@ are reviewed the same way and get rows here too.
      - The TOP opcode moved to bits 79:64.
      - every run with engine operations checks ``eng_cmd_op``; the floorplan check counts three
        ``fakeregfile_64x64``
+   * - R11
+     - A core stores a tile from base 0x2000 with stride -64, so its rows run down to 0x1C40, and then
+       loads the same rows. The plan's range, base to base + 15 x stride + 63, runs backwards for a
+       negative stride, so the load would overlap nothing and read the old lines.
+     - serious
+     - The range runs from the lower of base and base + 15 x stride to the higher one plus 63. A range
+       that wraps past 2^48 is taken to overlap every range. The RTL already worked this way.
+     - ``stores`` (stores with stride -64 whose data the engine holds back: a load of the same rows,
+       one with stride 64 over half of them, and one across address 0)
+   * - R12
+     - One core accumulates into one slot: load A(k) and B(k), then a TOP that adds A(k) x B(k) into C.
+       Each TOP needs C free of writers, so it waits at the core's head for the one before, and the
+       next step's loads wait behind it. With a 32-cycle L2 the loads start only when the step before
+       ends, and the engine's lanes are busy 64% of the time.
+     - moderate
+     - A TOP may dispatch while the only writers of its dst are older TOPs of its core with the same
+       dst. It waits at its execute-queue head until the engine has completed those, and the dst's
+       rows are marked valid when the last of them completes.
+     - ``workload`` (an eight-step chain, in which each step's loads must be sent before the step two
+       back completes, and the engine's busy time is printed)
+   * - R13
+     - A load of slot 5 has reads outstanding when a short ``rst_n`` comes. After it the core zeroes
+       slot 5 and loads it again, while the L2 still sends the old answers, as it may until it returns
+       its first credit. The answer for row 3 can be taken as a fill of the new load, and the others
+       set UNEXPECTED_ID although nothing is wrong.
+     - serious
+     - Every L2 response from the reset to the first credit after it is dropped, with no effect and
+       no error bit.
+     - ``reset_clk`` (answers held over a reset, and a 4-cycle reset with the old answers sent late
+       while slot 5 is zeroed, read and loaded again)
+   * - R14
+     - The engine holds an operation that writes slot 9 when ``rst_n`` comes. If it goes on writing
+       slot 9 after ``eng_active`` rises, the rows land in a slot that a new load may already own, and
+       nothing at the ports shows it.
+     - serious
+     - The engine cancels every operation it holds when ``eng_active`` falls and makes no lane access
+       for them afterwards. A simulation assertion in the top requires every accepted lane write to
+       name a slot of an operation handed to the engine and not yet completed.
+     - ``make bench-bad-engine`` (``reset_clk`` with an engine model that keeps writing must stop at
+       the assertion)
+   * - R15
+     - Cores 1 to 3 stream row-major loads, so that a fill reaches a bank in every cycle, and core 0
+       sends a transposed load, a TOP that reads it and a TSYNC. Fills never wait and the access side
+       has one bank cycle, so the drain gets none until the stream ends. In the ``limits`` run on the
+       RTL before the fix the TSYNC took 2,876 cycles. Store reads and zero writes starve the same way.
+     - serious
+     - A drain, store read or zero write that has waited 32 cycles for a bank cycle holds back new
+       row-major read requests until it has had all its bank cycles, which bounds its wait. A zero
+       write or store read holds back transposed reads as well.
+     - ``limits`` (a TOP must take the drained tile, and a TSYNC must follow a zero write, within
+       their bounds while the stream still runs)
 
 Noted, not faults
 -----------------

@@ -173,8 +173,9 @@ Dispatch and the scoreboard
 
 Each core's instructions are taken in order. Each cycle MXQ dispatches at most one instruction,
 picked round-robin among the cores whose head instruction passes the rules below. Per slot the
-scoreboard holds a writer bit, a reader count (0 to 7) and 16 row-valid bits. Each core has a load
-queue (TLOAD and TZERO), a store queue (TSTORE) and an execute queue (TOP) of 4 entries each.
+scoreboard holds a writer bit, a reader count (0 to 7), 16 row-valid bits, and a count of the engine
+operations that write the slot, with their core. Each core has a load queue (TLOAD and TZERO), a
+store queue (TSTORE) and an execute queue (TOP) of 4 entries each.
 
 ========= ===================================================== ===================================
 kind      dispatches when                                       on dispatch
@@ -184,10 +185,11 @@ TLOAD     slot has no writer and no readers; scalar present;    sets the writer,
 TZERO     as TLOAD, without the scalar                          as TLOAD
 TSTORE    slot reader count below 7; scalar present;            adds one reader
           store queue not full
-TOP       dst has no writer and no readers; each used source    sets the dst writer and clears its
-          other than dst can take one more reader (two if       row valid bits; adds one reader per
-          src_a and src_b are the same slot); scalar present    used source other than dst
-          when use_sc; execute queue not full
+TOP       dst has no readers, and no writer or only writers     sets the dst writer and clears its
+          that are TOPs of the same core (a chain, below);      row valid bits; adds one to the
+          each used source other than dst can take one more     dst's operation count and one reader
+          reader (two if src_a and src_b are the same slot);    per used source other than dst
+          scalar present when use_sc; execute queue not full
 TSYNC     every earlier instruction of the core is completed    pulses ``cq_sync_done``
 ========= ===================================================== ===================================
 
@@ -200,8 +202,22 @@ After dispatch:
 * A store waits at the head of its core's store queue until its slot has no writer, then reads its
   16 rows. Its reader is released when the last row has been read from the tile store.
 * An engine operation waits at the head of its core's execute queue until every used source other
-  than dst has no writer, then is offered on ``eng_cmd``. On ``eng_done`` the dst's row-valid bits
-  are all set, its writer bit clears, and its readers are released.
+  than dst has no writer and no earlier operation on its dst is still waiting for its
+  ``eng_done``, then is offered on ``eng_cmd``. On ``eng_done`` its source readers are released and
+  the dst's operation count falls by one. When the count reaches zero the dst's row-valid bits are
+  all set and its writer bit clears.
+
+Accumulation chains. Engine operations of one core on one dst can follow each other without
+waiting at dispatch, so that the loads behind them are not held up. For example, a core that sends
+TLOAD A0, TLOAD B0, TOP C+=A0*B0, TLOAD A1, TLOAD B1, TOP C+=A1*B1 dispatches the second TOP while
+the first is still with the engine, and the loads of A1 and B1 (and of the tiles after them) go
+ahead. The second TOP is offered to the engine only after the first one's ``eng_done``, and C is
+valid once the last operation of the chain has completed. A TOP joins a chain only if it does not
+read its dst as a source. Every other instruction on the slot waits for the whole chain as for any
+writer: a TLOAD, TZERO or TSTORE of the slot, a TOP of another core with that dst, a TOP that reads
+the slot as a source, and a TOP of the same core that reads its own dst. A TSTORE or a source read
+dispatched during a chain adds a reader, so a later TOP on that dst waits at dispatch until the
+reader is released.
 
 The scoreboard applies the dispatch, row writes, store completions and engine completions of one
 cycle together, so an instruction that depends on any of them can dispatch in the next cycle.
@@ -211,9 +227,16 @@ Memory order. At dispatch a TLOAD or TSTORE records its byte range, from ``base`
 sends its first L2 request only after every older store of its core whose range overlaps its own has
 sent all 16 write requests. A store sends its first write only after every older load of its core
 has sent all 16 read requests. A load whose range overlaps no older waiting store of its core does
-not wait for those stores. Because the L2 completes requests to one line in issue order, a load
-that overlaps an older store of its core reads the stored data. Order between cores is left to
-software, which uses TSYNC.
+not wait for those stores (it can still be held back by the rule on waiting bank accesses in
+"L2 port"). Because the L2 completes requests to one line in issue order, a load that overlaps an
+older store of its core reads the stored data. Order between cores is left to software, which uses
+TSYNC.
+
+The ranges are compared as 64-byte line addresses. For example, a TSTORE with ``base`` 0x2000 and
+stride -64 covers 0x1C40 to 0x203F, and a later TLOAD of its core with ``base`` 0x1E00 and stride 64
+(0x1E00 to 0x21FF) overlaps it and waits. A range whose far end falls below 0 or above 2^48 - 1
+before the modulo is taken to overlap every range, so such a load waits for every older store of
+its core, and every later load of the core waits for such a store.
 
 Core queues
 -----------
@@ -257,6 +280,37 @@ ERROR_INFO). A response whose id names no outstanding request is dropped and set
 ERROR_STATUS.UNEXPECTED_ID: a read for a slot with no load in flight or for a row already received,
 a write whose tag is not allocated, or a write id with bits 9:5 not zero.
 
+From reset until the first ``l2_req_credit`` pulse after it, every response is dropped without any
+effect: no tile store write, no row-valid bit, no tag, credit or counter change and no error bit.
+Such responses are legal, because the L2 may still be draining responses to requests from before
+the reset when ``l2_active`` rises. A response in the cycle of the first credit pulse, or later, is
+judged as above.
+
+Waiting bank accesses. Fills take the access side's bank cycle first and never wait, and a drain
+goes before the bank walker, so a stream of row-major fills can hold off drains, store reads and
+zero writes. Each drain, and each TZERO or TSTORE in the bank walker, counts the cycles in which it
+asked for a bank cycle and did not get it (a row-major store row counts only while it holds a write
+credit and tag). Once one has waited 32 cycles, MXQ sends no new row-major read request from the
+third cycle after its 32nd waiting cycle until it has taken its last bank cycle, and the fills of
+the reads already sent are the last to pass it. When the waiting access is a TZERO or TSTORE,
+transposed reads are held as well, so that only the stages already requested drain before it.
+Writes go on. With at most 32 requests outstanding this bounds the wait:
+
+=========================== ============== =============================================
+access                      waiting cycles last bank cycle after its first offered row
+=========================== ============== =============================================
+drain of a transpose stage  at most 66     at most 81 cycles later
+TZERO, TSTORE bank rows     at most 98     at most 113 cycles later
+=========================== ============== =============================================
+
+A drain waits 32 cycles before it holds the reads, and then at most for the fills of the 34 reads
+that can be outstanding or sent before the hold acts. A bank walker row can in addition lose 32
+cycles to the drains of the two transpose stages. A row-major TSTORE also waits in any cycle in
+which it has no write credit or free tag, which the table does not count. A transposed TLOAD's
+drain offers its first row two cycles after the tile's 16th beat is at the pins, and a drain row is
+valid three edges after the cycle in which it is taken. So with no other drain in progress the tile
+is valid at most 86 edges after the cycle of its last beat at the pins.
+
 Engine commands
 ---------------
 
@@ -280,9 +334,14 @@ ready is ignored, and the engine may present it again.
 
 The access side uses at most one bank per cycle. It decides that use three edges ahead and drops the
 bank's ready bit in the one cycle whose engine request would reach the bank at the same edge, so an
-accepted engine access never waits and a fill never waits. The engine is trusted to touch only slots
-of operations it holds. A read accepted after a write to the same row on one lane returns the new
-data.
+accepted engine access never waits and a fill never waits. A read accepted after a write to the same
+row on one lane returns the new data.
+
+The engine writes only rows of a slot that an operation it holds uses as dst or as a used source.
+An operation is held from the cycle in which it is transferred on ``eng_cmd`` until its
+``eng_done``. Reads are not restricted and change no state. When ``eng_active`` falls the engine
+cancels every operation it holds, and after ``eng_active`` rises it sends no lane access and no
+``eng_done`` for any of them.
 
 Registers
 ---------
@@ -292,31 +351,31 @@ handshake, so it ends with ``ahb_hreadyout`` high several ``hclk`` cycles after 
 An access to an unmapped address, a transfer of other than 32 bits, or any access while the clk
 domain is in reset ends with the two-cycle ERROR response.
 
-======= ============== ===== ======= ======================================================
-offset  name           type  reset   contents
-======= ============== ===== ======= ======================================================
-0x000   ID             RO    0x4D580100  block identifier
-0x004   CONTROL        RW    1       bit 0 IRQ_ENABLE
-0x008   STATUS         RO    0       bits 3:0 core busy (has an incomplete instruction),
-                                     bits 13:8 L2 credits held, bits 21:16 L2 requests outstanding,
-                                     bits 27:24 engine operations outstanding
-0x00C   ERROR_STATUS   W1C   0       bit 0 BAD_ENCODING, 1 MISALIGNED, 2 L2_ERROR,
-                                     3 UNEXPECTED_ID, 4 OVERFLOW
-0x010   ERROR_INFO     RO    0       first error while ERROR_STATUS was 0: bits 2:0 the bit
-                                     number, bits 5:4 core, bits 19:8 code (below)
-0x020   CYCLES_LO      RW    0       clk cycles since reset, bits 31:0
-0x024   CYCLES_HI      RW    0       bits 63:32
-0x028   DISPATCHED_LO  RW    0       instructions dispatched
+======= ============== ===== ========== ======================================================
+offset  name           type  reset      contents
+======= ============== ===== ========== ======================================================
+0x000   ID             RO    0x4D580100 block identifier
+0x004   CONTROL        RW    1          bit 0 IRQ_ENABLE
+0x008   STATUS         RO    0          bits 3:0 core busy (has an incomplete instruction),
+                                        bits 13:8 L2 credits held, bits 21:16 L2 requests outstanding,
+                                        bits 27:24 engine operations outstanding
+0x00C   ERROR_STATUS   W1C   0          bit 0 BAD_ENCODING, 1 MISALIGNED, 2 L2_ERROR,
+                                        3 UNEXPECTED_ID, 4 OVERFLOW
+0x010   ERROR_INFO     RO    0          first error while ERROR_STATUS was 0: bits 2:0 the bit
+                                        number, bits 5:4 core, bits 19:8 code (below)
+0x020   CYCLES_LO      RW    0          clk cycles since reset, bits 31:0
+0x024   CYCLES_HI      RW    0          bits 63:32
+0x028   DISPATCHED_LO  RW    0          instructions dispatched
 0x02C   DISPATCHED_HI  RW    0
-0x030   L2_READS_LO    RW    0       read responses taken
+0x030   L2_READS_LO    RW    0          read responses taken
 0x034   L2_READS_HI    RW    0
-0x038   L2_WRITES_LO   RW    0       write requests sent
+0x038   L2_WRITES_LO   RW    0          write requests sent
 0x03C   L2_WRITES_HI   RW    0
-0x040   ENG_ROWS_LO    RW    0       engine row accesses accepted
+0x040   ENG_ROWS_LO    RW    0          engine row accesses accepted
 0x044   ENG_ROWS_HI    RW    0
-0x048   ENG_OPS_LO     RW    0       engine operations completed
+0x048   ENG_OPS_LO     RW    0          engine operations completed
 0x04C   ENG_OPS_HI     RW    0
-======= ============== ===== ======= ======================================================
+======= ============== ===== ========== ======================================================
 
 The code in ERROR_INFO is the instruction's opcode for BAD_ENCODING and MISALIGNED, the 11-bit L2 id
 for L2_ERROR and for an unexpected L2 response, and the engine id for an unexpected ``eng_done``. For
@@ -352,13 +411,14 @@ While the clk domain is in reset and until it can accept transfers again, ``cq_a
 ``l2_active`` and ``eng_active`` are low, ``eng_row_ready`` and ``eng_cmd_valid`` are low, credits
 are not returned and pushes, responses and completions are dropped. The partners clear their credits
 and ids while their active signal is low. The L2 returns credits only once no response to an earlier
-request is outstanding, and the engine sends no ``eng_done`` for an operation it received before
-``eng_active`` fell. No stale response or id can therefore be taken for a new one. A response or
-completion that arrives while the active signal is low is dropped without an error. One that arrives
-later and names nothing outstanding sets UNEXPECTED_ID like any other. Until the L2 returns its first
-credit MXQ has no request outstanding, so every response in that time is dropped this way. The Murphi
-model of the messages shows that taking such a response as a fill would write a stale row into a new
-load's slot.
+request is outstanding, and the engine cancels the operations it held when ``eng_active`` fell and
+sends no lane access or ``eng_done`` for them. No stale response or id can therefore be taken for a
+new one. A response or completion that arrives while the active signal is low is dropped without an
+error. L2 responses are also dropped without an error from then until the first ``l2_req_credit``
+pulse, since MXQ has no request outstanding before it (see "L2 port"). A completion that arrives
+later and names nothing outstanding, or an L2 response after the first credit that does, sets
+UNEXPECTED_ID like any other. The Murphi model of the messages shows that taking such a response as
+a fill would write a stale row into a new load's slot.
 
 A reset of the hclk domain alone ends any AHB transfer in progress, and the clk side drops a register
 request that was in flight. Register contents in the clk domain are kept.
@@ -397,6 +457,16 @@ an engine read and a lane write to one row          in acceptance order on that 
                                                     rows are different bands
 an AHB counter write and a counter increment         the write wins, the increment is lost
 reset of one domain during a register access        the access ends with ERROR, or is dropped on the clk side
+two engine operations of one core on one dst (the   the second dispatches at once and is offered after the
+second not reading that dst)                        first one's ``eng_done``; the dst is valid after the last
+an instruction on a slot that an engine operation   a TLOAD, TZERO, TSTORE, another core's TOP and a TOP that
+chain writes                                        reads the slot wait for the whole chain
+a drain, store read or zero write and a stream of   the fills go first; after 32 waiting cycles new row-major
+row-major fills                                     reads are held until the access has its bank cycles
+                                                    (see "L2 port" for the bound)
+an L2 response before the first credit after reset  dropped without an error or any other effect
+a lane write for an operation from before a reset   not allowed; the engine cancelled the operation when
+                                                    ``eng_active`` fell
 =================================================== =====================================================
 
 Latencies

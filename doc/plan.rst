@@ -47,7 +47,8 @@ unit                level     function
                               16-entry regions, and the credit pulses
 ``mxq_dispatch``    top       head prefetch, decode, round-robin pick of one instruction a cycle,
                               and the per-core load, store and execute queues of 4 entries
-``mxq_scoreboard``  top       per slot a writer bit, a 3-bit reader count and 16 row-valid bits
+``mxq_scoreboard``  top       per slot a writer bit, a 3-bit reader count, 16 row-valid bits and
+                              the count and core of engine operations writing it
 ``mxq_sequencer``   top       row addresses, L2 requests against credits, transpose stage and
                               write tag allocation, bank scheduling, ``eng_row_ready``
 ``mxq_execute``     top       engine command issue, ids 0 to 7, release on ``eng_done``
@@ -73,6 +74,15 @@ uncertainty, with 126 to 276 ps to spare. The dispatch rules and the memory orde
 specification. They are model-checked in Murphi (``make model``), with one model of the messages and one of the dispatch pipeline cycle by cycle, reader
 saturation included.
 
+Engine operations of one core on one dst form a chain, as in an accumulation over k, and a later one
+dispatches while the earlier ones are still with the engine. For this the scoreboard keeps per slot a
+count of the operations writing it (at most five: one with the engine and four in the execute queue),
+a chain bit and the chain's core. The check gains one term per slot and core (chain bit, core match
+and no readers), taken in parallel with the free-slot term, so the loop keeps its depth. The row-valid
+bits are set only by the completion that takes the count to zero. The Murphi model of the dispatch
+pipeline does not contain the chains, which are covered by the testbench and by an assertion on the
+count.
+
 Sequencer. Each cycle it picks a load-queue or store-queue head round-robin across the cores, forms
 the address ``base + i*stride`` for row ``i`` and sends one L2 request when it holds a credit. It
 reserves a transpose stage before the first request of a transposed move, takes a write tag from the
@@ -80,8 +90,21 @@ reserves a transpose stage before the first request of a transposed move, takes 
 that no fill uses. Because it sees every L2 response at the pins, the sequencer also owns the
 registered ``eng_row_ready`` outputs (see "Tile store" below).
 
-Execute. Each core's execute-queue head is offered once its sources have no writer. Heads are offered
-round-robin, and up to 8 operations are tracked by id.
+Since fills never wait, a long stream of row-major loads could keep a drain, store read or zero write
+from the bank indefinitely. The drain and the bank walker's instruction therefore each count the
+cycles in which they were offered and not taken, from the registered takes so that the counts stay
+off the response pins. After 32 such cycles the sequencer stops sending new row-major reads until
+the access has taken its last bank cycle, and the fills of the reads already sent are the last to
+pass it. For a store read or zero write it holds transposed reads too, because drains go before the
+bank walker. Letting a waiting store read go before a drain instead would bring the bank walker's
+request into the choice of the bank operation, which is on the path from the response pins. The
+interface specification gives the resulting bound (section "L2 port"). Before the first credit
+after reset the sequencer has no request outstanding, so it drops every response of that time
+without raising an error.
+
+Execute. Each core's execute-queue head is offered once its sources have no writer and no earlier
+operation on its dst holds an id (a 32-bit vector of held dsts). Heads are offered round-robin, and up
+to 8 operations are tracked by id.
 
 L2 interface. Requests and responses are registered at the pins. The 512-bit data registers are split
 into four 128-bit bands, and band ``k`` is placed directly above slice ``k``, so a row-major beat goes

@@ -14,6 +14,28 @@ ci:
 model-test:
 	/usr/bin/python3 -m pytest -q $(PROJECT)/model
 
+# An engine that goes on writing the rows of an operation from before a reset must stop the bench at
+# the top's lane_write_held assertion. The target fails when the bench cannot be built or run, when
+# the engine model made no such write, or when the assertion did not fire.
+BAD_ENGINE := $(BUILD)/bench_bad_engine
+BENCH_FILES = $(shell $(PYTHON) -c "import json; d = json.load(open('$(PROJECT)/design.json')); \
+	print(' '.join(d['files'] + d['bench']['files']))" | sed 's|rtl/|$(RTL_DIR)/|g')
+
+.PHONY: bench-bad-engine
+bench-bad-engine:
+	rm -rf $(BAD_ENGINE)
+	mkdir -p $(BAD_ENGINE)
+	cd $(PROJECT) && verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY -j $(SIGNOFF_THREADS) --Mdir $(BAD_ENGINE)/obj \
+	  --top-module mxq_tb -o bench -Itb -I$(RTL_DIR) tb/macros/fakeram_256x64.v tb/macros/fakeregfile_64x64.v \
+	  tb/cells/ICGx2_ASAP7_75t_L.v $(BENCH_FILES) > $(BAD_ENGINE)/build.log 2>&1
+	cd $(PROJECT) && timeout 120 $(BAD_ENGINE)/obj/bench +test=reset_clk +engine_stale_writes +period_ns=1.111 \
+	  > $(BAD_ENGINE)/run.log 2>&1; echo "exit $$?" >> $(BAD_ENGINE)/run.log
+	grep -q "^test reset_clk" $(BAD_ENGINE)/run.log
+	grep -q "^engine: lane .* before the reset" $(BAD_ENGINE)/run.log
+	grep -q "Assertion failed.*lane_write_held" $(BAD_ENGINE)/run.log
+	! grep -q "^BENCH PASS" $(BAD_ENGINE)/run.log
+
 # RTL, bench and mutants, at each level
 signoff-function-slice:
 	$(SIGNOFF) run signoff/mxq_slice.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) \

@@ -18,6 +18,8 @@ CTRL = {
     "CMD_FORCE": 17, "SCALAR_FILL": 18, "SCALAR_FORCE": 19, "DRAIN_FILL": 20, "ROW_WINDOW": 21,
     "TWINDOW_START": 22, "TWINDOW_END": 23, "RESET_AHB": 24, "L2_QUICK": 25, "ENG_FIRST_READ": 26,
     "L2_DUP": 27, "TOUCH_CLEAR": 28, "CHECK_REQ": 29, "CHECK_ORDER": 30, "CHECK_CREDITS": 31,
+    "L2_LATE": 32, "CHECK_AHEAD": 33, "WAIT_SYNC_BY": 34, "CHECK_L2_BUSY": 35,
+    "CHECK_WITHIN": 36,
 }
 
 # L2 line flags, kept equal to tb/mxq_tb_l2.sv
@@ -27,6 +29,7 @@ LINE_READ_ERROR = 4
 LINE_SLOW = 8
 LINE_FAST = 16
 LINE_CHECK = 32
+LINE_STEADY = 64
 
 CMD_ENTRIES = 512
 SCALAR_ENTRIES = 512
@@ -176,7 +179,8 @@ class Scenario:
                 for core in range(4):
                     self.events[core].append(("reset",))
                     self.ops[core].append((OP_RESET, 0, 0, 0, 0, 0))
-                    marks = [i for i, s in enumerate(self.scalars[core]) if s["mark"]]
+                    # this reset's mark: the first one that the core has not passed
+                    marks = [i for i, s in enumerate(self.scalars[core]) if s["mark"] and i >= scalar_positions[core]]
                     scalar_positions[core] = marks[0] + 1 if marks else len(self.scalars[core])
                 post = [[] for _ in range(4)]
                 for core in range(4):
@@ -491,9 +495,35 @@ def workload(s, phases=14, per_phase=5):
     s.push(0, m.encode_tsync())
     s.ctrl(0, "WAIT_SYNC")
     s.ctrl(0, "TWINDOW_END")
+    accumulation_chain(s)
     for core in range(1, 4):
         s.ctrl(core, "IDLE", 4)
     s.barrier()
+
+
+def accumulation_chain(s, steps=8):
+    """One core accumulates into one slot: load A(k) and B(k), then C += A(k) * B(k), for each k.
+
+    Every operation writes slot 16, so each waits at the head of the execute queue for the one
+    before it, but it dispatches at once, and the loads behind it go ahead. The lines answer in 32
+    cycles. The loads of step k+1 must send their first read before the operation of step k-1 is
+    done, and the bench prints how busy the engine is over the chain. The operations carry op[15:14]
+    = 3, which is how the bench tells them from the rest of the run.
+    """
+    upper = 0x00002A53
+    accumulator = 16
+    a_base = [s.add_lines(320 + 16 * k, 16, upper, LINE_SLOW) for k in range(steps)]
+    b_index = [448 + 16 * k if k < 4 else 672 + 16 * (k - 4) for k in range(steps)]
+    b_base = [s.add_lines(index, 16, upper, LINE_SLOW) for index in b_index]
+    for k in range(steps):
+        load(s, 0, k, a_base[k])
+        load(s, 0, 8 + k, b_base[k])
+        operation(s, 0, (0xC0 + k) << 8 | 3, accumulator, k, 8 + k, scalar=0x100 * k)
+    s.push(0, m.encode_tsync())
+    s.ctrl(0, "WAIT_SYNC")
+    for k in range(1, steps - 1):
+        s.ctrl(0, "CHECK_AHEAD", (k + 1) | (0xC0 + k - 1) << 8)
+        s.ctrl(0, "CHECK_AHEAD", (8 + k + 1) | (0xC0 + k - 1) << 8)
 
 
 def mix(s, segments=6, per_core=24):
@@ -687,6 +717,7 @@ def hazards(s):
     s.ctrl(0, "ENG_HOLD", 0)
     s.sync_all()
     stores_in_flight(s, upper, 564)
+    chain_sweep(s)
 
 
 def stores_taken(s):
@@ -818,6 +849,45 @@ def stores(s):
     store(s, 0, 16, shared)
     s.sync_all()
     waiting_stores(s, upper, 600)
+    negative_strides(s, upper, 272)
+
+
+def negative_strides(s, upper, first_index):
+    """Loads behind stores of their core that run down through memory, with the store's data held back.
+
+    Each store's slot is written by an operation that the engine holds, so the store waits for its
+    writer and no line of the round may be requested. Core 0 stores 16 lines with stride -64 and
+    loads the same rows with the same base and stride. Core 1 stores with stride -64 and loads with
+    stride 64 a range that overlaps the lower half of the store's. Core 2 stores with stride -64 from
+    line 7 down across address 0 to the top of the address space, and loads those lines upwards from
+    the top. Once the engine lets go, each load must read the stored data, and its first line must
+    be read after the store's last write.
+    """
+    wrap_top = (1 << 42) - 8
+    same = first_index + 15
+    down = first_index + 16 + 31
+    up = first_index + 16 + 8
+    s.add_lines(first_index, 48, upper)
+    s.ctrl(0, "TOUCH_CLEAR")
+    s.ctrl(0, "ENG_HOLD", 1)
+    operation(s, 0, 0x0D03, 12, 16, 20, scalar=0x0D00)
+    operation(s, 1, 0x0D13, 14, 17, 21, scalar=0x0D01)
+    operation(s, 2, 0x0D23, 10, 18, 22, scalar=0x0D02)
+    store(s, 0, 12, byte_address(same, upper), stride=-64)
+    load(s, 0, 13, byte_address(same, upper), stride=-64)
+    store(s, 1, 14, byte_address(down, upper), stride=-64)
+    load(s, 1, 15, byte_address(up, upper), stride=64)
+    store(s, 2, 10, 7 << 6, stride=-64)
+    load(s, 2, 11, wrap_top << 6, stride=64)
+    s.ctrl(0, "WAIT_ENG_HELD", 3)
+    s.ctrl(0, "IDLE", 80)
+    for line in list(range(first_index, first_index + 48)) + list(range(1016, 1024)) + list(range(8)):
+        s.ctrl(0, "CHECK_NO_REQ", line)
+    s.ctrl(0, "ENG_HOLD", 0)
+    s.sync_all()
+    for read_line, write_line in ((same, same - 15), (up, down - 15), (wrap_top & 1023, (7 - 15) & 1023)):
+        s.ctrl(0, "CHECK_ORDER", read_line | write_line << 10 | 1 << 20)
+    s.barrier()
 
 
 def stores_sent(s, core):
@@ -1016,6 +1086,71 @@ def limits(s):
     write_tags(s, upper, 592)
     reader_limit(s, upper, 720)
     writer_sweep(s, upper, 848)
+    starved_drain(s, upper, 320)
+
+
+def chain_sweep(s):
+    """Every slot as the dst of a two-operation accumulation chain whose source is ready.
+
+    The second operation dispatches behind the first and then waits at its queue head only for the
+    first one's eng_done. The engine model fails if it is offered earlier, so each slot's own
+    'operation held' state is tested. The sources are the other half of the slots, which no core
+    writes in that half of the sweep.
+    """
+    for core in range(4):
+        for slot in range(core, 32, 4):
+            s.push(core, m.encode_tzero(slot))
+    s.sync_all()
+    for half in range(2):
+        for core in range(4):
+            for d in range(16 * half + core, 16 * half + 16, 4):
+                source = (d + 16) % 32
+                for k in range(2):
+                    operation(s, core, 0x5001 | d << 4 | k << 2, d, source, scalar=d << 8 | k)
+        s.sync_all()
+
+
+def starved_drain(s, upper, first_index, loads=64, drain_limit=89, sync_limit=250, zero_limit=125):
+    """A transposed load's drain while three cores keep the access side filling in every cycle.
+
+    Cores 1 to 3 each stream row-major loads over four slots of bank 1 from lines that answer in
+    exactly 20 cycles, so that a read is sent and a fill reaches a bank in every cycle for about
+    3,000 cycles. Once the stream runs, core 0 sends one transposed load into slot 4, an operation
+    that reads it into slot 6 (both in bank 0, so that the lanes need no cycle of the filled bank),
+    and a TSYNC. Fills never wait, so the drain gets its bank cycles only from the aging rule.
+
+    The specification bounds the tile's completion at 86 edges after its last beat at the pins. The
+    operation waits for that and is offered 2 cycles later, and the bench counts one more cycle, so
+    it must be taken within drain_limit cycles of the last beat. The TSYNC must complete within
+    sync_limit cycles: the read walker may first finish up to three streaming loads (48 reads), then
+    sends the 16 reads of the tile (16), whose last beat comes 20 cycles later, then the drain (89),
+    the operation's 16 reads and 16 writes per lane (about 40) and its completion and the TSYNC
+    (about 10), about 225 in all.
+
+    Then core 0 zeroes slot 2 and sends a TSYNC, which must complete within zero_limit cycles: the
+    specification's 113 cycles from the zero's first offered row to its last bank cycle, its row
+    written and valid 3 edges later, and about 9 cycles of dispatch and the TSYNC. While an access
+    has waited long, row-major reads are held, so the stream is checked 40 cycles later: it must
+    still hold 16 reads outstanding.
+    """
+    for core in range(1, 4):
+        base = s.add_lines(first_index + 16 * (core - 1), 16, upper, LINE_STEADY)
+        for k in range(loads):
+            load(s, core, 8 * core + 1 + 2 * (k % 4), base)
+    source = s.add_lines(first_index + 48, 16, upper, LINE_STEADY)
+    s.ctrl(0, "IDLE", 300)
+    s.ctrl(0, "CHECK_L2_BUSY", 16)
+    load(s, 0, 4, source, transpose=1)
+    operation(s, 0, 0x3E01, 6, 4, scalar=0x3E)
+    s.push(0, m.encode_tsync())
+    s.ctrl(0, "WAIT_SYNC_BY", sync_limit)
+    s.ctrl(0, "CHECK_WITHIN", 4 | 0x3E << 5 | drain_limit << 13)
+    s.push(0, m.encode_tzero(2))
+    s.push(0, m.encode_tsync())
+    s.ctrl(0, "WAIT_SYNC_BY", zero_limit)
+    s.ctrl(0, "IDLE", 40)
+    s.ctrl(0, "CHECK_L2_BUSY", 16)
+    s.sync_all()
 
 
 def writer_sweep(s, upper, first_index):
@@ -1194,14 +1329,15 @@ def reset_clk(s):
     for core in range(1, 4):
         s.ctrl(core, "CHECK_CREDITS", 16)
     # The L2 held its answers over the reset, so they arrive after l2_active is high again, while
-    # new loads into the same slots wait for credits. Each names nothing outstanding.
+    # new loads into the same slots wait for credits. The L2 returns no credit before the last of
+    # them, so every one is dropped without an error.
     for core in range(4):
         load(s, core, 8 * core, s.add_lines(384 + 16 * core, 16, upper))
     for core in range(4):
         s.ctrl(core, "IDLE", 100 if core == 0 else 60)
     s.ctrl(0, "L2_QUICK")
     s.ctrl(0, "L2_HOLD", 0)
-    s.sync_all(status=1 << m.UNEXPECTED_ID, info=m.UNEXPECTED_ID, info_mask=INFO_NO_CODE)
+    s.sync_all()
     for core in range(4):
         src = s.add_lines(256 + 16 * core, 16, upper)
         load(s, core, 8 * core + 3, src)
@@ -1209,11 +1345,41 @@ def reset_clk(s):
         out = s.add_lines(320 + 16 * core, 16, upper)
         store(s, core, 8 * core + 4, out)
     s.sync_all()
+    stale_before_credit(s, upper, 576)
     for core, (source, target) in enumerate(unread):
         for k in range(16):
             s.ctrl(core, "CHECK_NO_REQ", source + k)
             s.ctrl(core, "CHECK_NO_REQ", target + k)
     s.final_flags &= ~FINAL_ENG_ROWS
+
+
+def stale_before_credit(s, upper, first_index):
+    """A short rst_n while two loads wait for their answers, which come late, before the first credit.
+
+    Core 0 loads slot 5 from slow lines, and core 1 then slot 6, and rst_n falls for 4 cycles once 24
+    reads are out (row 3 of both among them). The L2 holds the old answers until l2_active has been high
+    for 8 cycles and then sends one every 4 cycles, and it returns no credit before the last. In that
+    time core 0 zeroes slot 5, reads it with an operation and loads it again, and core 1 loads slot 6
+    again. None of the old answers may land or set an error bit.
+    """
+    old = [s.add_lines(first_index + 16 * core, 16, upper, LINE_SLOW) for core in range(2)]
+    new = [s.add_lines(first_index + 32 + 16 * core, 16, upper) for core in range(2)]
+    s.ctrl(0, "L2_LATE", 8 | 4 << 12)
+    s.ctrl(0, "ENG_HOLD", 1)
+    operation(s, 2, 0x0A01, 20, 30, scalar=0x5A)
+    s.ctrl(0, "WAIT_ENG_HELD", 1)
+    load(s, 0, 5, old[0])
+    s.ctrl(1, "WAIT_L2_OUT", 8)
+    load(s, 1, 6, old[1])
+    s.ctrl(0, "WAIT_L2_OUT", 24)
+    s.ctrl(0, "RESET_CLK", 4)
+    s.reset_mark()
+    s.ctrl(0, "ENG_HOLD", 0)
+    s.push(0, m.encode_tzero(5))
+    operation(s, 0, 0x0B01, 7, 5, scalar=0xC0FFEE)
+    load(s, 0, 5, new[0])
+    load(s, 1, 6, new[1])
+    s.sync_all()
 
 
 def reset_ahb(s):

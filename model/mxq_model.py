@@ -110,10 +110,10 @@ def row_addresses(base, stride):
 
 
 def byte_range(base, stride):
+    """(low, high) byte addresses modulo 2^48; low > high for a range that wraps past 2^48."""
     last = base + 15 * stride
-    if stride >= 0:
-        return base, last + 63
-    return last, base + 63
+    low, high = (base, last + 63) if stride >= 0 else (last, base + 63)
+    return low & MASK48, high & MASK48
 
 
 def misaligned(base, stride):
@@ -177,22 +177,39 @@ def engine_row(op, a_row, b_row, scalar):
 # scoreboard
 
 class Scoreboard:
-    """Per slot: writer bit, reader count (0 to 7) and 16 row-valid bits."""
+    """Per slot: writer count, reader count (0 to 7) and 16 row-valid bits.
+
+    A slot has more than one writer only in an accumulation chain: TOPs of one core with the same
+    dst, each dispatched while the older ones are still pending. A TOP that reads its own dst as a
+    source does not join a chain. chain[slot] is the chain's core, and
+    offered[slot] counts the chain's TOPs that the engine holds. A TOP at the head of its execute
+    queue waits until that count is 0. Counting every writer instead would hold the chain's oldest
+    TOP behind the younger ones dispatched after it, which never go.
+    """
 
     def __init__(self):
-        self.writer = [False] * SLOTS
+        self.writers = [0] * SLOTS
+        self.offered = [0] * SLOTS
+        self.chain = [None] * SLOTS
         self.readers = [0] * SLOTS
         self.valid = [0xFFFF] * SLOTS
 
-    def can_dispatch(self, fields):
+    @property
+    def writer(self):
+        return [count > 0 for count in self.writers]
+
+    def can_dispatch(self, fields, core=None):
         kind = fields["opcode"]
         slot = fields["slot"]
         if kind in (TLOAD, TZERO):
-            return not self.writer[slot] and self.readers[slot] == 0
+            return self.writers[slot] == 0 and self.readers[slot] == 0
         if kind == TSTORE:
             return self.readers[slot] < READER_MAX
         if kind == TOP:
-            if self.writer[slot] or self.readers[slot]:
+            if self.readers[slot]:
+                return False
+            reads_dst = (fields["use_a"] and fields["src_a"] == slot) or (fields["use_b"] and fields["src_b"] == slot)
+            if self.writers[slot] and (core is None or self.chain[slot] != core or reads_dst):
                 return False
             need = {}
             for src in sources(fields):
@@ -200,12 +217,13 @@ class Scoreboard:
             return all(self.readers[s] + n <= READER_MAX for s, n in need.items())
         return True
 
-    def dispatch(self, fields):
-        assert self.can_dispatch(fields)
+    def dispatch(self, fields, core=None):
+        assert self.can_dispatch(fields, core)
         kind = fields["opcode"]
         slot = fields["slot"]
         if kind in (TLOAD, TZERO, TOP):
-            self.writer[slot] = True
+            self.writers[slot] += 1
+            self.chain[slot] = core if kind == TOP else None
             self.valid[slot] = 0
         if kind == TSTORE:
             self.readers[slot] += 1
@@ -214,27 +232,36 @@ class Scoreboard:
                 self.readers[src] += 1
 
     def row_written(self, slot, row):
-        assert self.writer[slot]
+        assert self.writers[slot] == 1 and self.chain[slot] is None
         self.valid[slot] |= 1 << row
         if self.valid[slot] == 0xFFFF:
-            self.writer[slot] = False
+            self.writers[slot] = 0
 
     def store_read(self, slot):
         assert self.readers[slot] > 0
         self.readers[slot] -= 1
 
+    def offer(self, fields):
+        assert self.operation_may_issue(fields)
+        self.offered[fields["slot"]] += 1
+
     def engine_done(self, fields):
         slot = fields["slot"]
-        self.valid[slot] = 0xFFFF
-        self.writer[slot] = False
+        assert self.writers[slot] > 0 and self.offered[slot] > 0
+        self.writers[slot] -= 1
+        self.offered[slot] -= 1
+        if self.writers[slot] == 0:
+            self.valid[slot] = 0xFFFF
+            self.chain[slot] = None
         for src in sources(fields):
             self.readers[src] -= 1
 
     def store_may_read(self, slot):
-        return not self.writer[slot]
+        return self.writers[slot] == 0
 
     def operation_may_issue(self, fields):
-        return all(not self.writer[s] for s in sources(fields))
+        """At the head of its execute queue: sources without a writer, and no older TOP of dst held."""
+        return all(self.writers[s] == 0 for s in sources(fields)) and self.offered[fields["slot"]] == 0
 
 
 # credits
@@ -519,7 +546,7 @@ class ConcurrentModel:
                         break
                     continue
                 queue = {TLOAD: loads, TZERO: loads, TSTORE: stores, TOP: ops}[kind][core]
-                if len(queue) < KIND_QUEUE_ENTRIES and self.board.can_dispatch(fields):
+                if len(queue) < KIND_QUEUE_ENTRIES and self.board.can_dispatch(fields, core):
                     actions.append(("dispatch", core))
                     break
             # load issue: no older overlapping store of the core still unsent
@@ -572,7 +599,7 @@ class ConcurrentModel:
                         continue
                     entry["range"] = byte_range(base, fields["stride"])
                     entry["lines"] = [a >> 6 for a in row_addresses(base, fields["stride"])]
-                self.board.dispatch(fields)
+                self.board.dispatch(fields, core)
                 incomplete[core].append(entry)
                 if fields["opcode"] in (TLOAD, TZERO):
                     loads[core].append(entry)
@@ -608,7 +635,9 @@ class ConcurrentModel:
                 stores[core].pop(0)
                 incomplete[core].remove(entry)
             elif kind == "offer":
-                engine.append(ops[action[1]].pop(0))
+                entry = ops[action[1]].pop(0)
+                self.board.offer(entry["fields"])
+                engine.append(entry)
             elif kind == "engine":
                 entry = action[1]
                 fields = entry["fields"]
@@ -625,4 +654,7 @@ class ConcurrentModel:
 
 
 def overlap(a, b):
+    """A range that wraps past 2^48 is taken to overlap every range."""
+    if a[0] > a[1] or b[0] > b[1]:
+        return True
     return a[0] <= b[1] and b[0] <= a[1]

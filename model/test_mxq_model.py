@@ -185,3 +185,74 @@ def test_scenarios_are_race_free_and_order_free():
         build(scenario)
         scenario.run()
         assert scenario.mxq.tile
+
+
+def test_negative_stride_range_and_wrap():
+    # stride -64 from 0x2000: rows run down to 0x1C40, and the range ends with row 0's last byte
+    assert m.byte_range(0x2000, -64) == (0x2000 - 15 * 64, 0x2000 + 63)
+    store = m.byte_range(0x2000 + 31 * 64, -64)
+    load = m.byte_range(0x2000 + 8 * 64, 64)
+    assert m.overlap(store, load) and m.overlap(load, store)
+    assert not m.overlap(m.byte_range(0x2000, -64), m.byte_range(0x2040, 64))
+    # from line 7 down across 0: the range wraps and is taken to overlap everything
+    wrapped = m.byte_range(7 << 6, -64)
+    assert wrapped == (((1 << 42) - 8) << 6, (7 << 6) + 63)
+    assert m.overlap(wrapped, m.byte_range(0x100000, 64))
+
+
+def chain_program(steps, first_line, accumulator=16):
+    program = []
+    for k in range(steps):
+        program.append((m.encode_tload(k), (first_line + 32 * k) << 6))
+        program.append((m.encode_tload(8 + k), (first_line + 32 * k + 16) << 6))
+        program.append((m.encode_top((0xC0 + k) << 8 | 3, accumulator, k, 8 + k, True, True), None))
+    return program
+
+
+def test_accumulation_chain_dispatch():
+    board = m.Scoreboard()
+    first = m.decode(m.encode_top(0xC003, 16, 1, 9, True, True))
+    second = m.decode(m.encode_top(0xC103, 16, 2, 10, True, True))
+    board.dispatch(first, core=0)
+    # a younger TOP of the same core with the same dst dispatches; nothing else that writes it does
+    assert board.can_dispatch(second, core=0)
+    assert not board.can_dispatch(second, core=1)
+    assert not board.can_dispatch(m.decode(m.encode_tzero(16)), core=0)
+    assert not board.can_dispatch(m.decode(m.encode_tload(16)), core=0)
+    # a TOP that reads its own dst does not join
+    assert not board.can_dispatch(m.decode(m.encode_top(0xC203, 16, 16, 9, True, True)), core=0)
+    board.dispatch(second, core=0)
+    assert board.writers[16] == 2 and board.readers[1] == 1 and board.readers[10] == 1
+    # the first goes to the engine, and the second waits at its queue head until that is done
+    assert board.operation_may_issue(first)
+    board.offer(first)
+    assert not board.operation_may_issue(second)
+    board.engine_done(first)
+    assert board.valid[16] == 0 and board.readers[1] == 0 and not board.store_may_read(16)
+    assert board.operation_may_issue(second)
+    board.offer(second)
+    board.engine_done(second)
+    assert board.valid[16] == 0xFFFF and board.store_may_read(16) and board.chain[16] is None
+    # a store of the slot, once dispatched, holds back the next TOP of the chain
+    board.dispatch(first, core=0)
+    board.dispatch(m.decode(m.encode_tstore(16)))
+    assert not board.can_dispatch(second, core=0)
+
+
+def test_concurrent_chain_matches_program_order():
+    lines = {}
+    for first in range(0x100, 0x100 + 32 * 4, 16):
+        lines.update(image(first))
+    lines.update(image(0x400))
+    programs = [chain_program(4, 0x100) + [(m.encode_tstore(16), 0x400 << 6)],
+                [(m.encode_tload(20), 0x100 << 6), (m.encode_top(0xC001, 16 + 5, 20, 0, True, False), None)]]
+    reference = m.Mxq(m.L2Memory(lines))
+    for core, program in enumerate(programs):
+        for word, scalar in program:
+            if scalar is not None:
+                reference.push_scalar(core, scalar)
+            reference.execute(core, word)
+    for seed in range(40):
+        tile, l2 = m.ConcurrentModel({}, lines, seed).run(programs)
+        assert tile == reference.tile
+        assert l2 == reference.l2.lines

@@ -111,6 +111,12 @@ module mxq (
     .rst_n_sync  (ahb_reset_c_n)
   );
 
+  // Assertions judge only while rst_n is high at the pin as well. A run that starts from random
+  // flop states can read the synchronized reset high before the pin has reached the logic.
+  logic check_enable;
+
+  assign check_enable = rst_n;
+
   // core queues
   logic        cmd_read;
   logic [1:0]  cmd_read_core;
@@ -152,6 +158,8 @@ module mxq (
 
   // dispatch and scoreboard
   logic [3:0]       head_dst_free;
+  logic [3:0]       head_top;
+  logic [3:0]       head_chain;
   logic [3:0]       head_store;
   logic [3:0]       head_add_a;
   logic [3:0]       head_add_b;
@@ -205,6 +213,7 @@ module mxq (
   mxq_dispatch u_dispatch (
     .clk              (clk),
     .rst_n            (reset_n),
+    .check_enable     (check_enable),
     .scan_en          (scan_en),
     .cmd_pending      (cmd_pending),
     .cmd_read         (cmd_read),
@@ -215,6 +224,8 @@ module mxq (
     .scalar_read_core (scalar_read_core),
     .scalar_rdata     (scalar_rdata),
     .head_dst_free    (head_dst_free),
+    .head_top         (head_top),
+    .head_chain       (head_chain),
     .head_store       (head_store),
     .head_add_a       (head_add_a),
     .head_add_b       (head_add_b),
@@ -281,7 +292,10 @@ module mxq (
   mxq_scoreboard u_scoreboard (
     .clk                 (clk),
     .rst_n               (reset_n),
+    .check_enable        (check_enable),
     .head_dst_free       (head_dst_free),
+    .head_top            (head_top),
+    .head_chain          (head_chain),
     .head_store          (head_store),
     .head_add_a          (head_add_a),
     .head_add_b          (head_add_b),
@@ -307,10 +321,11 @@ module mxq (
   );
 
   // engine operations
-  logic [3:0] eng_outstanding;
-  logic       ev_eng_done;
-  logic       execute_unexpected;
-  logic [2:0] execute_error_id;
+  logic [31:0] held_slots;
+  logic [3:0]  eng_outstanding;
+  logic        ev_eng_done;
+  logic        execute_unexpected;
+  logic [2:0]  execute_error_id;
 
   mxq_execute u_execute (
     .clk            (clk),
@@ -343,6 +358,7 @@ module mxq (
     .done_src_a     (done_src_a),
     .done_release_b (done_release_b),
     .done_src_b     (done_src_b),
+    .held_slots     (held_slots),
     .core_busy      (engine_busy),
     .outstanding    (eng_outstanding),
     .ev_done        (ev_eng_done),
@@ -379,6 +395,7 @@ module mxq (
   mxq_sequencer u_sequencer (
     .clk                 (clk),
     .rst_n               (reset_n),
+    .check_enable        (check_enable),
     .scan_en             (scan_en),
     .load_valid          (load_valid),
     .load_ready          (load_ready),
@@ -621,6 +638,14 @@ module mxq (
   end
 
   assign ev_eng_rows = 3'(lane_accepted_q[0]) + 3'(lane_accepted_q[1]) + 3'(lane_accepted_q[2]) + 3'(lane_accepted_q[3]);
+
+  // Every accepted lane write names the dst or a used source of an operation that has been handed
+  // to the engine and has not yet completed at the pins. Lane reads are not restricted.
+  for (genvar k = 0; k < 4; k++) begin : g_lane_check
+    lane_write_held: assert property (@(posedge clk) disable iff (!reset_n || !check_enable)
+      !(eng_row_valid[k] && eng_row_write[k] && eng_row_ready[2*k + 32'(eng_row_slot[5*k])])
+      || held_slots[eng_row_slot[5*k +: 5]]);
+  end
 
   // errors, with the information of the lowest bit set
   logic [4:0]  err_set;

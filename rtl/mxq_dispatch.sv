@@ -10,6 +10,7 @@
 module mxq_dispatch (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             check_enable,
   input  logic             scan_en,
 
   // queue macros
@@ -26,6 +27,8 @@ module mxq_dispatch (
 
   // scoreboard
   output logic [3:0]       head_dst_free,
+  output logic [3:0]       head_top,
+  output logic [3:0]       head_chain,
   output logic [3:0]       head_store,
   output logic [3:0]       head_add_a,
   output logic [3:0]       head_add_b,
@@ -359,6 +362,10 @@ module mxq_dispatch (
     assign sync_go[c] = head_valid_q[c] & kind_sync_q[c] & idle_q[c] & ~granted_q[c];
 
     assign head_dst_free[c] = head_valid_q[c] & (kind_load_q[c] | kind_zero_q[c] | kind_top_q[c]);
+    assign head_top[c]      = head_valid_q[c] & kind_top_q[c];
+
+    // An engine operation that reads its own dst as a source does not join a chain on it.
+    assign head_chain[c]    = head_valid_q[c] & kind_top_q[c] & ~(use_a_q[c] & ~add_a_q[c]) & ~(use_b_q[c] & ~add_b_q[c]);
     assign head_store[c]    = head_valid_q[c] & kind_store_q[c];
     assign head_add_a[c]    = head_valid_q[c] & add_a_q[c];
     assign head_add_b[c]    = head_valid_q[c] & add_b_q[c];
@@ -682,8 +689,8 @@ module mxq_dispatch (
 
   assign oldest_core_done = |(store_done & (4'd1 << flight_core_q[flight_oldest_q]));
 
-  flight_free: assert property (@(posedge clk) disable iff (!rst_n) !flight_take || !flight_valid_q[flight_next_q]);
-  flight_order: assert property (@(posedge clk) disable iff (!rst_n) !flight_done || (flight_valid_q[flight_oldest_q] && oldest_core_done));
+  flight_free: assert property (@(posedge clk) disable iff (!rst_n || !check_enable) !flight_take || !flight_valid_q[flight_next_q]);
+  flight_order: assert property (@(posedge clk) disable iff (!rst_n || !check_enable) !flight_done || (flight_valid_q[flight_oldest_q] && oldest_core_done));
 
   // overlap of the ranged load with the older stores of its core
   // Each bound is compared as upper and lower 21-bit halves in the first cycle and the halves are

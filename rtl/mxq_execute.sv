@@ -1,7 +1,8 @@
 // Engine operation issue. The execute-queue heads of the four cores are offered to the engine
-// round-robin once every source they read, other than their own dst, has no writer. Each offered
-// operation takes a free id from 0 to 7 and is tracked until its eng_done, which releases the dst
-// and the source readers in the scoreboard.
+// round-robin once every source they read, other than their own dst, has no writer, and no earlier
+// operation on their dst is still with the engine. Each offered operation takes a free id from 0
+// to 7 and is tracked until its eng_done, which releases the dst and the source readers in the
+// scoreboard.
 module mxq_execute (
   input  logic             clk,
   input  logic             rst_n,
@@ -40,6 +41,9 @@ module mxq_execute (
   output logic [4:0]       done_src_a,
   output logic             done_release_b,
   output logic [4:0]       done_src_b,
+
+  // slots of the operations that the engine holds, for the lane check in the top
+  output logic [31:0]      held_slots,
 
   // status, events and errors
   output logic [3:0]       core_busy,
@@ -98,10 +102,15 @@ module mxq_execute (
 
   assign id_available = id_valid_q != 8'hff;
 
+  // dst of each operation with an id
+  // Operations of one core on one dst reach the engine one at a time, in order.
+  logic [31:0] dst_held_q;
+
   // issue
   // The source check is registered. It cannot go stale while the head waits, because the head
   // holds a reader on each source and so no new writer can appear there, and a head that leaves
-  // drops its bit.
+  // drops its bit. A held dst can only be released meanwhile, since later operations on it are
+  // behind the head or wait at dispatch.
   logic [3:0] sources_ready_q;
   logic [3:0] pick;
   logic [1:0] pick_core;
@@ -116,7 +125,8 @@ module mxq_execute (
       else
         sources_ready_q[c] <= exec_valid[c] & ~exec_pop[c]
                             & ~(exec_need_a[c] & writer[exec_src_a[c]])
-                            & ~(exec_need_b[c] & writer[exec_src_b[c]]);
+                            & ~(exec_need_b[c] & writer[exec_src_b[c]])
+                            & ~dst_held_q[exec_dst[c]];
     end
   end
 
@@ -212,6 +222,40 @@ module mxq_execute (
     end
 
     assign {id_core_q[i], id_dst_q[i], id_need_a_q[i], id_src_a_q[i], id_need_b_q[i], id_src_b_q[i]} = entry_q;
+  end
+
+  for (genvar i = 0; i < 32; i++) begin : g_dst
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        dst_held_q[i] <= 1'b0;
+      else if (allocate && exec_dst[pick_core] == 5'(i))
+        dst_held_q[i] <= 1'b1;
+      else if (done_hit && done_dst == 5'(i))
+        dst_held_q[i] <= 1'b0;
+    end
+  end
+
+  // operations handed over and not completed at the pins
+  logic [7:0] handed_q;
+
+  for (genvar i = 0; i < 8; i++) begin : g_handed
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        handed_q[i] <= 1'b0;
+      else if (eng_cmd_valid && eng_cmd_ready && eng_cmd_id == 3'(i))
+        handed_q[i] <= 1'b1;
+      else if (eng_done_valid && eng_active && eng_done_id == 3'(i))
+        handed_q[i] <= 1'b0;
+    end
+  end
+
+  always_comb begin
+    held_slots = '0;
+    for (int i = 0; i < 8; i++) begin
+      held_slots = held_slots | ({32{handed_q[i]}} & ((32'd1 << id_dst_q[i])
+                                                     | ({32{id_need_a_q[i]}} & (32'd1 << id_src_a_q[i]))
+                                                     | ({32{id_need_b_q[i]}} & (32'd1 << id_src_b_q[i]))));
+    end
   end
 
   // status

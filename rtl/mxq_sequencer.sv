@@ -6,6 +6,7 @@
 module mxq_sequencer (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             check_enable,
   input  logic             scan_en,
 
   // load queue heads
@@ -215,11 +216,14 @@ module mxq_sequencer (
   logic       credit_ok;
   logic       write_credit;
   logic       read_q;
+  logic       read_transpose_q;
   logic       read_issue;
+  logic       hold_reads_q;
+  logic       hold_all_q;
 
   assign credit_ok    = credits_q > 6'(write_pending);
   assign write_credit = (credits_q > (write_pending ? 6'd2 : 6'd1)) | (credit_ok & ~read_q);
-  assign read_issue   = read_q & ~write_stage_valid_q[3] & credit_ok;
+  assign read_issue   = read_q & ~write_stage_valid_q[3] & credit_ok & ~(hold_reads_q & (~read_transpose_q | hold_all_q));
 
   // write tags
   // Two tags are offered a cycle ahead, one for a write that is not taken in this cycle and one
@@ -237,7 +241,6 @@ module mxq_sequencer (
   assign tag_offer_valid = write_pending ? tag_second_valid_q : tag_first_valid_q;
 
   // read walker
-  logic        read_transpose_q;
   logic [1:0]  read_core_q;
   logic [1:0]  read_entry_q;
   logic [4:0]  read_slot_q;
@@ -360,6 +363,7 @@ module mxq_sequencer (
   logic [3:0]  drain_row_q;
   logic        drain_done;
   logic        drain_busy;
+  logic        drain_start;
   logic [3:0]  drain_row;
 
   assign drain_done = drain_q & drain_taken_q & drain_row_q == 4'd15;
@@ -388,6 +392,49 @@ module mxq_sequencer (
   logic       walker_take;
   logic       put_take;
   logic       write_take;
+
+  // aging
+  // A drain or a bank walker instruction counts the cycles in which it asked for the bank and did
+  // not get it. Once it has waited 32 it holds back new row-major reads until it has taken its last
+  // bank cycle, so only the fills already requested still pass it. An aged walker instruction holds
+  // transposed reads as well, so that at most the two stages already requested drain before it.
+  // The counts are taken from the registered takes, to keep them off the response pins. A store
+  // row that waits for a write credit or tag does not count.
+  logic       drain_offered_q;
+  logic       bank_offered_q;
+  logic [5:0] drain_age_q;
+  logic [5:0] bank_age_q;
+  logic       bank_needs;
+  logic       drain_aged;
+  logic       bank_aged;
+
+  assign bank_needs = bank_zero | ~bank_transpose | bank_phase == PHASE_READ;
+  assign drain_aged = drain_busy & drain_age_q[5];
+  assign bank_aged  = bank_busy & bank_needs & ~bank_commit & bank_age_q[5];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain_offered_q <= 1'b0;
+      bank_offered_q  <= 1'b0;
+      drain_age_q     <= '0;
+      bank_age_q      <= '0;
+      hold_reads_q    <= 1'b0;
+      hold_all_q      <= 1'b0;
+    end else begin
+      drain_offered_q <= drain_busy;
+      bank_offered_q  <= bank_want;
+      if (drain_start)
+        drain_age_q <= '0;
+      else if (drain_offered_q && !drain_taken_q && !drain_age_q[5])
+        drain_age_q <= drain_age_q + 6'd1;
+      if (bank_commit)
+        bank_age_q <= '0;
+      else if (bank_offered_q && !walker_taken_q && !bank_age_q[5])
+        bank_age_q <= bank_age_q + 6'd1;
+      hold_reads_q <= drain_aged | bank_aged;
+      hold_all_q   <= bank_aged;
+    end
+  end
 
   assign candidate = drain_busy | bank_want;
 
@@ -611,7 +658,6 @@ module mxq_sequencer (
   end
 
   // tracker update
-  logic       drain_start;
   logic [1:0] drain_start_track;
   logic       track_allocate;
 
@@ -920,6 +966,17 @@ module mxq_sequencer (
   end
 
   // events and errors
+  // Nothing can be outstanding before the first credit after reset, so a response until then is
+  // an old one that the L2 was still draining. It is dropped without an error.
+  logic credit_seen_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      credit_seen_q <= 1'b0;
+    else if (credit_pulse)
+      credit_seen_q <= 1'b1;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ev_l2_read     <= 1'b0;
@@ -930,7 +987,7 @@ module mxq_sequencer (
       ev_l2_read     <= response_read_hit_q;
       ev_l2_write    <= write_stage_valid_q[3];
       err_l2         <= response_hit & response_error_q;
-      err_unexpected <= response_q & ~response_hit;
+      err_unexpected <= response_q & ~response_hit & credit_seen_q;
     end
   end
 
@@ -942,11 +999,36 @@ module mxq_sequencer (
     err_id   <= response_id_q;
   end
 
+  // waits of the current drain and bank walker instruction
+  // A drain waits at most 32 cycles, and then 34 for the fills of the reads sent until the hold
+  // acts. A walker instruction can also lose 32 cycles to the drains of the two stages.
+  logic [7:0] drain_waits_q;
+  logic [7:0] bank_waits_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain_waits_q <= '0;
+      bank_waits_q  <= '0;
+    end else begin
+      if (drain_start)
+        drain_waits_q <= '0;
+      else if (drain_offered_q && !drain_taken_q)
+        drain_waits_q <= drain_waits_q + 8'd1;
+      if (bank_commit)
+        bank_waits_q <= '0;
+      else if (bank_offered_q && !walker_taken_q)
+        bank_waits_q <= bank_waits_q + 8'd1;
+    end
+  end
+
+  drain_bound: assert property (@(posedge clk) disable iff (!rst_n || !check_enable) drain_waits_q <= 8'd66);
+  bank_bound: assert property (@(posedge clk) disable iff (!rst_n || !check_enable) bank_waits_q <= 8'd98);
+
   // A credit pulse beyond the 32 that the L2 may grant would wrap the count.
-  credit_limit: assert property (@(posedge clk) disable iff (!rst_n) credits_q <= 6'd32);
+  credit_limit: assert property (@(posedge clk) disable iff (!rst_n || !check_enable) credits_q <= 6'd32);
 
   // A tag taken twice would lose the first write's acknowledgement.
-  tag_unique: assert property (@(posedge clk) disable iff (!rst_n)
+  tag_unique: assert property (@(posedge clk) disable iff (!rst_n || !check_enable)
                                !write_pending || !tag_valid_q[write_stage_tag_q[0]]);
 
 endmodule

@@ -265,16 +265,26 @@ module mxq_slice #(
       eng_rdata_valid <= lane_read_p;
   end
 
+  // The state before the first reset is arbitrary, so the checks below start only after an edge
+  // at which the slice and the top's clk domain were both in reset. Nothing but the checks reads
+  // this flop, so synthesis removes it.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n && !rst_n)
+      checks_on <= 1'b1;
+  end
+
   // The top schedules the access side around accepted lane accesses and
   // never asks for a bank read and a column put that meet on acc_rdata.
   for (genvar b = 0; b < 2; b++) begin : g_bank_check
-    one_user: assert property (@(posedge clk) disable iff (!reset_n) !(access_bank[b] && lane_bank[b]));
+    one_user: assert property (@(posedge clk) disable iff (!reset_n || !checks_on) !(access_bank[b] && lane_bank[b]));
   end
 
   for (genvar s = 0; s < TRANSPOSE_STAGES; s++) begin : g_stage_check
-    one_writer: assert property (@(posedge clk) disable iff (!reset_n) !(column_write[s] && row_write[s]));
+    one_writer: assert property (@(posedge clk) disable iff (!reset_n || !checks_on) !(column_write[s] && row_write[s]));
   end
 
-  one_output: assert property (@(posedge clk) disable iff (!reset_n) !(read_p && put_p));
+  one_output: assert property (@(posedge clk) disable iff (!reset_n || !checks_on) !(read_p && put_p));
 
 endmodule

@@ -105,6 +105,8 @@ module mxq_tb;
   logic [2:0]   eng_inject_id;
   logic         eng_first_arm;
   logic [8:0]   eng_first_row;
+  logic         l2_late;
+  logic [23:0]  l2_late_arg;
   logic [3:0]   at_barrier;
   logic [3:0]   finished;
   logic         reset_request;
@@ -203,6 +205,10 @@ module mxq_tb;
     .line_touched      (l2.touched),
     .line_first_read   (l2.first_read),
     .line_last_write   (l2.last_write),
+    .slot_read_request (l2.slot_read_request),
+    .tag_done          (engine.tag_done),
+    .slot_last_answer  (l2.slot_last_answer),
+    .tag_received      (engine.tag_received),
     .eng_hold          (eng_hold),
     .l2_hold           (l2_hold),
     .l2_quick          (l2_quick),
@@ -214,6 +220,8 @@ module mxq_tb;
     .eng_inject_id     (eng_inject_id),
     .eng_first_arm     (eng_first_arm),
     .eng_first_row     (eng_first_row),
+    .l2_late           (l2_late),
+    .l2_late_arg       (l2_late_arg),
     .at_barrier        (at_barrier),
     .finished          (finished),
     .barrier_go        (barrier_go),
@@ -248,7 +256,9 @@ module mxq_tb;
     .dup_arm       (l2_dup),
     .touch_clear   (touch_clear),
     .inject        (l2_inject),
-    .inject_arg    (l2_inject_arg)
+    .inject_arg    (l2_inject_arg),
+    .late_arm      (l2_late),
+    .late_arg      (l2_late_arg)
   );
 
   mxq_tb_engine engine (
@@ -493,10 +503,13 @@ module mxq_tb;
           begin
             logic [31:0] data;
             logic error;
-            repeat (3) @(posedge hclk);
-            ahb.read(REG_ERROR_STATUS, data, error);
-            if (!error)
-              fail("register read while the clk domain is in reset: no ERROR response");
+            // a reset shorter than the register read's start is not long enough to test it
+            if (reset_cycles >= 8) begin
+              repeat (3) @(posedge hclk);
+              ahb.read(REG_ERROR_STATUS, data, error);
+              if (!error)
+                fail("register read while the clk domain is in reset: no ERROR response");
+            end
           end
           begin
             repeat (reset_cycles) @(posedge clk);
@@ -952,6 +965,19 @@ module mxq_tb;
                  row_start_cycle, row_end_cycle, twindow_start_cycle, twindow_end_cycle);
       end
     end
+
+    // accumulation chain: how much of the time from its first operation to its last the engine works
+    if (test == "workload") begin
+      if (engine.chain_first < 0 || engine.chain_last <= engine.chain_first)
+        fail("accumulation chain not seen");
+      else
+        $display("CHECK chain: engine holds an operation in %0.1f%% and its lanes are busy in %0.1f%% of %0d cycles",
+                 100.0 * real'(engine.chain_busy_at_last) / real'(engine.chain_last - engine.chain_first),
+                 100.0 * real'(engine.chain_accesses_at_last - engine.chain_accesses_at_first) /
+                 real'(4 * (engine.chain_last - engine.chain_first)), engine.chain_last - engine.chain_first);
+    end
+    if (engine.stale_writes)
+      $display("CHECK engine: %0d lane writes of operations held before the reset accepted", engine.stale_accepted);
 
     errors += cores.errors + l2.errors + engine.errors + ahb.errors;
     $display("CHECK protocol: core %0d, l2 %0d, engine %0d, ahb %0d errors; %0d lane reads right after a write",

@@ -22,6 +22,10 @@ module mxq_tb_core
   input  logic         line_touched [0:1023],
   input  int           line_first_read [0:1023],
   input  int           line_last_write [0:1023],
+  input  int           slot_read_request [0:31],
+  input  int           tag_done [0:255],
+  input  int           slot_last_answer [0:31],
+  input  int           tag_received [0:255],
   output logic         eng_hold,
   output logic         l2_hold,
   output logic         l2_quick,
@@ -33,6 +37,8 @@ module mxq_tb_core
   output logic [2:0]   eng_inject_id,
   output logic         eng_first_arm,
   output logic [8:0]   eng_first_row,
+  output logic         l2_late,
+  output logic [23:0]  l2_late_arg,
   output logic [3:0]   at_barrier,
   output logic [3:0]   finished,
   input  logic         barrier_go,
@@ -55,8 +61,9 @@ module mxq_tb_core
   state_t state [0:3];
   int pc [0:3];
   int scalar_pc [0:3];
-  int mark_pc [0:3];
-  int mark_scalar_pc [0:3];
+  int sync_deadline [0:3];
+  logic restart_pending [0:3];
+  logic reset_taken;
   int command_credits [0:3];
   int scalar_credits [0:3];
   int command_quiet [0:3];
@@ -68,7 +75,6 @@ module mxq_tb_core
   int drain_left [0:3];
   int barrier_number [0:3];
   logic scalar_filling [0:3];
-  logic reset_seen;
   logic random_timing;
   logic [31:0] random_state;
   int command_turn;
@@ -91,16 +97,6 @@ module mxq_tb_core
       scalars[i] = '0;
     $readmemh({folder, "/cmd.hex"}, commands);
     $readmemh({folder, "/scalar.hex"}, scalars);
-    for (int c = 0; c < 4; c++) begin
-      mark_pc[c] = -1;
-      mark_scalar_pc[c] = -1;
-      for (int i = CMD_ENTRIES - 1; i >= 0; i--)
-        if (int'(commands[c*CMD_ENTRIES + i][159:152]) == CTRL_RESET_MARK)
-          mark_pc[c] = i;
-      for (int i = SCALAR_ENTRIES - 1; i >= 0; i--)
-        if (scalars[c*SCALAR_ENTRIES + i][81])
-          mark_scalar_pc[c] = i + 1;
-    end
     random_state = seed ^ 32'h9e3779b9;
     if (random_state == 0)
       random_state = 1;
@@ -133,6 +129,8 @@ module mxq_tb_core
     eng_inject_id = '0;
     eng_first_arm = 1'b0;
     eng_first_row = '0;
+    l2_late = 1'b0;
+    l2_late_arg = '0;
     at_barrier = '0;
     finished = '0;
     reset_request = 1'b0;
@@ -142,7 +140,7 @@ module mxq_tb_core
     twindow_end = 1'b0;
     row_window_start = -1;
     row_window_end = -1;
-    reset_seen = 1'b0;
+    reset_taken = 1'b0;
     random_timing = 1'b0;
     random_state = 32'h1;
     command_turn = 0;
@@ -155,8 +153,8 @@ module mxq_tb_core
       state[c] = FETCH;
       pc[c] = 0;
       scalar_pc[c] = 0;
-      mark_pc[c] = -1;
-      mark_scalar_pc[c] = -1;
+      sync_deadline[c] = -1;
+      restart_pending[c] = 1'b0;
       command_credits[c] = 0;
       scalar_credits[c] = 0;
       command_quiet[c] = 0;
@@ -194,25 +192,43 @@ module mxq_tb_core
     l2_inject <= 1'b0;
     eng_inject <= 1'b0;
     eng_first_arm <= 1'b0;
+    l2_late <= 1'b0;
     reset_request <= 1'b0;
     ahb_reset_request <= 1'b0;
     twindow_start <= 1'b0;
     twindow_end <= 1'b0;
 
-    // a reset of the clk domain sends every core to its restart point
-    if (in_reset && go) begin
-      reset_seen = 1'b1;
+    // A reset of the clk domain sends every core to its next restart point, the first RESET_MARK at
+    // or after its position, with the scalars that follow the matching scalar mark.
+    if (in_reset && go && !reset_taken) begin
       for (int c = 0; c < 4; c++) begin
-        if (mark_pc[c] >= 0) begin
-          pc[c] = mark_pc[c];
-          scalar_pc[c] = mark_scalar_pc[c] >= 0 ? mark_scalar_pc[c] : scalar_pc[c];
+        int mark;
+        int scalar_mark;
+        mark = -1;
+        for (int i = CMD_ENTRIES - 1; i >= pc[c]; i--)
+          if (int'(commands[c*CMD_ENTRIES + i][159:152]) == CTRL_RESET_MARK)
+            mark = i;
+        scalar_mark = -1;
+        for (int i = SCALAR_ENTRIES - 1; i >= scalar_pc[c]; i--)
+          if (scalars[c*SCALAR_ENTRIES + i][81])
+            scalar_mark = i;
+        if (mark >= 0) begin
+          pc[c] = mark;
+          if (scalar_mark >= 0)
+            scalar_pc[c] = scalar_mark + 1;
           state[c] = FETCH;
           at_barrier[c] = 1'b0;
+          restart_pending[c] = 1'b1;
+          sync_deadline[c] = -1;
         end
+      end
+    end
+    reset_taken = in_reset && go;
+    if (in_reset && go)
+      for (int c = 0; c < 4; c++) begin
         syncs_pushed[c] = syncs_done[c];
         scalar_filling[c] = 1'b0;
       end
-    end
 
     // credits and completions
     for (int c = 0; c < 4; c++) begin
@@ -369,8 +385,9 @@ module mxq_tb_core
           end
           break;
         end else if (ctrl == CTRL_RESET_MARK) begin
-          if (!reset_seen)
+          if (!restart_pending[c])
             break;
+          restart_pending[c] = 1'b0;
           state[c] = FETCH;
           pc[c]++;
         end else if (ctrl == CTRL_CHECK_NO_REQ) begin
@@ -423,6 +440,54 @@ module mxq_tb_core
           pc[c]++;
         end else if (ctrl == CTRL_TOUCH_CLEAR) begin
           touch_clear <= 1'b1;
+          pc[c]++;
+        end else if (ctrl == CTRL_L2_LATE) begin
+          l2_late <= 1'b1;
+          l2_late_arg <= 24'(arg);
+          pc[c]++;
+        end else if (ctrl == CTRL_CHECK_AHEAD) begin
+          // arg: a slot whose load's row 0 must have been requested before the eng_done of the
+          // operation tagged op[15:8]
+          read_line = arg & 31;
+          write_line = (arg >> 8) & 255;
+          if (slot_read_request[read_line] == 0 || tag_done[write_line] == 0)
+            fail($sformatf("slot %0d read or operation tag %02x done not seen", read_line, write_line));
+          else if (slot_read_request[read_line] >= tag_done[write_line])
+            fail($sformatf("load of slot %0d sent row 0 in cycle %0d, not before operation tag %02x was done (cycle %0d)",
+                           read_line, slot_read_request[read_line], write_line, tag_done[write_line]));
+          pc[c]++;
+        end else if (ctrl == CTRL_WAIT_SYNC_BY) begin
+          if (sync_deadline[c] < 0)
+            sync_deadline[c] = now + arg;
+          if (syncs_done[c] == syncs_pushed[c]) begin
+            $display("CHECK core %0d: TSYNC done %0d cycles after the wait began, limit %0d", c,
+                     now + arg - sync_deadline[c], arg);
+            sync_deadline[c] = -1;
+            pc[c]++;
+            continue;
+          end
+          if (now == sync_deadline[c])
+            fail($sformatf("core %0d: TSYNC not done %0d cycles after the wait began", c, arg));
+          break;
+        end else if (ctrl == CTRL_CHECK_WITHIN) begin
+          // arg: slot, op[15:8] of an operation that reads it, and the most cycles from the slot's
+          // last L2 answer to the operation's transfer
+          read_line = arg & 31;
+          write_line = (arg >> 5) & 255;
+          if (slot_last_answer[read_line] == 0 || tag_received[write_line] == 0)
+            fail($sformatf("slot %0d answer or operation tag %02x not seen", read_line, write_line));
+          else begin
+            $display("CHECK core %0d: operation tag %02x taken %0d cycles after the last answer for slot %0d, limit %0d",
+                     c, write_line, tag_received[write_line] - 1 - slot_last_answer[read_line], read_line, arg >> 13);
+            if (tag_received[write_line] - 1 - slot_last_answer[read_line] > (arg >> 13))
+              fail($sformatf("operation tag %02x taken %0d cycles after the last answer for slot %0d, limit %0d",
+                             write_line, tag_received[write_line] - 1 - slot_last_answer[read_line], read_line,
+                             arg >> 13));
+          end
+          pc[c]++;
+        end else if (ctrl == CTRL_CHECK_L2_BUSY) begin
+          if (l2_outstanding < arg)
+            fail($sformatf("%0d L2 requests outstanding, expected at least %0d", l2_outstanding, arg));
           pc[c]++;
         end else if (ctrl == CTRL_ENG_FIRST_READ) begin
           eng_first_arm <= 1'b1;
@@ -530,11 +595,12 @@ module mxq_tb_core
   endtask
 
   // The DUT is watched only once the first reset has acted, because a four-state or randomized
-  // start leaves its outputs unknown until then.
+  // start leaves its outputs unknown until then. The slices take the reset one edge after the top,
+  // so their outputs are known only from the fourth edge with rst_n low.
   always @(posedge clk) begin
-    if (in_reset && reset_edges < 2)
+    if (in_reset && reset_edges < 4)
       reset_edges++;
-    if (reset_edges >= 2)
+    if (reset_edges >= 4)
       cycle();
   end
 

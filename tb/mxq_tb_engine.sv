@@ -118,6 +118,28 @@ module mxq_tb_engine
   int accesses;
   int held;
 
+  // cycles in which the last operation with each value of op[15:8] was completed and taken
+  int tag_done [0:255];
+  int tag_received [0:255];
+
+  // Accumulation chains carry op[15:14] = 3. From the first of them taken to the last completed, the
+  // engine counts the cycles in which it holds an operation and the lane accesses.
+  int chain_first;
+  int chain_last;
+  int chain_busy;
+  int chain_busy_at_last;
+  int chain_accesses_at_first;
+  int chain_accesses_at_last;
+
+  // +engine_stale_writes: after eng_active rises again, every lane writes the rows of the operation
+  // it held when eng_active fell, which the engine must never do
+  logic        stale_writes;
+  logic        stale_armed;
+  logic [4:0]  stale_slot;
+  int          stale_row [0:3];
+  logic        request_stale [0:3];
+  int          stale_accepted;
+
   task automatic fail(input string message);
     errors++;
     if (errors <= 20)
@@ -138,9 +160,16 @@ module mxq_tb_engine
       random_state = 1;
     ready_random = random_timing;
     lane_random = random_timing;
+    stale_writes = $test$plusargs("engine_stale_writes");
   endtask
 
   task automatic clear_operations();
+    if (stale_writes && count > 0 && !stale_armed) begin
+      stale_armed = 1'b1;
+      stale_slot = queue_dst[head];
+      for (int k = 0; k < 4; k++)
+        stale_row[k] = 0;
+    end
     head = 0;
     count = 0;
     held = 0;
@@ -297,6 +326,20 @@ module mxq_tb_engine
     completed = 0;
     accesses = 0;
     verified = 0;
+    for (int i = 0; i < 256; i++) begin
+      tag_done[i] = 0;
+      tag_received[i] = 0;
+    end
+    chain_first = -1;
+    chain_last = -1;
+    chain_busy = 0;
+    chain_busy_at_last = 0;
+    chain_accesses_at_first = 0;
+    chain_accesses_at_last = 0;
+    stale_writes = 1'b0;
+    stale_armed = 1'b0;
+    stale_slot = '0;
+    stale_accepted = 0;
     readback = 1'b0;
     first_read = 1'b0;
     first_read_at = '0;
@@ -326,6 +369,8 @@ module mxq_tb_engine
       request_kind[k] = '0;
       request_check[k] = '0;
       request_data[k] = '0;
+      request_stale[k] = 1'b0;
+      stale_row[k] = 16;
       verify_slot[k] = '0;
       verify_row[k] = '0;
       verify_data[k] = '0;
@@ -356,6 +401,8 @@ module mxq_tb_engine
     logic [511:0] first_row;
 
     now++;
+    if (chain_first >= 0 && count > 0)
+      chain_busy++;
 
     // nothing is offered or ready while the block is inactive
     if (!eng_active && !in_reset) begin
@@ -403,6 +450,22 @@ module mxq_tb_engine
         if ($test$plusargs("trace"))
           $display("trace %0d operation id %0d dst %0d src %0d", now - 1, eng_cmd_id, eng_cmd_dst, eng_cmd_src_a);
         expect_operation(eng_cmd_op, eng_cmd_dst, eng_cmd_src_a, eng_cmd_src_b, eng_cmd_scalar);
+        tag_received[eng_cmd_op[15:8]] = now;
+        if (eng_cmd_op[15:14] == 2'b11 && chain_first < 0) begin
+          chain_first = now;
+          chain_accesses_at_first = accesses;
+        end
+        // Two operations that the engine holds at once never share a slot that one of them writes:
+        // a writer of a slot waits for its readers and for the writer before it, including the
+        // operation before it in an accumulation chain.
+        for (int i = 0; i < count; i++) begin
+          q = (head + i) % 8;
+          if (queue_dst[q] == eng_cmd_dst || (eng_cmd_op[0] && queue_dst[q] == eng_cmd_src_a) ||
+              (eng_cmd_op[1] && queue_dst[q] == eng_cmd_src_b) || (queue_op[q][0] && queue_src_a[q] == eng_cmd_dst) ||
+              (queue_op[q][1] && queue_src_b[q] == eng_cmd_dst))
+            fail($sformatf("operation op %04x dst %0d taken while operation op %04x dst %0d, which shares a slot that one of them writes, is held",
+                           eng_cmd_op, eng_cmd_dst, queue_op[q], queue_dst[q]));
+        end
         if (count == 8)
           fail("a ninth operation taken");
         else if (held_id[eng_cmd_id])
@@ -476,7 +539,10 @@ module mxq_tb_engine
       // acceptance of the request presented in the last cycle
       bank = int'(request_slot[k][0]);
       accepted = request_valid[k] && eng_row_ready[2*k + bank];
-      if (accepted) begin
+      if (accepted && request_stale[k]) begin
+        stale_accepted++;
+        stale_row[k]++;
+      end else if (accepted) begin
         accesses++;
         if (!request_write[k]) begin
           pipe_valid[k][1] = 1'b1;
@@ -510,7 +576,18 @@ module mxq_tb_engine
 
       // next request: read-back, the first read after a reset, then the lane's operation
       request_valid[k] = 1'b0;
-      if (readback) begin
+      request_stale[k] = 1'b0;
+      if (eng_active && stale_armed && stale_row[k] < 16) begin
+        request_valid[k] = 1'b1;
+        request_write[k] = 1'b1;
+        request_stale[k] = 1'b1;
+        request_kind[k] = KIND_A;
+        request_slot[k] = stale_slot;
+        request_row[k] = 4'(stale_row[k]);
+        if (stale_row[k] == 0)
+          $display("engine: lane %0d writes slot %0d, the dst of an operation held before the reset", k,
+                   stale_slot);
+      end else if (readback) begin
         while (check_pointer[k] < 512 && !tile_expect[check_pointer[k]][32])
           check_pointer[k]++;
         if (check_pointer[k] < 512) begin
@@ -563,7 +640,8 @@ module mxq_tb_engine
       eng_row_write[k] <= request_write[k];
       eng_row_slot[5*k +: 5] <= request_slot[k];
       eng_row_index[4*k +: 4] <= request_row[k];
-      request_data[k] = request_valid[k] && request_write[k] ? result(k, lane_position[k], int'(request_row[k])) :
+      request_data[k] = request_stale[k] ? {4{32'hDEAD_0000 | 32'(now)}} :
+                        request_valid[k] && request_write[k] ? result(k, lane_position[k], int'(request_row[k])) :
                                                                128'd0;
       eng_wdata[128*k +: 128] <= request_data[k];
     end
@@ -591,6 +669,12 @@ module mxq_tb_engine
       else begin
         eng_done_valid <= 1'b1;
         eng_done_id <= queue_id[head];
+        tag_done[queue_op[head][15:8]] = now;
+        if (queue_op[head][15:14] == 2'b11) begin
+          chain_last = now;
+          chain_busy_at_last = chain_busy;
+          chain_accesses_at_last = accesses;
+        end
         if ($test$plusargs("trace"))
           $display("trace %0d done id %0d", now, queue_id[head]);
         held_id[queue_id[head]] = 1'b0;
@@ -606,11 +690,12 @@ module mxq_tb_engine
   endtask
 
   // The DUT is watched only once the first reset has acted, because a four-state or randomized
-  // start leaves its outputs unknown until then.
+  // start leaves its outputs unknown until then. The slices take the reset one edge after the top,
+  // so their outputs are known only from the fourth edge with rst_n low.
   always @(posedge clk) begin
-    if (in_reset && reset_edges < 2)
+    if (in_reset && reset_edges < 4)
       reset_edges++;
-    if (reset_edges >= 2)
+    if (reset_edges >= 4)
       cycle();
   end
 

@@ -24,7 +24,9 @@ module mxq_tb_l2
   input  logic         dup_arm,
   input  logic         touch_clear,
   input  logic         inject,
-  input  logic [11:0]  inject_arg
+  input  logic [11:0]  inject_arg,
+  input  logic         late_arm,
+  input  logic [23:0]  late_arg
 );
 
   localparam int PENDING = 64;
@@ -37,6 +39,8 @@ module mxq_tb_l2
   int           first_read [0:1023];
   int           last_write [0:1023];
   int           last_time [0:1023];
+  int           slot_read_request [0:31];
+  int           slot_last_answer [0:31];
 
   // requests waiting for their answer
   logic         pending_valid [0:PENDING-1];
@@ -76,6 +80,14 @@ module mxq_tb_l2
   logic fill_check2_valid;
   logic fill_check2_bank;
   logic trace;
+
+  // answers to requests from before a reset, held until l2_active has been high for late_delay
+  // cycles and then sent one per late_gap cycles
+  logic late;
+  int late_delay;
+  int late_gap;
+  int active_cycles;
+  int since_stale;
 
   task automatic fail(input string message);
     errors++;
@@ -162,6 +174,15 @@ module mxq_tb_l2
     fill_check2_valid = 1'b0;
     fill_check2_bank = 1'b0;
     trace = 1'b0;
+    late = 1'b0;
+    late_delay = 0;
+    late_gap = 0;
+    active_cycles = 0;
+    since_stale = 0;
+    for (int s = 0; s < 32; s++) begin
+      slot_read_request[s] = 0;
+      slot_last_answer[s] = 0;
+    end
     random_state = 32'h1;
     clear_owned();
     for (int c = 0; c < 4; c++)
@@ -187,6 +208,7 @@ module mxq_tb_l2
     logic [15:0] flags;
     logic [511:0] data;
     logic sent_read;
+    logic sent_stale;
     int owner;
 
     now++;
@@ -232,6 +254,13 @@ module mxq_tb_l2
       inject_pending = 1'b1;
       inject_value = inject_arg;
     end
+    if (late_arm) begin
+      late = 1'b1;
+      late_delay = int'(late_arg[11:0]);
+      late_gap = int'(late_arg[23:12]);
+    end
+    active_cycles = l2_active ? active_cycles + 1 : 0;
+    since_stale++;
 
     // the partner clears its credits and ids while l2_active is low
     if (!l2_active) begin
@@ -277,6 +306,8 @@ module mxq_tb_l2
       end else begin
         if (l2_req_id[10])
           fail($sformatf("read request with id %03x", l2_req_id));
+        if (l2_req_id[3:0] == 0)
+          slot_read_request[l2_req_id[8:4]] = now;
         data = written[index] ? memory[index] : line_data(l2_req_addr);
       end
       for (int p = 0; p < PENDING; p++)
@@ -287,6 +318,8 @@ module mxq_tb_l2
         latency = 32;
       if (flags[4])
         latency = 16;
+      if (flags[6])
+        latency = 20;
       if (quick) begin
         latency = 1;
         quick = 1'b0;
@@ -318,10 +351,12 @@ module mxq_tb_l2
     pick = -1;
     if (!hold) begin
       for (int p = 0; p < PENDING; p++)
-        if (pending_valid[p] && pending_time[p] <= now && (pick < 0 || pending_time[p] < pending_time[pick]))
+        if (pending_valid[p] && pending_time[p] <= now && (pick < 0 || pending_time[p] < pending_time[pick]) &&
+            !(late && pending_stale[p] && (!l2_active || active_cycles < late_delay || since_stale < late_gap)))
           pick = p;
     end
     sent_read = 1'b0;
+    sent_stale = 1'b0;
     if (pick >= 0) begin
       l2_rsp_valid <= 1'b1;
       l2_rsp_write <= pending_write[pick];
@@ -331,13 +366,18 @@ module mxq_tb_l2
       pending_valid[pick] = 1'b0;
       if (pending_error[pick])
         last_special_id = pending_id[pick];
-      if (pending_stale[pick])
+      if (pending_stale[pick]) begin
         stale_count--;
-      else begin
+        since_stale = 0;
+        sent_stale = 1'b1;
+        if (trace)
+          $display("trace %0d stale answer id %03x, l2_active %0d", now, pending_id[pick], l2_active);
+      end else begin
         outstanding--;
         owner = int'(pending_owner[pick]);
         if (!pending_write[pick]) begin
           read_beats++;
+          slot_last_answer[pending_id[pick][8:4]] = now;
           if (pending_id[pick][9])
             transposed_beats++;
           else begin
@@ -379,8 +419,9 @@ module mxq_tb_l2
       l2_rsp_error <= 1'b0;
     end
 
-    // credits: only while active, not held, and with no answer to a request from before a reset
-    if (l2_active && !in_reset && !hold && stale_count == 0 && mxq_credits + outstanding < 32) begin
+    // Credits: only while active, not held, and with no answer to a request from before a reset
+    // outstanding. The last such answer and the first credit never share a cycle at the pins.
+    if (l2_active && !in_reset && !hold && stale_count == 0 && !sent_stale && mxq_credits + outstanding < 32) begin
       l2_req_credit <= 1'b1;
       mxq_credits++;
     end else
@@ -388,11 +429,12 @@ module mxq_tb_l2
   endtask
 
   // The DUT is watched only once the first reset has acted, because a four-state or randomized
-  // start leaves its outputs unknown until then.
+  // start leaves its outputs unknown until then. The slices take the reset one edge after the top,
+  // so their outputs are known only from the fourth edge with rst_n low.
   always @(posedge clk) begin
-    if (in_reset && reset_edges < 2)
+    if (in_reset && reset_edges < 4)
       reset_edges++;
-    if (reset_edges >= 2)
+    if (reset_edges >= 4)
       cycle();
   end
 

@@ -35,6 +35,11 @@ package mxq_tb_pkg;
   localparam int CTRL_CHECK_REQ      = 29;
   localparam int CTRL_CHECK_ORDER    = 30;
   localparam int CTRL_CHECK_CREDITS  = 31;
+  localparam int CTRL_L2_LATE        = 32;
+  localparam int CTRL_CHECK_AHEAD    = 33;
+  localparam int CTRL_WAIT_SYNC_BY   = 34;
+  localparam int CTRL_CHECK_L2_BUSY  = 35;
+  localparam int CTRL_CHECK_WITHIN   = 36;
 
   // L2 line flags
   localparam int LINE_VALID       = 1;
@@ -43,6 +48,7 @@ package mxq_tb_pkg;
   localparam int LINE_SLOW        = 8;
   localparam int LINE_FAST        = 16;
   localparam int LINE_CHECK       = 32;
+  localparam int LINE_STEADY      = 64;
 
   // file sizes
   localparam int CMD_ENTRIES    = 512;

@@ -22,6 +22,7 @@ LANES = {
         ("reference model tests", "make model-test"),
         ("top function sign-off", "make signoff-function-top"),
         ("slice function sign-off", "make signoff-function-slice"),
+        ("bench stops an engine that writes after a reset", "make bench-bad-engine"),
     ],
 }
 
