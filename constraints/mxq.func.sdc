@@ -62,11 +62,29 @@ set_output_delay {*}$host_outside -max 1250 [get_ports -filter "direction == out
 set_output_delay {*}$host_outside -min 0 [get_ports -filter "direction == output" ahb_*]
 
 # scan
-set test_inputs [get_ports {scan_en scan_mode scan_in*}]
-set_input_delay {*}$outside -max 600 $test_inputs
-set_input_delay {*}$outside -min 0 $test_inputs
-set_output_delay {*}$outside -max 600 [get_ports scan_out*]
-set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+# The chain ports keep the 600 ps of other ports in this mode, which is tighter than shift's 4 ns,
+# so the flow repairs them here for both modes. Chains 0 to 19 run on clk, chain 20 on hclk.
+set clock_scan_in {}
+set clock_scan_out {}
+for {set chain 0} {$chain < 20} {incr chain} {
+  lappend clock_scan_in "scan_in\[$chain\]"
+  lappend clock_scan_out "scan_out\[$chain\]"
+}
+set_input_delay {*}$outside -max 600 [get_ports $clock_scan_in]
+set_input_delay {*}$outside -min 0 [get_ports $clock_scan_in]
+set_output_delay {*}$outside -max 600 [get_ports $clock_scan_out]
+set_output_delay {*}$outside -min 0 [get_ports $clock_scan_out]
+set_input_delay {*}$host_outside -max 600 [get_ports {scan_in[20]}]
+set_input_delay {*}$host_outside -min 0 [get_ports {scan_in[20]}]
+set_output_delay {*}$host_outside -max 600 [get_ports {scan_out[20]}]
+set_output_delay {*}$host_outside -min 0 [get_ports {scan_out[20]}]
+# Sign-off holds scan_en and scan_mode by case analysis in every mode, so no path starts at them.
+# The flow leaves them free without an input delay, which keeps the scan enable tree (about 12,000
+# pins) out of setup repair at the functional period, while repair_design still sizes it.
+if {![info exists ::env(MXQ_FLOW_FREE_SCAN)]} {
+  set_input_delay {*}$outside -max 600 [get_ports {scan_en scan_mode}]
+  set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_mode}]
+}
 
 # resets
 # rst_n and hresetn are asynchronous and each enters reset synchronizers in both domains, so they

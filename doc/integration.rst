@@ -9,7 +9,7 @@ in the interface specification, and the derivations behind the figures here are 
 Outline and pins
 ----------------
 
-The outline is 490 x 160 um (first estimate, set from the first synthesis and fixed at RTL freeze).
+The outline is 540.0 x 195.48 um, fixed at RTL freeze.
 The block uses every layer up to M9. Signals route on M1 to M7, and M8 and M9 carry the block's grid,
 so nothing of the chip's may be routed over it. Pins on the north and south edges are on M5, and pins
 on the west edge on M4. The east edge has no pins.
@@ -17,35 +17,36 @@ on the west edge on M4. The east edge has no pins.
 ============ ===================================================================================
 edge         pins
 ============ ===================================================================================
-north        core queues (``cq_*``) in the west half, and L2 (``l2_*``) with the data bits of
-             each 128-bit band above the slice that owns it
+north        core queues (``cq_*``) in the west half; L2 (``l2_*``) with the data bits of each
+             128-bit band above the slice that owns it; ``clk`` above the channel between slices
+             1 and 2; scan chains 4k to 4k+3 (``scan_in``, ``scan_out``) above slice ``k``
 south        engine lanes, lane ``k`` in line with slice ``k``, and engine commands
              (``eng_cmd_*``, ``eng_done_*``, ``eng_active``) in the three channels
-west         ``clk``, ``hclk``, ``rst_n``, ``hresetn``, the AHB-Lite port, ``scan_en``,
-             ``scan_mode``, ``scan_in``, ``scan_out``
+west         ``hclk``, ``rst_n``, ``hresetn``, the AHB-Lite port, ``scan_en``, ``scan_mode``,
+             and scan chains 16 to 20
 ============ ===================================================================================
 
-The slices are 110.16 um wide with 12 um channels between them (first estimate), which puts the lanes
-and channels at these x ranges from the block's west edge. The engine's lane ``k`` should face its
+The slices are 124.74 um wide with channels of about 10.8 um between them, which puts the lanes and
+channels at these x ranges from the block's west edge (as placed in the top's layout). The engine's lane ``k`` should face its
 range.
 
 ============ ==================
 item         x (um)
 ============ ==================
-lane 0       6.68 to 116.84
-channel      116.84 to 128.84
-lane 1       128.84 to 239.00
-channel      239.00 to 251.00
-lane 2       251.00 to 361.16
-channel      361.16 to 373.16
-lane 3       373.16 to 483.32
+lane 0       4.32 to 129.06
+channel      129.06 to 139.82
+lane 1       139.82 to 264.56
+channel      264.56 to 275.47
+lane 2       275.47 to 400.21
+channel      400.21 to 410.98
+lane 3       410.98 to 535.72
 ============ ==================
 
 Clocks
 ------
 
-``clk`` (900 MHz) and ``hclk`` (400 MHz, asynchronous to ``clk``) enter on the west edge, ``clk`` at the
-height of the north strip. Inside the block the insertion delay to every register and macro clock pin is
+``clk`` (900 MHz) enters in the middle of the north edge and ``hclk`` (400 MHz, asynchronous to
+``clk``) on the west edge. Inside the block the insertion delay to every register and macro clock pin is
 at most 595 ps and the skew at most 100 ps. The cluster's and the engine's clock trees are built to the
 same insertion, so the registers on both sides of an interface are clocked together within the skew.
 The port budgets below rely on this. In scan shift both clocks run at 100 MHz.
@@ -91,9 +92,10 @@ partner      signal       the partner must
 cores        cq_active    clear its command and scalar credits while it is low, and push only
                           while it is high and a credit is held
 L2           l2_active    clear its request credits and ids while it is low, and return credits only
-                          once no response to an earlier request is outstanding
-engine       eng_active   clear its operation ids while it is low, and send no ``eng_done`` for an
-                          operation received before it fell
+                          once no response to an earlier request is outstanding; responses that
+                          arrive before the first credit are dropped without an error
+engine       eng_active   cancel every operation it holds when it falls, and send no lane access and
+                          no ``eng_done`` for those operations after it rises
 AHB master   none         accept an ERROR response for any access while the clk domain is in reset
                           and for an access cut short by ``hresetn``
 ============ ============ ===========================================================================
@@ -105,9 +107,8 @@ Power
 
 We assume power bumps on M9 in a regular array at 50 um pitch per rail over the block. Signoff's IR
 check takes them as ``power.sources`` in the top's configuration, each on the nearest M9 stripe of its
-net. Over 490 x 160 um that is 10 columns and 3 rows per rail, VDD at x = 12.5 + 50i and VSS at
-x = 37.5 + 50i (i = 0 to 9), both at y = 30, 80 and 130 um. No point of the block is then further than
-48 um from a bump of each rail (at the corners, and 35 um inside the array). A chip with a coarser or
+net. Over 540.0 x 195.48 um that is 11 columns and 4 rows per rail, VDD at x = 12.5 + 50i and VSS at
+x = 37.5 + 50i (i = 0 to 10), both at y = 25, 75, 125 and 175 um. A chip with a coarser or
 shifted bump array must tell us, because the IR margins rest on this.
 
 The static drop limit is 3% per rail at the typical corner (0.70 V), 21 mV from the bumps to the cells,

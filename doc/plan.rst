@@ -215,7 +215,7 @@ clock     ``func``  ``shift``  sinks
 ``hclk``  2.5 ns    10 ns      ``mxq_ahb`` and its synchronizers
 ========= ========= ========== ========================================================
 
-Both clocks enter on the west edge. The only crossing is the register handshake. The hclk side
+``clk`` enters in the middle of the north edge and ``hclk`` on the west edge. The only crossing is the register handshake. The hclk side
 registers the address, control and write data, then flips a request toggle. The clk side passes the
 toggle through ``mxq_sync``, does the access on the toggle's edge, loads the read data into a holding
 register and flips an acknowledge toggle, which goes back through ``mxq_sync`` to end the transfer
@@ -297,7 +297,9 @@ L2 pins                             north edge, with the data bits above the sli
                                     the sequencer
 engine lane pins                    south edge, lane ``k`` in line with slice ``k``'s pins
 engine command pins                 south edge, spread over the three channels
-AHB, clocks, resets, scan           west edge
+``clk``                             north edge, above the channel between slices 1 and 2
+scan chains of slice ``k``          north edge, above slice ``k``
+AHB, ``hclk``, resets, test         west edge, with the top's own scan chains
 =================================== ===========================================================
 
 Inside a slice the four macros stand in two columns at the east and west edges, bank 0 in the west
@@ -375,23 +377,29 @@ block north, above each slice    256     128 ``l2_req_wdata`` and 128 ``l2_rsp_r
 block south, each lane           270     the slice's 268 in line with it, plus 2 ``eng_row_ready``
 block south, channels            105     35 per channel get 7.1 of a channel's 12 / 0.048 = 250 tracks
                                          each (2.4 if all were in one channel)
-block west                       134     88 AHB-Lite pins and 46 clock, reset and scan pins
-                                         on 160 / 0.048 = 3,333 M4 tracks
+block west                       101     88 AHB-Lite pins, and ``hclk``, the resets, the test
+                                         controls and the top's own scan chains
 ================================ ======= ================================================================
 
 The north edge also carries the 212 core queue pins in its west half and the 71 L2 request and control
-pins near the sequencer. In all the block has 1,307 pins north, 1,185 south and 134 west.
+pins near the sequencer. In all the block has 1,340 pins north, 1,185 south and 101 west, after
+``clk`` and the slices' 32 scan pins moved to the north edge. ``clk`` moved for the insertion delay
+(Clock insertion), and the scan pins because slice 3's missed the functional port budget by up to
+94 ps over 420 um of wire from the west edge (mxq-cts-4).
 
 Clock insertion
 ~~~~~~~~~~~~~~~
 
 Insertion at every register and macro clock pin of both levels must stay under 595 ps, with skew
-under 100 ps, measured flat. The clk pin is on the west edge at the middle of the strip (y = 110.16 +
-49.84 / 2 = 135.08 um). The trunk runs east along the strip to its centre (245 um), splits to two
-branch points at the middle of each pair of slices (122.16 um further), splits again to the four slice
-taps (61.08 um) and drops 24.92 um to each slice clock pin. Every slice pin is then at 245 + 122.16 +
-61.08 + 24.92 = 453.16 um of wire from the clock pin, so the four taps are balanced by construction. The
-top's own sinks are taken from the trunk and balanced to the same arrival.
+under 100 ps, measured flat. A slice adds about 220 to 250 ps of its own behind its clock pin
+(mxq_slice-cts-3), so the top must bring the clock to the four slice pins within about 320 ps. The
+first layout had the clk pin on the west edge, 453 um of trunk from slice 3's pin, and its estimated
+arrivals came to 686 to 725 ps (mxq-cts-4). The pin therefore stands in the middle of the north edge,
+above the channel between slices 1 and 2. From there the trunk runs along the strip to the midpoints
+of slices 0 and 1 and of slices 2 and 3, about 135 um each way, and splits to a tap above each slice's
+clock pin, so every tap is about 200 um of wire from the pin and the four are balanced by
+construction. The top's own sinks hang on taps of the same trunk and are balanced to the slices'
+registers within the skew.
 
 The plan's estimates for the wire delay, repeaters included, at SS are 0.72 to 0.82 ps/um for a plain
 repeated line on the platform's clock wire model (51.4 ohm/um, 0.145 fF/um) and 0.40 to 0.43 ps/um for
@@ -488,7 +496,7 @@ Sizes from the first synthesis
 ------------------------------
 
 The measured figures come from the synthesis and floorplan of the runs named in the table (records
-in runs/). The outlines are set from them and are fixed at RTL freeze, which has not been declared.
+in runs/). The outlines are set from them and are fixed at RTL freeze (below).
 
 =============================================== ==================== ====================== ==================
 figure                                          first estimate       measured               run
@@ -518,3 +526,31 @@ the estimate did not count in full. The die grew with the slices, and its north 
 because the store beats and the response beat cross it (design review R9), which brings the block to
 2.76:1 rather than 3:1. The top's synthesized netlist stays within the 1.5 times of its
 limit file's 34,000 cells that sign-off allows.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that brought in the accumulation chains and the aged bank accesses
+(design review R12 and R15). From there on an RTL change needs a reason from a timing or sign-off
+report, a review or a failing test, and its commit names that reason. The outlines are fixed with
+the freeze, and the flow, the pins inside them and the grid may still change.
+
+======================= ======================= ===================================================
+item                    fixed at                from
+======================= ======================= ===================================================
+slice outline           124.74 x 124.74 um      53% utilization at the start, macros counted
+channels                10.8 um (10.76 to       the plan's limit of 12 um, less the slices' grid
+                        10.91 as placed)        steps
+row of slices           531.36 um               4 x 124.74 + 3 x 10.8
+die outline             540.0 x 195.48 um       the row with 4.32 um at each end; the slice and
+                                                the north strip of 70.74 um
+die area                105,559 um\ :sup:`2`    540.0 x 195.48
+======================= ======================= ===================================================
+
+The slice's side comes from its area after the scan swap. Its four macros take 2,809
+um\ :sup:`2` and its standard cells about 5,180 um\ :sup:`2`, so the two fill 53% of a core of
+122.58 x 122.58 = 15,026 um\ :sup:`2`, and the 1.08 um ring around the core makes the outline a
+124.74 um square (mxq_slice-place-4). The die then follows from the row of slices and the strip.
+The strip is sized by its wiring, as the first estimate explains, and grew from 49.84 to 70.74 um for
+the store and response beats (design review R9).
+

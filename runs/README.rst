@@ -25,6 +25,18 @@ mxq_slice-eco-1     ECO,         n/a       n/a      n/a       n/a       n/a    n
 mxq_slice-final-1   final, GDS,  +61.4     0.0      +2.4      0         2      5,491
                     views,
                     sign-off
+mxq_slice-place-4   placement    +142.2    0.0      -6.2      0.19      n/a    5,178
+mxq_slice-place-5   placement    +176.2    0.0      -6.3      0.20      n/a    5,150
+mxq_slice-cts-2     clock tree   +120.1    0.0      +21.9     n/a       n/a    5,961
+mxq_slice-cts-3     clock tree   +163.9    0.0      +19.7     n/a       n/a    5,809
+mxq_slice-route-2   global       +50.0     0.0      +19.5     0         0      5,820
+                    route,
+                    detailed
+                    route
+mxq_slice-eco-2     ECO          n/a       n/a      n/a       n/a       0      5,820
+mxq_slice-final-2   final, GDS,  +98.4     0.0      +12.8     0         0      5,820
+                    views,
+                    sign-off
 mxq-place-1         global       n/a       n/a      n/a       n/a       n/a    n/a
                     placement,
                     stopped
@@ -48,4 +60,22 @@ mxq-place-8         placement    -92.9     -466     -13.7     0.10      n/a    7
 mxq-cts-1           clock tree   -368.4    n/a      n/a       n/a       n/a    n/a
                     repair,
                     stopped
+mxq-place-9         placement    -100.4    -815     -13.6     0.10      n/a    7,331
+mxq-cts-2           clock tree   -197.0    n/a      n/a       n/a       n/a    n/a
+                    repair,
+                    stopped
+mxq-cts-3           clock tree   -79.8     -752     -141.9    n/a       n/a    n/a
+                    hold repair,
+                    stopped
+mxq-cts-4           clock tree   -81.0     -465     -31.0     n/a       n/a    n/a
+                    hold repair,
+                    failed
+mxq-cts-5           clock tree   -94.2     n/a      n/a       n/a       n/a    n/a
+                    repair,
+                    stopped
+mxq-place-10        placement    -62.4     -567     -13.6     0.10      n/a    7,593
+mxq-cts-6           clock tree   +20.3     0.0      -39.6     n/a       n/a    n/a
+                    hold repair,
+                    stopped
+mxq-cts-7           clock tree   +12.2     0.0      -39.7     n/a       n/a    8,695
 ==================  ===========  ========  =======  ========  ========  =====  ==========

@@ -6,9 +6,8 @@
 
 set block [ord::get_db_block]
 set strip [ord::microns_to_dbu 10.0]
-set core [$block getCoreArea]
 
-# the cell that buffer_ports put on the other outputs, for the scan_out ports
+# the cell that buffer_ports put on the other outputs, for the scan ports
 set port_buffer NULL
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -30,6 +29,18 @@ proc port_net {block name} {
     $bterm connect $net
   }
   return $net
+}
+
+# a buffer of the port's own, at its pin
+proc port_buffer {block master bterm name} {
+  set core [$block getCoreArea]
+  set buffer [odb::dbInst_create $block $master $name]
+  set pin [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
 }
 
 proc output_net {block inst} {
@@ -79,8 +90,19 @@ dict for {clock bits} $domains {
     set order [lsort -integer -index 1 $order]
 
     # scan_in, through every flop, to scan_out
+    # Every switching port has a buffer of its own. buffer_ports ran while scan_in had no load
+    # and scan_out was tied, so both get theirs here, and any other load of scan_in moves
+    # behind the buffer too.
     set bit [lindex $bits $chain]
-    set previous [port_net $block "scan_in\[$bit\]"]
+    set port [port_net $block "scan_in\[$bit\]"]
+    set previous [odb::dbNet_create $block "scan_in_${bit}_buffered"]
+    foreach iterm [$port getITerms] {
+      $iterm disconnect
+      $iterm connect $previous
+    }
+    set buffer [port_buffer $block $port_buffer [$block findBTerm "scan_in\[$bit\]"] "scan_in_buffer_$bit"]
+    [$buffer findITerm A] connect $port
+    [$buffer findITerm Y] connect $previous
     foreach entry $order {
       set inst [lindex $entry 0]
       set si [$inst findITerm SI]
@@ -98,18 +120,11 @@ dict for {clock bits} $domains {
       if {[llength [$tied getITerms]] == 0} { odb::dbNet_destroy $tied }
     }
 
-    # Every switching port has a buffer of its own, and the port buffers went in before the
-    # chains, while scan_out was still tied.
-    set buffer [odb::dbInst_create $block $port_buffer "scan_out_buffer_$bit"]
+    set buffer [port_buffer $block $port_buffer $scan_out "scan_out_buffer_$bit"]
     set port_net [odb::dbNet_create $block "scan_out_${bit}_port"]
     [$buffer findITerm A] connect $previous
     [$buffer findITerm Y] connect $port_net
     $scan_out connect $port_net
-    set pin [lindex [[lindex [$scan_out getBPins] 0] getBoxes] 0]
-    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$port_buffer getWidth])}]
-    set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [$port_buffer getHeight])}]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
     utl::info FLW 913 "scan chain $bit on $clock: [llength $order] flops"
   }
 }

@@ -20,3 +20,7 @@ export SYNTH_BLACKBOXES = mxq_slice
 # wrapper instantiates this one
 export SYNTH_SLANG_ARGS = --blackboxed-module ICGx2_ASAP7_75t_L
 export GDS_ALLOW_EMPTY = fake.*
+export ADDITIONAL_GDS = $(SLICE_RESULTS)/6_final.gds
+
+# the top's own routing range and floors, after the shared ones
+include $(MXQ_FLOW)/mxq/route.mk

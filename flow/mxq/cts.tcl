@@ -1,10 +1,10 @@
 # Clock trunk along the north strip, built before the tree builder runs below it.
-# From the root beside the clk pin the trunk runs east to the middle of the row of slices, splits
-# to the midpoints of slices 0 and 1 and of slices 2 and 3, and splits again to one tap above
-# each slice's clock pin. Every tap is the same wire length and number of buffers from the root,
-# so the four slice pins are clocked together. Each tap net carries its slice's clock pin and the
-# top's own sinks nearest to it, and the tree builder balances the two with the slice's insertion
-# delay from its Liberty view.
+# From the root beside the clk pin the trunk runs to the middle of the row of slices, splits
+# to the midpoints of slices 0 and 1 and of slices 2 and 3, and splits again to two taps above
+# each slice's clock pin, one for the slice alone and one for the top's own sinks nearest to it.
+# Every tap is the same wire length and number of buffers from the root. The slice's own tree
+# follows its pin, so cts.balance.tcl delays the taps after the tree is built until the top's
+# registers and the slice's registers are clocked together.
 set block [ord::get_db_block]
 set ::buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set ::repeater_step 120.0
@@ -32,10 +32,11 @@ proc centre_of {box} {
     [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
-proc trunk_buffer {name x y input_net} {
+proc trunk_buffer {name x y input_net {master ""}} {
+  if {$master eq ""} { set master $::buffer_master }
   set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block $::buffer_master $name]
-  set half_width [expr {[ord::dbu_to_microns [$::buffer_master getWidth]] / 2}]
+  set inst [odb::dbInst_create $block $master $name]
+  set half_width [expr {[ord::dbu_to_microns [$master getWidth]] / 2}]
   set site_x [expr {0.054 * round(($x - $half_width) / 0.054)}]
   set row_y [expr {0.27 * round($y / 0.27)}]
   $inst setLocation [ord::microns_to_dbu $site_x] [ord::microns_to_dbu $row_y]
@@ -87,15 +88,23 @@ set tap_y [expr {$strip_bottom + 9.0}]
 set middle_x [expr {([lindex $pin_x 1] + [lindex $pin_x 2]) / 2}]
 set west_x [expr {([lindex $pin_x 0] + [lindex $pin_x 1]) / 2}]
 set east_x [expr {([lindex $pin_x 2] + [lindex $pin_x 3]) / 2}]
-set root_net [trunk_buffer clock_trunk_root [expr {$port_x + 2.0}] $port_y $clock_net]
-set middle_net [trunk_run clock_trunk_middle [expr {$port_x + 2.0}] $middle_x $trunk_y $root_net]
+# the root 2 um inside the edge that carries the pin
+set die [$block getDieArea]
+set root_x [expr {min(max($port_x, 2.0), [ord::dbu_to_microns [$die xMax]] - 2.0)}]
+set root_y [expr {min(max($port_y, 2.0), [ord::dbu_to_microns [$die yMax]] - 2.0)}]
+set root_net [trunk_buffer clock_trunk_root $root_x $root_y $clock_net]
+set middle_net [trunk_run clock_trunk_middle $root_x $middle_x $trunk_y $root_net]
 set west_net [trunk_buffer clock_trunk_west $west_x $trunk_y $middle_net]
 set east_net [trunk_buffer clock_trunk_east $east_x $trunk_y $middle_net]
 set tap_nets {}
+set ::slice_tap_nets {}
 for {set k 0} {$k < 4} {incr k} {
   set feed [expr {$k < 2 ? $west_net : $east_net}]
-  lappend tap_nets [trunk_buffer clock_tap_$k [lindex $pin_x $k] $tap_y $feed]
+  lappend tap_nets [trunk_buffer clock_tap_$k [expr {[lindex $pin_x $k] + 2.0}] $tap_y $feed]
+  lappend ::slice_tap_nets [trunk_buffer clock_slice_$k [expr {[lindex $pin_x $k] - 2.0}] $tap_y $feed]
 }
+set ::register_tap_nets $tap_nets
+set ::slices $slices
 
 # Double width and double spacing on the trunk, and the clock layer range (M6 and M7 for nets
 # that clock no register) keeps it on M6 along the strip.
@@ -103,25 +112,30 @@ create_ndr -name clock_trunk -width {M2:M3 0.036 M4:M5 0.048 M6:M7 0.064} \
   -spacing {M2:M3 0.036 M4:M5 0.048 M6:M7 0.064}
 set rule [$block findNonDefaultRule clock_trunk]
 foreach net $::trunk_nets {
-  if {[lsearch -exact $tap_nets $net] >= 0} continue
+  if {$net in $tap_nets || $net in $::slice_tap_nets} continue
   $net setNonDefaultRule $rule
   $net setDoNotTouch 1
 }
 
-# sinks on the nearest tap: the slice's own clock pin, the top's registers and clock gates
+# sinks: each slice's clock pin on its own tap, the top's registers and clock gates on the nearest
+# register tap
 foreach iterm $sinks {
   set inst [$iterm getInst]
   if {[[$inst getMaster] getName] eq "mxq_slice"} {
-    set k [lsearch -exact $slices $inst]
-  } else {
-    lassign [$inst getLocation] x
-    set x [ord::dbu_to_microns $x]
-    set k 0
-    for {set other 1} {$other < 4} {incr other} {
-      if {abs($x - [lindex $pin_x $other]) < abs($x - [lindex $pin_x $k])} { set k $other }
-    }
+    $iterm connect [lindex $::slice_tap_nets [lsearch -exact $slices $inst]]
+    continue
+  }
+  lassign [$inst getLocation] x
+  set x [ord::dbu_to_microns $x]
+  set k 0
+  for {set other 1} {$other < 4} {incr other} {
+    if {abs($x - [lindex $pin_x $other]) < abs($x - [lindex $pin_x $k])} { set k $other }
   }
   $iterm connect [lindex $tap_nets $k]
+}
+foreach net $::slice_tap_nets {
+  $net setNonDefaultRule $rule
+  $net setDoNotTouch 1
 }
 foreach net $tap_nets {
   utl::info FLW 962 "[$net getName]: [llength [$net getITerms]] pins"

@@ -1,7 +1,8 @@
 # Top pins, by interface:
-#   west edge, beside the north strip: clocks, resets, AHB-Lite and scan
-#   north edge: core queues in the west half, each slice's L2 data band above it, and the
-#     other L2 pins between bands 1 and 2, where the sequencer is placed
+#   west edge, beside the north strip: hclk, resets, AHB-Lite, the test controls and the
+#     top's own scan chains
+#   north edge: core queues in the west half, each slice's L2 data band and scan chains above
+#     it, clk and the other L2 pins between bands 1 and 2, where the sequencer is placed
 #   south edge: engine commands shared out over the three channels between the slices, and
 #     each lane's pins that wire straight to a slice pin on that pin, the others under their
 #     slice on M7, which the top routes over the slice
@@ -71,8 +72,25 @@ foreach bterm [$block getBTerms] {
 }
 utl::info FLW 941 "$abutted lane ports placed on their slice pins"
 
+# scan chain ports
+# A slice's chains (bits 4k to 4k+3) stand on the north edge above that slice, where the plan had
+# them on the west edge. From there slice 3's ports are 420 um of wire away, and after the tree
+# they missed the 600 ps functional budget by up to 94 ps (runs/mxq-cts-4.rst). The top's own
+# chains 16 to 20 stay on the west edge with the test controls.
+set west_scan [ports_matching $block {scan_en scan_mode}]
+set slice_scan {{} {} {} {}}
+foreach name [ports_matching $block {scan_in* scan_out*}] {
+  set bit [bit_of $name]
+  if {$bit < 16} {
+    set band [expr {$bit / 4}]
+    lset slice_scan $band [concat [lindex $slice_scan $band] [list $name]]
+  } else {
+    lappend west_scan $name
+  }
+}
+
 # west edge
-set_io_pin_constraint -pin_names [ports_matching $block {clk hclk rst_n hresetn ahb_* scan_*}] \
+set_io_pin_constraint -pin_names [concat [ports_matching $block {hclk rst_n hresetn ahb_*}] $west_scan] \
   -region left:[expr {$strip_bottom + 2}]-[expr {$die_uy - 2}]
 
 # north edge
@@ -83,7 +101,7 @@ for {set band 0} {$band < 4} {incr band} {
     if {[bit_of $name] / 128 == $band} { lappend names $name }
   }
   lassign [lindex $slices $band] left right
-  set_io_pin_constraint -pin_names $names -region top:$left-$right
+  set_io_pin_constraint -pin_names [concat $names [lindex $slice_scan $band]] -region top:$left-$right
 }
 
 # l2_rsp_valid and l2_rsp_id feed the sequencer's registered eng_row_ready and its credits in
@@ -100,6 +118,11 @@ set_io_pin_constraint -pin_names [ports_matching $block {l2_rsp_valid l2_rsp_id*
 utl::info FLW 942 [format "l2_rsp_valid and l2_rsp_id above the sequencer at x %.1f" $sequencer_x]
 
 set middle [expr {([lindex $slices 1 1] + [lindex $slices 2 0]) / 2}]
+
+# clk stands in the middle of the north edge, above the channel between slices 1 and 2, where
+# the plan had it on the west edge. From there the trunk reaches every slice's tap in about 200 um
+# instead of up to 465 um, which the block's 595 ps of insertion needs (runs/mxq-cts-4.rst).
+set_io_pin_constraint -pin_names clk -region top:[expr {$middle - 1}]-[expr {$middle + 1}]
 set_io_pin_constraint -pin_names [ports_matching $block {l2_active l2_req_valid l2_req_write l2_req_addr* l2_req_id* l2_req_credit l2_rsp_write l2_rsp_error}] \
   -region top:[expr {$middle - 60}]-[expr {$middle + 60}]
 

@@ -9,7 +9,15 @@ export MAX_ROUTING_LAYER = M6
 # placement
 # About 1,050 pins stand on the north edge, more than M5 alone holds at the placer's spacing.
 export IO_PLACER_V = M5 M3
-export PLACE_DENSITY = 0.62
+# At 0.62 the datapath between the macro columns packed to 55-68% of its area while the strips
+# under the macros stayed nearly empty, and the first detailed route took 1 h 48 min.
+export PLACE_DENSITY = 0.55
+
+# repair of slew and capacitance (placement and global route)
+# Repair works on estimates, and extraction read up to 11% more slew on the long nets of the
+# first build (354 ps against the 320 ps limit), so it aims 20% under each limit.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # scan
 export MXQ_SCAN_EXCLUDE = *reset_retime_n*

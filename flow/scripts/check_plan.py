@@ -247,8 +247,28 @@ def check_top(block):
     core_pins = pin_boxes(block, "cq_*")
     check(bool(core_pins) and all(edge_of(block, box) == "north" and box.xMax() <= middle for _, box in core_pins),
           "core queue pins in the west half of the north edge")
-    check_pins(block, [("ahb_*", "west"), ("hclk", "west"), ("hresetn", "west"), ("clk", "west"),
-                       ("rst_n", "west"), ("scan_*", "west"), ("eng_cmd_*", "south"), ("eng_done_*", "south")])
+    check_pins(block, [("ahb_*", "west"), ("hclk", "west"), ("hresetn", "west"), ("rst_n", "west"),
+                       ("scan_en", "west"), ("scan_mode", "west"), ("eng_cmd_*", "south"), ("eng_done_*", "south")])
+
+    # clk above the middle channel, and each slice's scan chains (bits 4k to 4k+3) above it; the
+    # top's own chains 16 to 20 on the west edge
+    clock = pin_boxes(block, "clk")
+    if len(slices) == 4:
+        low, high = slices[1].getBBox().xMax(), slices[2].getBBox().xMin()
+        check(bool(clock) and all(edge_of(block, box) == "north" and low <= box.xMin() and box.xMax() <= high
+                                  for _, box in clock), "clk on the north edge above the channel between slices 1 and 2")
+    scan = pin_boxes(block, "scan_in*") + pin_boxes(block, "scan_out*")
+    misplaced = []
+    for name, box in scan:
+        bit = int(re.search(r"\[(\d+)\]", name).group(1))
+        if bit >= 16:
+            if edge_of(block, box) != "west":
+                misplaced.append(name)
+        elif len(slices) != 4 or edge_of(block, box) != "north" or not (
+                slices[bit // 4].getBBox().xMin() <= box.xMin() and box.xMax() <= slices[bit // 4].getBBox().xMax()):
+            misplaced.append(name)
+    check(bool(scan) and not misplaced, f"scan chain pins above their slice, the top's on the west edge "
+          f"({len(scan)} shapes, {len(misplaced)} elsewhere{': ' + ' '.join(misplaced[:4]) if misplaced else ''})")
     for bus in ("l2_req_wdata", "l2_rsp_rdata"):
         for name, box in pin_boxes(block, bus + "*"):
             band = int(re.search(r"\[(\d+)\]", name).group(1)) // 128

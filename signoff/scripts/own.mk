@@ -145,7 +145,8 @@ check-floorplan-final:
 	  --floorplan $(call results,mxq_slice)/2_floorplan.odb --top $(call own_db,mxq) || failed=1; \
 	test $$failed -eq 0
 
-# The top with slice 3 moved 5 um east, which widens its channel past the limit.
+# The top with slice 3 moved 5 um east, which widens its channel past the limit, and clk and scan_in[0]
+# on the west edge.
 check-floorplan-final-bad:
 	mkdir -p $(OWN)/floorplan
 	OWN_IN=$(call own_db,mxq) OWN_OUT=$(OWN)/floorplan/mxq_wide_channel.odb \
@@ -154,3 +155,5 @@ check-floorplan-final-bad:
 	  --placed $(OWN)/floorplan/mxq_wide_channel.odb --config $(PROJECT)/flow/mxq/config.mk \
 	  > $(OWN)/floorplan/bad.log; test $$? -eq 1
 	grep -q "^FAIL  channel u_slice2 to u_slice3 1[2-9]\." $(OWN)/floorplan/bad.log
+	grep -q "^FAIL  clk on the north edge above the channel between slices 1 and 2" $(OWN)/floorplan/bad.log
+	grep -q "^FAIL  scan chain pins above their slice, .* 1 elsewhere: scan_in\[0\]" $(OWN)/floorplan/bad.log
