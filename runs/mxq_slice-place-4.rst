@@ -9,9 +9,10 @@ fixes that the first sign-off asked for:
   centred in the core within one grid step.
 - The pins are fixed where ``mxq_slice-place-3`` put them (``pins.tcl``), because the top is
   placed on that build's views. A scratch session that read the floorplan, ran ``pins.tcl`` and
-  then ``place_pins`` gave the same shapes for all 1,326 signal pins as the LEF of the first
-  build (to the LEF's 1 nm rounding), and with one position taken out the script stopped with
-  ``FLW-0915``. The placed databases of both runs match that LEF too.
+  then ``place_pins`` put all 1,326 signal pins at the places, layers and widths of the first
+  build's LEF, and with one position taken out the script stopped with ``FLW-0915``. The placed
+  databases of both runs match that LEF in the same way. The M3 pins come out 1 nm longer
+  (see ``mxq_slice-final-2``).
 - ``scan_stitch.tcl`` gives every ``scan_in`` port a buffer of its own, as it already did for
   ``scan_out``, so the ECO stage finds no bare input.
 - ``PLACE_DENSITY`` is 0.55 (was 0.62), to spread the datapath into the free area, and
