@@ -148,7 +148,8 @@ are reviewed the same way and get rows here too.
      - serious
      - A drain, store read or zero write that has waited 32 cycles for a bank cycle holds back new
        row-major read requests until it has had all its bank cycles, which bounds its wait. A zero
-       write or store read holds back transposed reads as well.
+       write or store read holds back transposed reads as well. Still open: a row-major TSTORE that
+       waits for a write credit or tag is not counted, so that wait has no bound and no test.
      - ``limits`` (a TOP must take the drained tile, and a TSYNC must follow a zero write, within
        their bounds while the stream still runs)
 

@@ -78,4 +78,8 @@ mxq-cts-6           clock tree   +20.3     0.0      -39.6     n/a       n/a    n
                     hold repair,
                     stopped
 mxq-cts-7           clock tree   +12.2     0.0      -39.7     n/a       n/a    8,695
+mxq-route-1         scan hold,   +20.6     0.0      -12.5     1,353     n/a    n/a
+                    global
+                    route,
+                    failed
 ==================  ===========  ========  =======  ========  ========  =====  ==========

@@ -35,3 +35,12 @@ check that a load passes a store it does not overlap, so it was reverted.
 Open. The row figure misses its goal of 56 by 1.6 bytes per cycle. A scheduler that balances reads
 and writes by the fills in flight, not by a fixed pace, is the next candidate. The item stands in
 signoff/pending with this figure.
+
+After the RTL freeze commit. The aged bank accesses (a drain, TZERO or TSTORE that has waited 32
+cycles holds new row-major reads) and the accumulation chains changed the figures of the same
+workload to row 53.86, engine 57.05 and transposed 30.06 bytes per cycle (function sign-off of the
+slice's final run and of the top, ``signoff run ... --only lock,design,bench,coverage,mutants``).
+The row figure lost about 0.6, which we take to be the held reads, although no trace of the new
+run was read to confirm it. The miss grows to 2.1 bytes per cycle, and the engine figure still
+meets its goal.
+

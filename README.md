@@ -8,7 +8,7 @@ and lets it read and write tile rows over four lanes. A scoreboard on the 32 til
 two sides, so loads run ahead of compute. The block is a top level `mxq` with four hardened
 `mxq_slice` partitions and 19 SRAM macros, on ASAP7 at 900 MHz.
 
-![routed mxq_slice (runs mxq_slice-route-1 and mxq_slice-eco-1)](runs/mxq_slice.png)
+![routed mxq_slice (run mxq_slice-final-2)](runs/mxq_slice.png)
 
 The specification is in doc/: the plan (doc/plan.rst), the interface specification
 (doc/interface.rst), the design review (doc/design_review.rst) and the integration notes
@@ -16,48 +16,70 @@ The specification is in doc/: the plan (doc/plan.rst), the interface specificati
 
 ## Status
 
-The design is **not signed off**. The slice's first full run, `signoff run signoff/mxq_slice.toml`
-(run mxq_slice-final-1, figures in runs/signoff.csv), ended in SIGNOFF FAIL with 24 checks passed
-and 3 failed: electrical (44 pins over the slew limit, worst 354 ps against 320; three `scan_in`
-ports without a buffer), routing (two M4 markers where each column's stacked macros abut) and
-gatesim (the assertion `flight_free` in `rtl/mxq_dispatch.sv` fires in the first cycles from two of
-the random start states, in the top's RTL that surrounds the slice). Each stands in signoff/pending.
-Slack, clocks, sdc, drc, lvs, ir, power, equiv and the function checks passed; sign-off's hold slack
-in the slice is +0.4 ps. The top is placed; its clock tree, routing and sign-off are next. The RTL is
-not frozen. The figures below come from the runs named (records in runs/), on the RTL and flow of the
-commit that carries this file unless a row says otherwise.
+The block is **not signed off**: the slice is, the top is not yet routed.
+
+`mxq_slice` passes sign-off in full. Its last run, `signoff run signoff/mxq_slice.toml` on the
+routed slice of mxq_slice-final-2, ended in **SIGNOFF PASS** (27 checks passed, 7 not applicable),
+with setup +98.4 ps at SS and hold +12.8 ps at FF in both modes, no router or DRC marker, and
+every pending row of the slice cleared.
+
+The top is placed (mxq-place-10) and has its clock tree (mxq-cts-7), but its first global route
+(mxq-route-1) overflowed by 1,353 over the slices, on the lane ports `eng_row_slot`,
+`eng_row_valid` and `eng_row_ready`, which need a sideways jog where the top has no horizontal
+layer. The fix is in the pin placement (the record gives it). The top has no routed database,
+GDS or sign-off run yet, and each of its checks that needs one stands in signoff/pending.
+
+The RTL is frozen (doc/plan.rst, RTL freeze) at the commit that brought in the accumulation
+chains and the aged bank accesses, and the outlines are fixed: slice 124.74 um square, die
+540.0 x 195.48 um. The figures below come from the runs named (records in runs/), on the RTL of
+that commit and the flow of the commit that carries this file.
 
 | target (the specification's) | measured | run | state |
 |---|---|---|---|
-| 900 MHz, SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty: slice | setup WNS +61.4 ps on the routed slice (flow's report, scan pins free) | mxq_slice-final-1 | met in the flow; sign-off's own run not finished |
-| the same: top, placed WNS no worse than -55 ps | -92.9 ps with the flow's SDC (scan pins free); every register-to-register path meets (+54.4 ps); 12 failing endpoints: the scan ports of slices 2 and 3, about 420 um from the west edge, and `l2_rsp_id` by 4 ps | mxq-place-8 | **open** |
-| slice routed without router markers | 2 M4 markers where the stacked macros of a column abut | mxq_slice-route-1, mxq_slice-eco-1 | **open**: a 2.16 um gap between stacked macros is the fix |
-| hold at FF, 10 ps uncertainty: slice | +2.4 ps on the routed slice | mxq_slice-final-1 | met in the flow |
-| clock insertion at most 595 ps, skew 100 ps, flat | slice alone: 249.0 ps, skew 31.9 ps | mxq_slice-cts-1 | the top's tree is not built |
-| SLVT at most 25% of cells | slice 20.0% | mxq_slice-cts-1 | met in the slice |
-| slices start at 53% utilization | 53.2% | mxq_slice-place-3 (`make check-plan-slice`) | met |
-| channels between slices at most 12 um | 10.73, 10.87 and 10.73 um | mxq-place-8 (`check_plan.py --level mxq`, 36 of 36) | met |
-| static IR drop 3% per rail (1% slice, 2% top) | not measured | none | open |
-| row bytes per cycle at least 56 | 54.47 | bench `+test=workload` | **missed**, runs/bench-workload.rst |
-| engine bytes per cycle at least 56 | 57.60 | bench `+test=workload` | met |
+| 900 MHz, SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty: slice | setup +98.4 ps (sign-off, both modes) | mxq_slice-final-2 | **met** |
+| hold at FF, 10 ps uncertainty: slice | +12.8 ps (sign-off) | mxq_slice-final-2 | **met** |
+| the same: top | after the tree, setup +12.2 ps on the placement estimate; after the scan hold buffers, hold -12.5 ps at FF on 277 lane inputs that meet slice pins straight from their ports | mxq-cts-7, mxq-route-1 | **open**: not routed |
+| top placed WNS no worse than -55 ps | -62.4 ps (`l2_rsp_id[0]` and `l2_req_credit` into the sequencer), met by the repair after the tree | mxq-place-10 | met after the tree |
+| routed without router markers | slice 0 markers, 0 DRC; top not routed (global route overflow 1,353) | mxq_slice-final-2, mxq-route-1 | slice met, top **open** |
+| clock insertion at most 595 ps, skew 100 ps, flat | slice alone 202 ps, skew 25.5 ps (sign-off); top estimate: latest register of either level about 589 ps | mxq_slice-final-2, mxq-cts-7 | flat figure **open** |
+| SLVT at most 25% of cells | slice 19.0%, top 10.5% (placed) | `make check-vt` | met |
+| slices start at 53% utilization | 53.0% | `make check-floorplan-final` | met |
+| channels between slices at most 12 um | 10.76, 10.91 and 10.76 um | `make check-floorplan-final` | met |
+| static IR drop 3% per rail (1% slice, 2% top) | slice 0.34% (sign-off); top not routed | mxq_slice-final-2 | slice met |
+| slice power | 34.9 mW on the workload | mxq_slice-final-2 | figure only |
+| row bytes per cycle at least 56 | 53.86 | bench `+test=workload` | **missed**, runs/bench-workload.rst |
+| engine bytes per cycle at least 56 | 57.05 | bench `+test=workload` | met |
 | transposed bytes per cycle at least 28 | 30.06 | bench `+test=workload` | met |
-| row-major fill latency at most 4, engine read at most 7 | 3 and 3 edges | bench protocol checks, every run | met |
-| planned size: slice 24,000 cells, top 17,000 | slice 41,346 (36,839 without buffers), top 48,848 (42,482) | synthesis of mxq_slice-place-3 and mxq-place-4 | over the estimate, doc/plan.rst |
+| planned size: slice 24,000 cells, top 17,000 | slice 41,052 (synthesis), top 51,468 (44,824 without buffers) | mxq_slice-place-4, mxq-place-10 | over the estimate, doc/plan.rst |
 | kit-update ECO | not started | none | open |
 
 Function and logic, from `signoff run --only lock,design,bench,coverage,mutants` on both levels:
-design and bench pass (12 runs), coverage is 100% of lines and branches at both levels, and the mutant
-check passes at both levels (29 of 30 overall and 20 of 20 in control logic at the top in the last
-draw; tb/README.rst lists the survivors and why they remain). The Murphi models pass (`make model`).
-The project's own checks (signoff/scripts/README.rst): the scan-shift simulation passes through the
-slice's four chains, the four-state simulation finds no unknown control output, and the flat
-timing and clock-tree scripts wait for routed databases, so they fail for now.
+design and bench pass (12 runs), coverage is 100% of lines (1,063) and branches (421), and the
+mutant check passes (29 of 30 overall and 20 of 20 in control logic at the top; tb/README.rst lists
+the survivor). The slice's full run adds gatesim (synthesized and final netlists, from random and
+all-ones starts), equivalence and crossings, all passing. `make bench-bad-engine` shows the
+lane-write assertion firing on an engine that writes after a reset. The Murphi models (`make model`)
+passed before this RTL and were not rerun; they model neither the accumulation chains nor the aging
+of bank accesses.
 
-What is open, in order: the slice's three failing sign-off checks (the `flight_free` assertion, the
-slew repair margin and `scan_in` buffers, the macro gap); the
-top's placement within -55 ps (the scan port wires to the far slices), its clock trunk, routing and
-sign-off run; the flat timing, insertion and
-IR figures; the row throughput goal; RTL freeze; the kit-update ECO and the hand-off views.
+The project's own checks (signoff/scripts/README.rst), run on the latest databases: the four-state
+simulation finds no unknown control output, the slice's scan chains shift end to end on its routed
+netlist, the Vt mix and the floorplan figures pass at both levels, and each of these fails on its
+bad input. The top's scan shift was not run on its clocked netlist, and the flat timing and
+clock-tree scripts need the routed top, so they fail for now.
+
+Known weaknesses, besides the open rows above:
+- A row-major TSTORE that waits for write credits or tags under a continuous read stream has no
+  bound on its wait (the aging rule counts only bank waits), and no test covers it.
+- The accumulation-chain test checks order only. In its chain the engine holds an operation 94.1%
+  of the time against 82.4% before, but the chain takes about as long (590 against 596 cycles),
+  because the later fills land in the bank the engine reads.
+- The top's lane inputs that meet a slice pin straight from their port miss hold by up to 12.5 ps
+  at FF in the top's context. The fix needs hold delay inside the slice.
+
+What is open, in order: the top's pins for a clean global route, then its routing, GDS and
+sign-off run; the flat timing, insertion and IR figures; the lane-input hold; the row throughput
+goal; the kit-update ECO and the hand-off views.
 
 ## Layout of the repository
 
@@ -90,3 +112,4 @@ that ends in SIGNOFF PASS is signed off.
 | `make model` | the Murphi models (outside CI, about 8 minutes) |
 | `make own-checks` | the project's own sign-off scripts |
 | `signoff run signoff/mxq_slice.toml`, `signoff run signoff/mxq.toml` | sign-off of each level |
+| `make signoff` | both levels from the RTL to GDS, the signoff command on each and our own checks (outside CI; not yet run to the end, since the top does not route) |
