@@ -31,19 +31,23 @@ Global routing failed after its 30 extra iterations (38 minutes)::
     Total          6820288       2101169           30.81%             5 /  6 / 1353
     [ERROR GRT-0116] Global routing finished with congestion.
 
-Every one of the 143 congested cells of the final report lies over a slice, and the nets named
-there are ``eng_row_slot`` (78), ``eng_row_valid`` (34) and ``eng_row_ready`` (31). These are the
-lane pins that the top also reads or drives, so their ports on the south edge are on M7 and their
-wires climb over the slice to the strip. Over a slice the top has M7 alone: the slice owns M1 to
-M6, and M8 carries the grid with no signal capacity. A wire that cannot go straight up its own M7
-track from the port must jog sideways, and there is no horizontal capacity to jog on. The M7
-power straps (0.544 um every 10.8 um, over the slices too) take tracks at some of the port
-positions, which is the likely cause of the jogs.
+Every one of the 143 congested cells of the final report lies over a slice, within 5 um of the
+south edge, and the nets named there are ``eng_row_slot`` (78), ``eng_row_valid`` (34) and
+``eng_row_ready`` (31). These are the 32 lane ports that the top also reads or drives, so they stand
+on M7 at the south edge and their wires climb over the slice to their port buffers in the strip.
+Over a slice the top has M7 alone: the slice owns M1 to M6, and M8 carries the grid with no signal
+capacity. Yet the router moved these nets sideways near their ports (``eng_row_slot[1]``, whose
+port is at x = 59.46 um, shows up at x = 53.0 um and y = 4.0 um), where there is no horizontal
+capacity, and every such step counts as overflow.
+
+Why it leaves the port's own M7 track was not found. The ports are about 15 um apart and none of
+them lies under an M7 power strap (checked against the straps at 2.0 + 10.8k um, 1.31 um wide),
+so neither crowding nor the straps explain it. The next things to read are the router's pin access
+for an M7 pin on the die edge inside the slice's footprint, and the M6 capacity that the slice's
+abstract leaves near its edge (M6 carries 829 of the overflow).
 
 The strip itself routed without overflow, and M2 to M5 stayed at 26 to 43% use.
 
-Fix for the next run: place those 137 south-edge ports on M7 tracks clear of the straps (in
-``flow/mxq/pins.tcl``), and check that each has a straight M7 path to the strip before routing.
 Separately, the lane ports that abut slice pins (``eng_wdata`` and the others on M3) stand 1 nm
 below the die edge, which the router reports as outside the die (GRT-0036) and sign-off's
 ``inside`` item would fail: they must be put on the edge.

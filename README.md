@@ -25,8 +25,8 @@ every pending row of the slice cleared.
 
 The top is placed (mxq-place-10) and has its clock tree (mxq-cts-7), but its first global route
 (mxq-route-1) overflowed by 1,353 over the slices, on the lane ports `eng_row_slot`,
-`eng_row_valid` and `eng_row_ready`, which need a sideways jog where the top has no horizontal
-layer. The fix is in the pin placement (the record gives it). The top has no routed database,
+`eng_row_valid` and `eng_row_ready`, whose wires step sideways near their ports where the top has no
+horizontal layer. The record says what was ruled out and what to read next. The top has no routed database,
 GDS or sign-off run yet, and each of its checks that needs one stands in signoff/pending.
 
 The RTL is frozen (doc/plan.rst, RTL freeze) at the commit that brought in the accumulation
@@ -77,7 +77,7 @@ Known weaknesses, besides the open rows above:
 - The top's lane inputs that meet a slice pin straight from their port miss hold by up to 12.5 ps
   at FF in the top's context. The fix needs hold delay inside the slice.
 
-What is open, in order: the top's pins for a clean global route, then its routing, GDS and
+What is open, in order: the top's global route overflow at the lane ports, then its routing, GDS and
 sign-off run; the flat timing, insertion and IR figures; the lane-input hold; the row throughput
 goal; the kit-update ECO and the hand-off views.
 
