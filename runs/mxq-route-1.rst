@@ -40,7 +40,10 @@ capacity. Yet the router moved these nets sideways near their ports (``eng_row_s
 port is at x = 59.46 um, shows up at x = 53.0 um and y = 4.0 um), where there is no horizontal
 capacity, and every such step counts as overflow.
 
-Why it leaves the port's own M7 track was not found. The ports are about 15 um apart and none of
+The router's guide for ``eng_row_slot[1]`` in ``5_1_grt-failed.odb`` climbs M7 from the port to
+y = 1.7 um, steps across on M6, climbs M7 again to 4.6 um, steps 6 um west on M6 and from there
+climbs M7 straight to the strip. So M7 capacity is missing only in the first 5 um above the south
+edge, where the ports are, and not over the rest of the slice. Why it is missing was not found. The ports are about 15 um apart and none of
 them lies under an M7 power strap (checked against the straps at 2.0 + 10.8k um, 1.31 um wide),
 so neither crowding nor the straps explain it. The next things to read are the router's pin access
 for an M7 pin on the die edge inside the slice's footprint, and the M6 capacity that the slice's
