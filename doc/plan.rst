@@ -492,8 +492,8 @@ We design for it from the start.
 * The ECO may change at most 5% of the instances beyond the banned ones, about 1,200 in a slice of
   24,000 and 850 in the top's 17,000 (first estimate). Outlines, pins, macros and grid stay as they are.
 
-Sizes from the first synthesis
-------------------------------
+Measured sizes
+--------------
 
 The measured figures come from the synthesis and floorplan of the runs named in the table (records
 in runs/). The outlines are set from them and are fixed at RTL freeze (below).
@@ -501,15 +501,15 @@ in runs/). The outlines are set from them and are fixed at RTL freeze (below).
 =============================================== ==================== ====================== ==================
 figure                                          first estimate       measured               run
 =============================================== ==================== ====================== ==================
-slice cells, with buffers                       24,000               41,346                 mxq_slice-place-3
+slice cells, with buffers                       24,000               41,052                 mxq_slice-place-4
 slice cells, without buffers                                         36,839                 mxq_slice-place-3
 slice flops                                     5,400                5,425                  mxq_slice-place-3
 slice standard-cell area                        3,595 um\ :sup:`2`   4,786 um\ :sup:`2`     mxq_slice-place-3
-top cells, with buffers                         17,000               48,848                 mxq-place-4
-top cells, without buffers                                           42,482                 mxq-place-4
-top flops                                                            10,067                 mxq-place-4
+top cells, with buffers                         17,000               51,468                 mxq-place-10
+top cells, without buffers                                           44,824                 mxq-place-10
+top flops                                                            10,308                 mxq-place-10
 slice outline                                   110.16 x 110.16 um   124.74 x 124.74 um     mxq_slice-place-3
-slice utilization at the start, macros counted  52.8%                53.2%                  mxq_slice-place-3
+slice utilization at the start, macros counted  52.8%                53.0%                  mxq_slice-place-4
 die outline                                     490 x 160 um         540.0 x 195.48 um      mxq-place-5
 =============================================== ==================== ====================== ==================
 
@@ -520,12 +520,13 @@ bank are each 128 bits wide, and the speed-oriented mapping with three Vt librar
 multiplexers from NAND2 and AO21 pairs with inverters. ``TRANSPOSE_STAGES`` stays at 2. With one
 stage the slice would lose about 2,000 flops and their selects and come nearer the estimate, but the
 transposed throughput would fall to 1024 / (L + 32), about 18 bytes per cycle at the bench's mean
-round trip of 24 cycles, below the goal of 28 (design review R5). The top holds 10,067 flops, most of
+round trip of 24 cycles, below the goal of 28 (design review R5). The top holds 10,308 flops, most of
 them in the 4-entry load, store and execute queues of the four cores and in the head registers, which
 the estimate did not count in full. The die grew with the slices, and its north strip to 70.7 um
 because the store beats and the response beat cross it (design review R9), which brings the block to
-2.76:1 rather than 3:1. The top's synthesized netlist stays within the 1.5 times of its
-limit file's 34,000 cells that sign-off allows.
+2.76:1 rather than 3:1. The top's synthesized netlist, at 44,824 cells without buffers and
+ties, stays within the 1.5 times of its limit file's 34,000 cells (51,000) that sign-off allows, with
+about 6,000 to spare.
 
 RTL freeze
 ----------
