@@ -45,9 +45,12 @@ y = 1.7 um, steps across on M6, climbs M7 again to 4.6 um, steps 6 um west on M6
 climbs M7 straight to the strip. So M7 capacity is missing only in the first 5 um above the south
 edge, where the ports are, and not over the rest of the slice. Why it is missing was not found. The ports are about 15 um apart and none of
 them lies under an M7 power strap (checked against the straps at 2.0 + 10.8k um, 1.31 um wide),
-so neither crowding nor the straps explain it. The next things to read are the router's pin access
-for an M7 pin on the die edge inside the slice's footprint, and the M6 capacity that the slice's
-abstract leaves near its edge (M6 carries 829 of the overflow).
+so neither crowding nor the straps explain it. Neither does the clock's layer range: a
+global route of the same database with the clock range raised from M6-M7 to M6-M8 (three
+congestion iterations, outside the flow) gave exactly the same overflow as one with the flow's
+settings (1,345 each). The next things to read are the router's pin access for an M7 pin on the die
+edge inside the slice's footprint, and the M6 capacity that the slice's abstract leaves near its
+edge (M6 carries 829 of the overflow).
 
 The strip itself routed without overflow, and M2 to M5 stayed at 26 to 43% use.
 
