@@ -79,9 +79,8 @@ dispatches while the earlier ones are still with the engine. For this the scoreb
 count of the operations writing it (at most five: one with the engine and four in the execute queue),
 a chain bit and the chain's core. The check gains one term per slot and core (chain bit, core match
 and no readers), taken in parallel with the free-slot term, so the loop keeps its depth. The row-valid
-bits are set only by the completion that takes the count to zero. The Murphi model of the dispatch
-pipeline does not contain the chains, which are covered by the testbench and by an assertion on the
-count.
+bits are set only by the completion that takes the count to zero. The chains are covered by the
+testbench, by an assertion on the count and by the Murphi model of the dispatch pipeline.
 
 Sequencer. Each cycle it picks a load-queue or store-queue head round-robin across the cores, forms
 the address ``base + i*stride`` for row ``i`` and sends one L2 request when it holds a credit. It

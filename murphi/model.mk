@@ -13,7 +13,7 @@ MODEL_CC ?= cc
 # model_run SOURCE, OUTPUT_STEM, THREADS: generate, compile and run one verifier,
 # leaving the verifier's exit code in STEM.rc and its output in STEM.log
 define model_run
-$(RUMUR) --quiet --threads $(3) --output $(2).c $(1) \
+$(RUMUR) --quiet --pack-state off --threads $(3) --output $(2).c $(1) \
   && $(MODEL_CC) -O2 -mcx16 -o $(2) $(2).c -lpthread \
   && { timeout $(MODEL_TIMEOUT) $(2) > $(2).log 2>&1; echo $$? > $(2).rc; }
 endef

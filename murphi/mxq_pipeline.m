@@ -12,6 +12,9 @@ const
   L2_DEPTH: 2;
   TAGS: 2;
   ENGINE_IDS: 2;
+  AGE_LIMIT: 1;    -- 32 in the design
+  -- the reads already sent when the hold starts can still take the bank
+  AGE_BOUND: AGE_LIMIT + L2_DEPTH;
 
 type
   core_t: 0..CORES-1;
@@ -30,6 +33,8 @@ type
   tag_t: 0..TAGS-1;
   engine_id_t: 0..ENGINE_IDS-1;
   pending_t: 0..PER_CORE+TAGS;
+  tops_t: 0..QDEPTH+1;
+  age_t: 0..AGE_BOUND+1;
 
   -- data is tracked by the instruction that produced it, 0 for reset contents
   writer_t: 0..CORES*PER_CORE;
@@ -39,6 +44,8 @@ type
   -- slot is the dst of LOAD and OP and the src of STORE
   -- want is the writer whose data the instruction must see: the slot writer
   -- for STORE and OP, the last older store to the address for LOAD
+  -- prior is the writer of an OP's dst that it follows, so it accumulates onto
+  -- that writer's rows
   instr_t: record
     kind: kind_t;
     index: index_t;
@@ -46,6 +53,7 @@ type
     source: slot_t;
     addr: addr_t;
     want: writer_t;
+    prior: writer_t;
     rows: rows_t;
   end;
 
@@ -65,16 +73,21 @@ type
     done: array [index_t] of boolean;
   end;
 
+  -- tops counts the engine operations writing the slot, all of chain_core
   slot_state_t: record
     writer: boolean;
     readers: count_t;
+    tops: tops_t;
+    chain_core: core_t;
     valid: array [row_t] of boolean;
     data: array [row_t] of writer_t;
     last: writer_t;
   end;
 
+  -- a stream read fills a slot outside the model and carries nothing else
   request_t: record
     write: boolean;
+    stream: boolean;
     core: core_t;
     index: index_t;
     addr: addr_t;
@@ -99,6 +112,7 @@ type
     slot: slot_t;
     source: slot_t;
     want: writer_t;
+    prior: writer_t;
   end;
 
 var
@@ -108,9 +122,11 @@ var
   memory_last: array [core_t] of array [addr_t] of writer_t;
   total: total_t;
 
-  sequencer_busy: boolean;
-  sequencer_core: core_t;
-  sequencer_store: boolean;
+  read_busy: boolean;
+  read_core: core_t;
+  bank_busy: boolean;
+  bank_core: core_t;
+  bank_age: age_t;
 
   l2_count: l2_count_t;
   l2_queue: array [l2_position_t] of request_t;
@@ -182,28 +198,78 @@ begin
   return n;
 end;
 
--- every reader still holding slot s must want the data of writer w
-function readers_want(s: slot_t; w: writer_t; skip_engine: boolean; skip: engine_id_t): boolean;
+-- every reader still holding slot s must want the data of writer w, or of
+-- the chain's last writer v when w is an earlier operation of the chain
+function readers_want(s: slot_t; w: writer_t; v: writer_t; skip_engine: boolean; skip: engine_id_t): boolean;
 begin
   for c: core_t do
     for i: position_t do
       if i < cores[c].store_queue.count & cores[c].store_queue.entry[i].slot = s
-         & cores[c].store_queue.entry[i].want != w then
+         & cores[c].store_queue.entry[i].want != w & cores[c].store_queue.entry[i].want != v then
         return false;
       end;
       if i < cores[c].exec_queue.count & cores[c].exec_queue.entry[i].source = s
-         & cores[c].exec_queue.entry[i].want != w then
+         & cores[c].exec_queue.entry[i].want != w & cores[c].exec_queue.entry[i].want != v then
         return false;
       end;
     end;
   end;
   for e: engine_id_t do
     if engine[e].valid & engine[e].source = s & !(skip_engine & e = skip)
-       & engine[e].want != w then
+       & engine[e].want != w & engine[e].want != v then
       return false;
     end;
   end;
   return true;
+end;
+
+-- v is w or a later instruction of w's core
+function same_or_later(v: writer_t; w: writer_t): boolean;
+begin
+  return v = w | (w > 0 & v > w & (v - 1) / PER_CORE = (w - 1) / PER_CORE);
+end;
+
+-- engine operations writing slot s, queued or with the engine (not a hardware table)
+function writes(s: slot_t): 0..CORES*PER_CORE;
+var n: 0..CORES*PER_CORE;
+begin
+  n := 0;
+  for c: core_t do
+    for i: position_t do
+      if i < cores[c].exec_queue.count & cores[c].exec_queue.entry[i].slot = s then
+        n := n + 1;
+      end;
+    end;
+  end;
+  for e: engine_id_t do
+    if engine[e].valid & engine[e].slot = s then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+function writes_of_core(s: slot_t; c: core_t): boolean;
+begin
+  for d: core_t do
+    for i: position_t do
+      if d != c & i < cores[d].exec_queue.count & cores[d].exec_queue.entry[i].slot = s then
+        return false;
+      end;
+    end;
+  end;
+  for e: engine_id_t do
+    if engine[e].valid & engine[e].slot = s & engine[e].core != c then
+      return false;
+    end;
+  end;
+  return true;
+end;
+
+-- an operation with an id still writes slot s
+function dst_held(s: slot_t): boolean;
+begin
+  return exists e: engine_id_t do engine[e].valid & engine[e].slot = s endexists;
 end;
 
 function store_older_overlap(c: core_t; load: instr_t): boolean;
@@ -238,6 +304,13 @@ begin
   return exists e: engine_id_t do !engine[e].valid endexists;
 end;
 
+-- an OP of core c that does not read its dst follows older OPs of c on it
+function chain_joins(c: core_t; x: instr_t): boolean;
+begin
+  return x.source != x.slot & slots[x.slot].tops > 0 & slots[x.slot].chain_core = c
+         & slots[x.slot].readers = 0;
+end;
+
 -- dispatch check on the table state at the start of the cycle
 function can_dispatch(c: core_t): boolean;
 var x: instr_t;
@@ -253,7 +326,7 @@ begin
   case STORE:
     return slots[x.slot].readers < READER_MAX & !queue_full(cores[c].store_queue);
   case OP:
-    return !slots[x.slot].writer & slots[x.slot].readers = 0
+    return (!slots[x.slot].writer & slots[x.slot].readers = 0 | chain_joins(c, x))
            & slots[x.source].readers < READER_MAX
            & !queue_full(cores[c].exec_queue);
   case SYNC:
@@ -282,20 +355,35 @@ begin
     return false;
   end;
   x := cores[c].exec_queue.entry[0];
-  return x.source = x.slot | !slots[x.source].writer;
+  return (x.source = x.slot | !slots[x.source].writer) & !dst_held(x.slot);
 end;
 
--- sequencer choices 0..CORES-1 pick a load head, CORES..2*CORES-1 a store
--- head, 2*CORES is no new pick
-function sequencer_eligible(p: 0..2*CORES): boolean;
+-- bank cycles and aging
+-- A fill takes the access side's bank cycle, so a store row can only be read
+-- in a cycle without one. A store whose rows have lost AGE_LIMIT bank cycles
+-- to fills holds back new read requests until its last row is read.
+function fill_now(): boolean;
 begin
-  if p < CORES then
-    return load_eligible(p);
-  elsif p < 2 * CORES then
-    return store_eligible(p - CORES);
-  else
-    return false;
-  end;
+  return l2_response_valid & !l2_response.write;
+end;
+
+function reads_held(): boolean;
+begin
+  return bank_busy & bank_age >= AGE_LIMIT;
+end;
+
+-- a write acknowledgement in this cycle frees its tag for this cycle's row
+function write_tag_ready(): boolean;
+begin
+  return free_tag_exists() | (l2_response_valid & l2_response.write);
+end;
+
+-- Other cores stream row-major reads into slots outside the model while a
+-- store is in the bank walker. A stream read is only picked when it is sent.
+function stream_ready(): boolean;
+begin
+  return bank_busy & !read_busy & l2_count < L2_DEPTH & !reads_held()
+         & (fill_now() | !write_tag_ready());
 end;
 
 function store_complete(c: core_t; k: index_t): boolean;
@@ -310,7 +398,7 @@ end;
 
 function quiet(): boolean;
 begin
-  return !sequencer_busy & l2_count = 0 & !l2_response_valid & !engine_done_valid
+  return !read_busy & !bank_busy & l2_count = 0 & !l2_response_valid & !engine_done_valid
          & forall c: core_t do
              !cores[c].head_valid & cores[c].load_queue.count = 0
              & cores[c].store_queue.count = 0 & cores[c].exec_queue.count = 0
@@ -341,6 +429,8 @@ begin
   for s: slot_t do
     slots[s].writer := false;
     slots[s].readers := 0;
+    slots[s].tops := 0;
+    undefine slots[s].chain_core;
     slots[s].last := 0;
     for r: row_t do
       slots[s].valid[r] := true;
@@ -348,9 +438,11 @@ begin
     end;
   end;
   total := 0;
-  sequencer_busy := false;
-  undefine sequencer_core;
-  undefine sequencer_store;
+  read_busy := false;
+  undefine read_core;
+  bank_busy := false;
+  undefine bank_core;
+  undefine bank_age;
   l2_count := 0;
   undefine l2_queue;
   l2_response_valid := false;
@@ -368,6 +460,7 @@ begin
     undefine engine[e].slot;
     undefine engine[e].source;
     undefine engine[e].want;
+    undefine engine[e].prior;
   end;
   engine_done_valid := false;
   undefine engine_done_id;
@@ -445,7 +538,8 @@ ruleset i: l2_position_t do
   rule "L2 answers"
     i < l2_count & !l2_response_valid
     & !exists j: l2_position_t do
-         j < i & l2_queue[j].core = l2_queue[i].core
+         j < i & !l2_queue[i].stream & !l2_queue[j].stream
+         & l2_queue[j].core = l2_queue[i].core
          & l2_queue[j].addr = l2_queue[i].addr & l2_queue[j].row = l2_queue[i].row
        endexists
   ==>
@@ -454,7 +548,7 @@ ruleset i: l2_position_t do
     x := l2_queue[i];
     if x.write then
       memory[x.core][x.addr][x.row] := x.data;
-    else
+    elsif !x.stream then
       x.data := memory[x.core][x.addr][x.row];
     end;
     l2_response := x;
@@ -484,23 +578,29 @@ end;
 -- one clock cycle: every decision reads the state at the start of the cycle,
 -- and the scoreboard takes all of its updates at the end
 
-ruleset pick: 0..CORES; seq_pick: 0..2*CORES; exec_pick: 0..CORES do
+ruleset pick: 0..CORES; read_pick: 0..CORES+1; bank_pick: 0..CORES; exec_pick: 0..CORES do
   rule "clock"
-    !quiet()
-    & (pick < CORES ->
-         can_dispatch(pick))
+    (read_busy -> read_pick = CORES + 1)
+    & (bank_busy -> bank_pick = CORES)
+    & (read_pick = CORES -> stream_ready())
+    & (pick < CORES -> can_dispatch(pick))
+    & (exec_pick < CORES -> exec_eligible(exec_pick))
+    & (!read_busy & read_pick < CORES -> load_eligible(read_pick))
+    & (!bank_busy & bank_pick < CORES -> store_eligible(bank_pick))
     & (pick = CORES ->
          !exists c: core_t do can_dispatch(c) endexists)
-    & (sequencer_busy -> seq_pick = 2 * CORES)
-    & (!sequencer_busy & seq_pick < 2 * CORES -> sequencer_eligible(seq_pick))
-    & (!sequencer_busy & seq_pick = 2 * CORES ->
-         !exists p: 0..2*CORES-1 do sequencer_eligible(p) endexists)
-    & (exec_pick < CORES -> exec_eligible(exec_pick))
     & (exec_pick = CORES -> !exists c: core_t do exec_eligible(c) endexists)
+    & (!read_busy & read_pick >= CORES ->
+         !exists c: core_t do load_eligible(c) endexists)
+    & (!bank_busy & bank_pick = CORES ->
+         !exists c: core_t do store_eligible(c) endexists)
+    & !quiet()
   ==>
   var
     add: array [slot_t] of 0..1;
     release: array [slot_t] of 0..2;
+    join: array [slot_t] of 0..1;
+    finish: array [slot_t] of 0..1;
     x: instr_t;
     c: core_t;
     r: row_t;
@@ -509,28 +609,38 @@ ruleset pick: 0..CORES; seq_pick: 0..2*CORES; exec_pick: 0..CORES do
     q: request_t;
     w: writer_t;
     issue: boolean;
+    fill: boolean;
+    held: boolean;
+    write_sent: boolean;
     clear_writer: array [slot_t] of boolean;
     set_writer: array [slot_t] of boolean;
   begin
     for s: slot_t do
       add[s] := 0;
       release[s] := 0;
+      join[s] := 0;
+      finish[s] := 0;
       clear_writer[s] := false;
       set_writer[s] := false;
     end;
+    fill := fill_now();
+    held := reads_held();
+    write_sent := false;
 
     -- L2 response
     if l2_response_valid then
       q := l2_response;
       l2_response_valid := false;
       undefine l2_response;
-      if !q.write then
+      if q.stream then
+        -- a fill outside the model, which only takes the bank cycle
+      elsif !q.write then
         if !slots[q.slot].writer | slots[q.slot].valid[q.row] then
           error "fill without a pending load row";
         end;
         w := instruction_id(q.core, q.index);
         assert slots[q.slot].last = w "fill from a load that is not the slot writer";
-        assert readers_want(q.slot, w, false, 0) "fill overwrites rows a reader still needs";
+        assert readers_want(q.slot, w, w, false, 0) "fill overwrites rows a reader still needs";
         assert q.data = q.want "load data is not the last older store of its core";
         slots[q.slot].valid[q.row] := true;
         slots[q.slot].data[q.row] := w;
@@ -557,6 +667,7 @@ ruleset pick: 0..CORES; seq_pick: 0..2*CORES; exec_pick: 0..CORES do
     end;
 
     -- engine completion
+    -- The writer bit of a chain's dst clears with the last operation's completion.
     if engine_done_valid then
       e := engine_done_id;
       engine_done_valid := false;
@@ -565,12 +676,16 @@ ruleset pick: 0..CORES; seq_pick: 0..2*CORES; exec_pick: 0..CORES do
         error "engine done for a free id";
       end;
       w := instruction_id(engine[e].core, engine[e].index);
-      assert slots[engine[e].slot].last = w "engine writes a slot it does not own";
-      assert readers_want(engine[e].slot, w, true, e) "engine write overwrites rows a reader still needs";
+      assert same_or_later(slots[engine[e].slot].last, w) "engine writes a slot it does not own";
+      assert readers_want(engine[e].slot, w, slots[engine[e].slot].last, true, e)
+        "engine write overwrites rows a reader still needs";
       for k: row_t do
         slots[engine[e].slot].data[k] := w;
       end;
-      clear_writer[engine[e].slot] := true;
+      finish[engine[e].slot] := 1;
+      if slots[engine[e].slot].tops = 1 then
+        clear_writer[engine[e].slot] := true;
+      end;
       release[engine[e].source] := release[engine[e].source] + 1;
       cores[engine[e].core].pending := cores[engine[e].core].pending - 1;
       cores[engine[e].core].done[engine[e].index] := true;
@@ -580,45 +695,24 @@ ruleset pick: 0..CORES; seq_pick: 0..2*CORES; exec_pick: 0..CORES do
       undefine engine[e].slot;
       undefine engine[e].source;
       undefine engine[e].want;
+      undefine engine[e].prior;
     end;
 
-    -- sequencer
-    if !sequencer_busy & seq_pick < 2 * CORES then
-      sequencer_busy := true;
-      sequencer_core := seq_pick % CORES;
-      sequencer_store := seq_pick >= CORES;
+    -- bank walker
+    -- A row counts as waiting only when it has a write credit and a tag and a
+    -- fill takes the bank cycle.
+    if !bank_busy & bank_pick < CORES then
+      bank_busy := true;
+      bank_core := bank_pick;
+      bank_age := 0;
     end;
-    if sequencer_busy then
-      c := sequencer_core;
-      if !sequencer_store then
-        x := cores[c].load_queue.entry[0];
-        if l2_count < L2_DEPTH then
-          r := x.rows;
-          assert !exists j: l2_position_t do
-                    j < l2_count & !l2_queue[j].write & l2_queue[j].slot = x.slot & l2_queue[j].row = r
-                  endexists "read id in use";
-          undefine q;
-          q.write := false;
-          q.core := c;
-          q.index := x.index;
-          q.addr := x.addr;
-          q.row := r;
-          q.slot := x.slot;
-          q.want := x.want;
-          l2_queue[l2_count] := q;
-          l2_count := l2_count + 1;
-          if r + 1 = ROWS then
-            queue_pop(cores[c].load_queue);
-            sequencer_busy := false;
-            undefine sequencer_core;
-            undefine sequencer_store;
-          else
-            cores[c].load_queue.entry[0].rows := r + 1;
-          end;
-        end;
-      else
-        x := cores[c].store_queue.entry[0];
-        if l2_count < L2_DEPTH & free_tag_exists() then
+    if bank_busy then
+      c := bank_core;
+      x := cores[c].store_queue.entry[0];
+      if l2_count < L2_DEPTH & free_tag_exists() then
+        if fill then
+          bank_age := bank_age + 1;
+        else
           r := x.rows;
           assert slots[x.slot].valid[r] "store reads a row that is not valid";
           assert slots[x.slot].data[r] = x.want "store reads data of the wrong writer";
@@ -635,6 +729,7 @@ ruleset pick: 0..CORES; seq_pick: 0..2*CORES; exec_pick: 0..CORES do
           tags[t].row := r;
           undefine q;
           q.write := true;
+          q.stream := false;
           q.core := c;
           q.index := x.index;
           q.addr := x.addr;
@@ -643,18 +738,61 @@ ruleset pick: 0..CORES; seq_pick: 0..2*CORES; exec_pick: 0..CORES do
           q.data := instruction_id(c, x.index);
           l2_queue[l2_count] := q;
           l2_count := l2_count + 1;
+          write_sent := true;
           cores[c].pending := cores[c].pending + 1;
           if r + 1 = ROWS then
             release[x.slot] := release[x.slot] + 1;
             queue_pop(cores[c].store_queue);
             cores[c].pending := cores[c].pending - 1;
-            sequencer_busy := false;
-            undefine sequencer_core;
-            undefine sequencer_store;
+            bank_busy := false;
+            undefine bank_core;
+            undefine bank_age;
           else
             cores[c].store_queue.entry[0].rows := r + 1;
           end;
         end;
+      end;
+    end;
+
+    -- read walker
+    -- A write takes the request port first, and a held read waits.
+    if read_pick = CORES then
+      assert l2_count < L2_DEPTH & !held & !write_sent "stream read picked but not sent";
+      undefine q;
+      q.write := false;
+      q.stream := true;
+      l2_queue[l2_count] := q;
+      l2_count := l2_count + 1;
+    end;
+    if !read_busy & read_pick < CORES then
+      read_busy := true;
+      read_core := read_pick;
+    end;
+    if read_busy & l2_count < L2_DEPTH & !held & !write_sent then
+      c := read_core;
+      x := cores[c].load_queue.entry[0];
+      r := x.rows;
+      assert !exists j: l2_position_t do
+                j < l2_count & !l2_queue[j].write & !l2_queue[j].stream
+                & l2_queue[j].slot = x.slot & l2_queue[j].row = r
+              endexists "read id in use";
+      undefine q;
+      q.write := false;
+      q.stream := false;
+      q.core := c;
+      q.index := x.index;
+      q.addr := x.addr;
+      q.row := r;
+      q.slot := x.slot;
+      q.want := x.want;
+      l2_queue[l2_count] := q;
+      l2_count := l2_count + 1;
+      if r + 1 = ROWS then
+        queue_pop(cores[c].load_queue);
+        read_busy := false;
+        undefine read_core;
+      else
+        cores[c].load_queue.entry[0].rows := r + 1;
       end;
     end;
 
@@ -679,6 +817,7 @@ ruleset pick: 0..CORES; seq_pick: 0..2*CORES; exec_pick: 0..CORES do
       engine[e].slot := x.slot;
       engine[e].source := x.source;
       engine[e].want := x.want;
+      engine[e].prior := x.prior;
       queue_pop(cores[c].exec_queue);
     end;
 
@@ -706,8 +845,11 @@ ruleset pick: 0..CORES; seq_pick: 0..2*CORES; exec_pick: 0..CORES do
         cores[c].pending := cores[c].pending + 1;
       case OP:
         x.want := slots[x.source].last;
+        x.prior := slots[x.slot].last;
         add[x.source] := 1;
         set_writer[x.slot] := true;
+        join[x.slot] := 1;
+        slots[x.slot].chain_core := c;
         slots[x.slot].last := w;
         queue_push(cores[c].exec_queue, x);
         cores[c].pending := cores[c].pending + 1;
@@ -723,6 +865,10 @@ ruleset pick: 0..CORES; seq_pick: 0..2*CORES; exec_pick: 0..CORES do
     -- scoreboard update
     for s: slot_t do
       slots[s].readers := (slots[s].readers + add[s] + 2 * (READER_MAX + 1) - release[s]) % (READER_MAX + 1);
+      slots[s].tops := slots[s].tops + join[s] - finish[s];
+      if slots[s].tops = 0 then
+        undefine slots[s].chain_core;
+      end;
       if set_writer[s] then
         slots[s].writer := true;
       elsif clear_writer[s] then
@@ -743,6 +889,29 @@ end;
 
 invariant "reader count equals the readers holding the slot"
   forall s: slot_t do slots[s].readers = claims(s) endforall;
+
+invariant "writer count equals the operations writing the slot, all of one core"
+  forall s: slot_t do
+    slots[s].tops = writes(s)
+    & (slots[s].tops > 0 -> slots[s].writer & writes_of_core(s, slots[s].chain_core))
+  endforall;
+
+invariant "an operation reaches the engine only after the older writers of its dst are done"
+  forall e: engine_id_t do
+    engine[e].valid ->
+      forall k: row_t do slots[engine[e].slot].data[k] = engine[e].prior endforall
+  endforall;
+
+invariant "the engine reads source rows of the producer it wants"
+  forall e: engine_id_t do
+    engine[e].valid ->
+      forall k: row_t do
+        slots[engine[e].source].valid[k] & slots[engine[e].source].data[k] = engine[e].want
+      endforall
+  endforall;
+
+invariant "a store waits at most AGE_BOUND bank cycles"
+  bank_busy -> bank_age <= AGE_BOUND;
 
 invariant "TSYNC counter covers every incomplete instruction"
   forall c: core_t do

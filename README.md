@@ -59,8 +59,8 @@ mutant check passes (29 of 30 overall and 20 of 20 in control logic at the top; 
 the survivor). The slice's full run adds gatesim (synthesized and final netlists, from random and
 all-ones starts), equivalence and crossings, all passing. `make bench-bad-engine` shows the
 lane-write assertion firing on an engine that writes after a reset. The Murphi models pass (`make model`,
-2.79 and 1.88 million states), but they model neither the accumulation chains nor the aging of bank
-accesses.
+2.79 and 2.32 million states). The pipeline model holds the accumulation chains, and the aging of
+TSTORE rows against fills at a scaled-down limit, but not the aging of drains or TZERO rows.
 
 The project's own checks (signoff/scripts/README.rst), run on the latest databases: the four-state
 simulation finds no unknown control output, the slice's scan chains shift end to end on its routed
@@ -109,7 +109,7 @@ that ends in SIGNOFF PASS is signed off.
 | `make ci` | the test command: what CI runs after `.ci/run` has installed the packages |
 | `make place-slice`, `make cts-slice`, `make route-slice`, `make final-slice` | the slice's flow by stage |
 | `make place-top` and the same stages for the top | the top's flow |
-| `make model` | the Murphi models (outside CI, about 8 minutes) |
+| `make model` | the Murphi models (outside CI, about 6 minutes) |
 | `make own-checks` | the project's own sign-off scripts |
 | `signoff run signoff/mxq_slice.toml`, `signoff run signoff/mxq.toml` | sign-off of each level |
 | `make signoff` | both levels from the RTL to GDS, the signoff command on each and our own checks (outside CI; not yet run to the end, since the top does not route) |
