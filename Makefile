@@ -37,8 +37,14 @@ rtl = $(if $(filter mxq_slice,$(1)),$(SLICE_RTL),$(TOP_RTL))
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(PROJECT)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) VERILOG_FILES="$(call rtl,$(1))" \
 	FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)" \
-	PROJECT_DIR=$(PROJECT) RTL_DIR=$(RTL_DIR)
+	PROJECT_DIR=$(PROJECT) RTL_DIR=$(RTL_DIR) $(if $(filter mxq,$(1)),SLICE_RESULTS=$(SLICE_VIEWS))
 results = $(BUILD)/$(1)/results/asap7/$(1)/$(FLOW_VARIANT)
+
+# The top reads the slice through its views, written by abstract-slice from the routed slice.
+# SLICE_VIEWS can name another folder of views (mxq_slice.lef and the Liberty files) to start the
+# top before the slice is routed, with -o abstract-slice on the command line.
+SLICE_VIEWS ?= $(call results,mxq_slice)
+slice_views = $(addprefix $(SLICE_VIEWS)/,mxq_slice.lef mxq_slice_slow.lib mxq_slice_fast.lib)
 reports = $(BUILD)/$(1)/reports/asap7/$(1)/$(FLOW_VARIANT)
 stamps = $(BUILD)/$(1)/stamps/$(FLOW_VARIANT)
 config = $(PROJECT)/flow/$(1)/config.mk $(PROJECT)/flow/common/settings.mk
@@ -120,7 +126,7 @@ final-$(2): eco-$(2)
 endef
 
 $(eval $(call block_flow,mxq_slice,slice))
-$(eval $(call block_flow,mxq,top,abstract-slice,$(call stamps,mxq_slice)/abstract.sha))
+$(eval $(call block_flow,mxq,top,abstract-slice,$(slice_views)))
 
 # The slice's timing and layout views for the top, from its routed database
 .PHONY: abstract-slice

@@ -11,8 +11,9 @@ Outline and pins
 
 The outline is 540.0 x 195.48 um, fixed at RTL freeze.
 The block uses every layer up to M9. Signals route on M1 to M7, and M8 and M9 carry the block's grid,
-so nothing of the chip's may be routed over it. Pins on the north and south edges are on M5, and pins
-on the west edge on M4. The east edge has no pins.
+so nothing of the chip's may be routed over it. Pins on the north and south edges are on M5, but for
+the lane pins in line with a slice, which are on M3 and M5 as the slice's own pins are. Pins on the
+west edge are on M4. The east edge has no pins.
 
 ============ ===================================================================================
 edge         pins
@@ -20,8 +21,11 @@ edge         pins
 north        core queues (``cq_*``) in the west half; L2 (``l2_*``) with the data bits of each
              128-bit band above the slice that owns it; ``clk`` above the channel between slices
              1 and 2; scan chains 4k to 4k+3 (``scan_in``, ``scan_out``) above slice ``k``
-south        engine lanes, lane ``k`` in line with slice ``k``, and engine commands
-             (``eng_cmd_*``, ``eng_done_*``, ``eng_active``) in the three channels
+south        engine lanes: lane ``k``'s data, write and row index pins in line with slice ``k``,
+             and its valid, slot and ready pins in a channel beside it (lanes 0 and 1 in the
+             channel between slices 0 and 1, lanes 2 and 3 in the channel between slices 2
+             and 3); engine commands (``eng_cmd_*``, ``eng_done_*``, ``eng_active``) in the three
+             channels
 west         ``hclk``, ``rst_n``, ``hresetn``, the AHB-Lite port, ``scan_en``, ``scan_mode``,
              and scan chains 16 to 20
 ============ ===================================================================================

@@ -192,8 +192,9 @@ Levels and partitioning
 
 The four slices are identical, so one ``mxq_slice`` is hardened and placed four times. Each copy learns
 its position from ``slice_index``, which the top ties. The slice routes M1 to M6 and brings its
-supplies out on M6. The top routes M1 to M7 and carries its grid on M8 and M9, so the top can route
-over a slice on M7.
+supplies out on M6. The top routes M1 to M7 and carries its grid on M8 and M9. No top net crosses a
+slice: the lane pins that the top's logic also uses stand in the channels, because global routing
+would not keep their wires straight over a slice (runs/mxq-route-2.rst).
 
 The slice's own constraints budget its north face at 500 ps and its south face at the block's engine
 budget of 450 ps, both from the mean clock arrival. The south face needs no more, because the lane
@@ -294,7 +295,11 @@ core queue pins                     north edge, west half
 L2 pins                             north edge, with the data bits above the slice that owns
                                     their band and ``l2_rsp_valid`` and ``l2_rsp_id`` next to
                                     the sequencer
-engine lane pins                    south edge, lane ``k`` in line with slice ``k``'s pins
+engine lane pins                    south edge, the data, write and row index pins of lane
+                                    ``k`` on slice ``k``'s own pins, and its valid, slot and
+                                    ready pins in a channel beside it (lanes 0 and 1 in the
+                                    channel between slices 0 and 1, lanes 2 and 3 between
+                                    slices 2 and 3)
 engine command pins                 south edge, spread over the three channels
 ``clk``                             north edge, above the channel between slices 1 and 2
 scan chains of slice ``k``          north edge, above slice ``k``

@@ -82,4 +82,9 @@ mxq-route-1         scan hold,   +20.6     0.0      -12.5     1,353     n/a    n
                     global
                     route,
                     failed
+mxq-route-2         global       n/a       n/a      n/a       141, 0    n/a    n/a
+                    route of a
+                    trial
+                    placement,
+                    twice
 ==================  ===========  ========  =======  ========  ========  =====  ==========

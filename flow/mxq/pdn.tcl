@@ -19,14 +19,16 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch 21.6 -offset 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# V6 and V8 arrays at the default pitch break the deck's cut spacing
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+# V6 and V8 arrays at the default pitch break the deck's cut spacing. At a V6 pitch of 0.078 um
+# the cuts stand 34 nm apart, where the deck's V6 spacing rules want 45 nm, so V6 arrays take a
+# pitch of 0.34 um across the M7 strap and 0.08 um along it.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # slices: their M6 pins meet the M7 straps
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells mxq_slice -halo {0 0 0 0}
-add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # queue macros: supply on M4, met by the M5 straps
 define_pdn_grid -name queues -voltage_domains CORE -macro -cells fakeregfile_64x64 -halo {2 2 2 2}

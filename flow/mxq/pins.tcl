@@ -64,9 +64,12 @@ foreach bterm [$block getBTerms] {
   if {[$box yMin] != [$die yMin]} continue
   set mpin [lindex [[$iterm getMTerm] getMPins] 0]
   set layer [[lindex [$mpin getGeometry] 0] getTechLayer]
-  place_pin -pin_name [$bterm getName] -layer [$layer getName] \
-    -location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]] \
-    -pin_size [list [ord::dbu_to_microns [$box dx]] [ord::dbu_to_microns [$box dy]]]
+  # The port takes the slice pin's own box. place_pin, given its centre and size, rounds the
+  # centre of a box with an odd size and left these ports 1 nm below the die edge.
+  foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  $bpin setPlacementStatus FIRM
   $net setDoNotTouch 1
   incr abutted
 }
@@ -136,43 +139,22 @@ for {set channel 0} {$channel < 3} {incr channel} {
     -region bottom:$left-$right
 }
 
-# south edge: lane pins with top logic, on M7 over their slice, evenly spread over the M7 tracks
-# that the supply straps leave free, since a pin under a strap could not leave the edge
-set straps {}
-foreach net [$block getNets] {
-  if {![$net isSpecial]} continue
-  foreach swire [$net getSWires] {
-    foreach wire [$swire getWires] {
-      if {[$wire getTechLayer] ne "NULL" && [[$wire getTechLayer] getName] eq "M7"} {
-        lappend straps [list [ord::dbu_to_microns [$wire xMin]] [ord::dbu_to_microns [$wire xMax]]]
-      }
-    }
-  }
+# south edge: each lane's valid, slot and ready pins, which the top's logic also reads or drives,
+# in the channel beside their slice (lanes 0 and 1 in the channel between slices 0 and 1, lanes 2
+# and 3 between slices 2 and 3). From there they climb the channel to the strip. Standing under
+# their slice they had to cross it on M7, and global routing stepped them sideways over the slice,
+# where the top has no horizontal layer (runs/mxq-route-1.rst, runs/mxq-route-2.rst).
+set lane_width {eng_row_valid 1 eng_row_slot 5 eng_row_ready 2}
+set lane_channel {0 0 2 2}
+set shared_lane {{} {} {}}
+foreach name [ports_matching $block {eng_row_valid* eng_row_slot* eng_row_ready*}] {
+  regexp {^(\w+)} $name -> bus
+  set channel [lindex $lane_channel [expr {[bit_of $name] / [dict get $lane_width $bus]}]]
+  lset shared_lane $channel [concat [lindex $shared_lane $channel] [list $name]]
 }
-proc free_of_straps {x straps} {
-  foreach strap $straps {
-    lassign $strap low high
-    if {$x > $low - 0.2 && $x < $high + 0.2} { return 0 }
-  }
-  return 1
-}
-set lane_width {eng_row_valid 1 eng_row_write 1 eng_row_slot 5 eng_row_index 4 eng_row_ready 2 eng_wdata 128 eng_rdata 128 eng_rdata_valid 1}
-for {set lane 0} {$lane < 4} {incr lane} {
-  set names {}
-  foreach name [ports_matching $block {eng_row_* eng_wdata* eng_rdata*}] {
-    regexp {^(\w+)\[} $name -> bus
-    if {[bit_of $name] / [dict get $lane_width $bus] == $lane} { lappend names $name }
-  }
-  if {![llength $names]} continue
-  lassign [lindex $slices $lane] left right
-  set tracks {}
-  for {set x [expr {0.064 * ceil(($left + 2 - 0.016) / 0.064) + 0.016}]} {$x < $right - 2} {set x [expr {$x + 0.064}]} {
-    if {[free_of_straps $x $straps]} { lappend tracks $x }
-  }
-  set step [expr {[llength $tracks] / double([llength $names])}]
-  set index [expr {$step / 2}]
-  foreach name [lsort -dictionary $names] {
-    place_pin -pin_name $name -layer M7 -location [list [lindex $tracks [expr {int($index)}]] 0] -pin_size {0.032 0.256} -force_to_die_boundary
-    set index [expr {$index + $step}]
-  }
+for {set channel 0} {$channel < 3} {incr channel} {
+  if {![llength [lindex $shared_lane $channel]]} continue
+  set left [lindex $slices $channel 1]
+  set right [lindex $slices [expr {$channel + 1}] 0]
+  set_io_pin_constraint -pin_names [lindex $shared_lane $channel] -region bottom:$left-$right
 }

@@ -285,6 +285,25 @@ def check_top(block):
         outside = [name for name, box in command if not any(low <= box.xMin() and box.xMax() <= high for low, high in channels)]
         check(not outside and used == {0, 1, 2}, f"engine command pins spread over the three channels ({len(outside)} outside)")
 
+        # lane k: valid, slot and ready in the channel beside slice k (lanes 0 and 1 between slices 0
+        # and 1, lanes 2 and 3 between slices 2 and 3), the rest on the south edge under slice k
+        width = {"eng_row_valid": 1, "eng_row_slot": 5, "eng_row_ready": 2, "eng_row_write": 1,
+                 "eng_row_index": 4, "eng_wdata": 128, "eng_rdata": 128, "eng_rdata_valid": 1}
+        misplaced = []
+        lane_pins = [pin for bus in width for pin in pin_boxes(block, bus + "[*")]
+        for name, box in lane_pins:
+            bus, bit = re.match(r"(\w+)\[(\d+)\]", name).groups()
+            lane = int(bit) // width[bus]
+            if bus in ("eng_row_valid", "eng_row_slot", "eng_row_ready"):
+                low, high = channels[0] if lane < 2 else channels[2]
+            else:
+                low, high = slices[lane].getBBox().xMin(), slices[lane].getBBox().xMax()
+            if edge_of(block, box) != "south" or not (low <= box.xMin() and box.xMax() <= high):
+                misplaced.append(name)
+        check(bool(lane_pins) and not misplaced, f"lane pins in line with their slice, valid, slot and ready in the "
+              f"channel beside it ({len(lane_pins)} shapes, {len(misplaced)} elsewhere"
+              f"{': ' + ' '.join(misplaced[:4]) if misplaced else ''})")
+
 
 def main():
     parser = argparse.ArgumentParser()

@@ -157,3 +157,4 @@ check-floorplan-final-bad:
 	grep -q "^FAIL  channel u_slice2 to u_slice3 1[2-9]\." $(OWN)/floorplan/bad.log
 	grep -q "^FAIL  clk on the north edge above the channel between slices 1 and 2" $(OWN)/floorplan/bad.log
 	grep -q "^FAIL  scan chain pins above their slice, .* 1 elsewhere: scan_in\[0\]" $(OWN)/floorplan/bad.log
+	grep -q "^FAIL  lane pins in line with their slice, .* 1 elsewhere: eng_row_slot\[1\]" $(OWN)/floorplan/bad.log
