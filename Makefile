@@ -95,7 +95,8 @@ cts-$(2): place-$(2)
 route-$(2): cts-$(2)
 	$$(STAGE) --stamp $(call stamps,$(1))/grt.sha \
 	  --inputs $(call stamps,$(1))/cts.sha $(COMMON)/route.mk $(COMMON)/grt_report.tcl $(COMMON)/vt_recover.tcl $(COMMON)/connect.tcl \
-	    $(wildcard $(PROJECT)/flow/$(1)/route.mk $(PROJECT)/flow/$(1)/fastroute.tcl $(PROJECT)/flow/$(1)/hold_scan.tcl) \
+	    $(wildcard $(PROJECT)/flow/$(1)/route.mk $(PROJECT)/flow/$(1)/fastroute.tcl $(PROJECT)/flow/$(1)/hold_scan.tcl \
+	      $(PROJECT)/flow/$(1)/grt_repair.tcl) \
 	  --outputs $(call results,$(1))/5_1_grt.odb $(call reports,$(1))/grt_summary.txt \
 	  -- $(call orfs,$(1)) do-5_1_grt
 	grep "^detailed routing: go" $(call reports,$(1))/grt_summary.txt
@@ -112,7 +113,7 @@ route-$(2): cts-$(2)
 # last fixes on the routed database (eco.tcl), which rewrite 5_route.odb from 5_3_fillcell.odb
 eco-$(2): route-$(2)
 	$$(STAGE) --stamp $(call stamps,$(1))/eco.sha \
-	  --inputs $(call stamps,$(1))/route.sha $(COMMON)/targets.mk $(COMMON)/eco.tcl $(COMMON)/connect.tcl \
+	  --inputs $(call stamps,$(1))/route.sha $(COMMON)/targets.mk $(COMMON)/eco.tcl $(COMMON)/eco_timing.tcl $(COMMON)/connect.tcl \
 	  --outputs $(call results,$(1))/5_route.odb \
 	  -- $(call orfs,$(1)) run-eco
 	$(call report,$(1),eco)

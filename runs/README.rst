@@ -87,4 +87,14 @@ mxq-route-2         global       n/a       n/a      n/a       141, 0    n/a    n
                     trial
                     placement,
                     twice
+mxq-place-11        placement    -62.3     -566     -15.9     0.20      n/a    7,591
+mxq-cts-8           clock tree   +11.3     0.0      -42.3     n/a       n/a    8,698
+mxq_slice-final-3   rebuild to    +90.6     0.0      +15.8     0         0      5,847
+                    GDS, views,
+                    sign-off
+mxq_slice-eco-3     ECO, slew,   +90.6     0.0      +15.8     n/a       n/a    5,847
+                    sign-off,
+                    failed
+mxq-route-3         global       -124.0    -7,480   -76.2     0         n/a    n/a
+                    route, held
 ==================  ===========  ========  =======  ========  ========  =====  ==========

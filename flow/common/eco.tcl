@@ -1,6 +1,7 @@
 # Last fixes on the routed and filled database (5_3_fillcell.odb), written as 5_route.odb for
-# the final stage: a buffer for each input port that still meets logic directly, then an
-# incremental route, fill and supplies.
+# the final stage: a buffer for each input port that still meets logic directly, an incremental
+# route, fill and supplies, with hold buffers where eco_timing.tcl found hold misses before it and
+# faster drivers for nets over the slew limit after it.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 source $::env(FASTROUTE_TCL)
@@ -55,10 +56,40 @@ foreach bterm $bare {
   utl::info FLW 961 "input buffer for $name"
 }
 
+# hold buffers: a chain of BUFx2 ahead of each register input that eco_timing.tcl listed
+set hold_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set hold_added 0
+set file [open $::env(OBJECTS_DIR)/eco_hold.txt]
+foreach line [split [string trim [read $file]] "\n"] {
+  if {$line eq ""} continue
+  lassign $line name pin count
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { utl::error FLW 967 "no instance $name for hold buffers" }
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  lappend rerouted $net
+  $iterm disconnect
+  lassign [[$iterm getInst] getLocation] x y
+  for {set k 0} {$k < $count} {incr k} {
+    set buffer [odb::dbInst_create $block $hold_master "eco_hold_$hold_added"]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block "eco_hold_${hold_added}_net"]
+    [$buffer findITerm Y] connect $net
+    lappend rerouted $net
+    incr hold_added
+  }
+  $iterm connect $net
+}
+close $file
+utl::info FLW 968 "$hold_added hold buffers"
+
 # legalize the new cells only, then route what changed
 set locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![string match *_input_buffer [$inst getName]]} {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![string match *_input_buffer [$inst getName]] &&
+      ![string match eco_hold_* [$inst getName]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }

@@ -15,7 +15,12 @@ run-report-stage:
 
 # last fixes on the routed database
 run-eco:
+	MXQ_ECO_STEP=hold $(OPENROAD_CMD) -no_splash $(MXQ_FLOW)/common/eco_timing.tcl 2>&1 | tee $(LOG_DIR)/5_4_eco_hold.log
 	$(OPENROAD_CMD) -no_splash $(MXQ_FLOW)/common/eco.tcl 2>&1 | tee $(LOG_DIR)/5_4_eco.log
+	for step in slew apply; do \
+	  MXQ_ECO_STEP=$$step $(OPENROAD_CMD) -no_splash $(MXQ_FLOW)/common/eco_timing.tcl \
+	    2>&1 | tee $(LOG_DIR)/5_4_eco_$$step.log || exit 1; \
+	done
 
 # timing views, one corner a session
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_LIBS)

@@ -1,4 +1,4 @@
-# Hold on the scan chains, before global routing.
+# Hold on the scan chains, before global routing and again on the global routes (grt_repair.tcl).
 # Chains are stitched by location, so a QN-to-SI hop often joins two clock-gate groups. The groups
 # are balanced at SS, and at FF they part by up to 90 ps, so about 950 SI pins miss hold by up to
 # 40 ps. The resizer's hold repair stalls on them (mxq-cts-6, mxq-cts-7), so each such SI pin gets
@@ -8,8 +8,11 @@ set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set target 10.0
 set step_ps 9.0
 
+# on the global routes once there are some, else on the placement estimate
+set parasitics [expr {[grt::have_routes] ? "-global_routing" : "-placement"}]
+set prefix [expr {[grt::have_routes] ? "scan_hold_grt" : "scan_hold"}]
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+estimate_parasitics $parasitics
 
 proc scan_hold_endpoints {} {
   set found {}
@@ -34,11 +37,11 @@ for {set round 1} {$round <= 2} {incr round} {
     set net [$iterm getNet]
     $iterm disconnect
     for {set k 0} {$k < $count} {incr k} {
-      set buffer [odb::dbInst_create $block $buffer_master "scan_hold_${round}_$added"]
+      set buffer [odb::dbInst_create $block $buffer_master "${prefix}_${round}_$added"]
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
       [$buffer findITerm A] connect $net
-      set net [odb::dbNet_create $block "scan_hold_${round}_${added}_net"]
+      set net [odb::dbNet_create $block "${prefix}_${round}_${added}_net"]
       [$buffer findITerm Y] connect $net
       incr added
     }
@@ -46,7 +49,7 @@ for {set round 1} {$round <= 2} {incr round} {
   }
   global_connect
   detailed_placement
-  estimate_parasitics -placement
+  estimate_parasitics $parasitics
 }
 utl::info FLW 991 "scan hold: $added buffers"
 report_worst_slack -min -digits 1
