@@ -89,7 +89,7 @@ mxq-route-2         global       n/a       n/a      n/a       141, 0    n/a    n
                     twice
 mxq-place-11        placement    -62.3     -566     -15.9     0.20      n/a    7,591
 mxq-cts-8           clock tree   +11.3     0.0      -42.3     n/a       n/a    8,698
-mxq_slice-final-3   rebuild to    +90.6     0.0      +15.8     0         0      5,847
+mxq_slice-final-3   rebuild,     +90.6     0.0      +15.8     0         0      5,847
                     GDS, views,
                     sign-off
 mxq_slice-eco-3     ECO, slew,   +90.6     0.0      +15.8     n/a       n/a    5,847
@@ -97,4 +97,13 @@ mxq_slice-eco-3     ECO, slew,   +90.6     0.0      +15.8     n/a       n/a    5
                     failed
 mxq-route-3         global       -124.0    -7,480   -76.2     0         n/a    n/a
                     route, held
+mxq_slice-final-4   ECO, final,  +90.6     0.0      +15.8     0         0      5,847
+                    views,
+                    sign-off
+mxq-route-4         global       +20.1     0.0      -10.3     0         n/a    n/a
+                    route,
+                    repair
+mxq-route-5         detailed     n/a       n/a      n/a       n/a       246    n/a
+                    route,
+                    failed
 ==================  ===========  ========  =======  ========  ========  =====  ==========

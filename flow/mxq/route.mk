@@ -18,3 +18,9 @@ export ENABLE_RESISTANCE_AWARE = 1
 # there (four endpoints, at most -10.3 ps in mxq-route-4) are repaired on the routed database,
 # with extracted parasitics, by the ECO stage's hold buffers (eco.tcl).
 export MXQ_GRT_HOLD_FLOOR = -15
+
+# Detailed routing of the top stops after 12 passes. From the fourth pass on, the markers left
+# fell by about 5 a pass of 2 to 3 minutes (474 after the fourth, 235 after the fourteenth, in
+# mxq-route-4), at pins on the north edge beside the M5 straps and at the slices' north edges,
+# so later passes cost more than they gain. The ECO stage's route takes another ten.
+export DETAILED_ROUTE_END_ITERATION = 12

@@ -19,15 +19,20 @@ The specification is in doc/: the plan (doc/plan.rst), the interface specificati
 The block is **not signed off**: the slice is, the top is not yet routed.
 
 `mxq_slice` passes sign-off in full. Its last run, `signoff run signoff/mxq_slice.toml` on the
-routed slice of mxq_slice-final-2, ended in **SIGNOFF PASS** (27 checks passed, 7 not applicable),
-with setup +98.4 ps at SS and hold +12.8 ps at FF in both modes, no router or DRC marker, and
-every pending row of the slice cleared.
+routed slice of mxq_slice-final-4, ended in **SIGNOFF PASS** (28 checks passed, 6 not applicable),
+with setup +90.6 ps at SS and hold +15.8 ps at FF in both modes, no router or DRC marker, and no
+pending row of the slice. The slice now holds 30 ps more hold margin on the lane inputs that
+meet the top's ports directly.
 
-The top is placed (mxq-place-10) and has its clock tree (mxq-cts-7), but its first global route
-(mxq-route-1) overflowed by 1,353 over the slices, on the lane ports `eng_row_slot`,
-`eng_row_valid` and `eng_row_ready`, whose wires step sideways near their ports where the top has no
-horizontal layer. The record says what was ruled out and what to read next. The top has no routed database,
-GDS or sign-off run yet, and each of its checks that needs one stands in signoff/pending.
+The top's global route overflowed over the slices in mxq-route-1. A trial (mxq-route-2) showed
+that the router stepped the lane nets that the top also uses sideways over the slices, where the
+top has no horizontal layer. Those ports now stand in the channels beside their slices, and the
+top's global route has no overflow (mxq-route-4). With global routing by resistance and the top's
+own repair on the global routes, setup is +20.1 ps and hold -10.3 ps on four endpoints there.
+Detailed routing (mxq-route-5) left 246 markers after 12 passes and some nets unrouted, so the
+top has no routed database, GDS or sign-off run yet, and each of its checks that needs one stands
+in signoff/pending. The markers come from pins on the north edge that sit on the M5 straps, from
+the wires that reach the slices' north pins, and from the clock trunk's wide rule below M6.
 
 The RTL is frozen (doc/plan.rst, RTL freeze) at the commit that brought in the accumulation
 chains and the aged bank accesses, and the outlines are fixed: slice 124.74 um square, die
@@ -36,21 +41,21 @@ that commit and the flow of the commit that carries this file.
 
 | target (the specification's) | measured | run | state |
 |---|---|---|---|
-| 900 MHz, SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty: slice | setup +98.4 ps (sign-off, both modes) | mxq_slice-final-2 | **met** |
-| hold at FF, 10 ps uncertainty: slice | +12.8 ps (sign-off) | mxq_slice-final-2 | **met** |
-| the same: top | after the tree, setup +12.2 ps on the placement estimate; after the scan hold buffers, hold -12.5 ps at FF on 277 lane inputs that meet slice pins straight from their ports | mxq-cts-7, mxq-route-1 | **open**: not routed |
-| top placed WNS no worse than -55 ps | -62.4 ps (`l2_rsp_id[0]` and `l2_req_credit` into the sequencer), met by the repair after the tree | mxq-place-10 | met after the tree |
-| routed without router markers | slice 0 markers, 0 DRC; top not routed (global route overflow 1,353) | mxq_slice-final-2, mxq-route-1 | slice met, top **open** |
-| clock insertion at most 595 ps, skew 100 ps, flat | slice alone 202 ps, skew 25.5 ps (sign-off); top estimate: latest register of either level about 589 ps | mxq_slice-final-2, mxq-cts-7 | flat figure **open** |
-| SLVT at most 25% of cells | slice 19.0%, top 10.5% (placed) | `make check-vt` | met |
+| 900 MHz, SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty: slice | setup +90.6 ps (sign-off, both modes) | mxq_slice-final-4 | **met** |
+| hold at FF, 10 ps uncertainty: slice | +15.8 ps (sign-off) | mxq_slice-final-4 | **met** |
+| the same: top | on the global routes after repair, setup +20.1 ps and hold -10.3 ps at FF (four endpoints) | mxq-route-4 | **open**: not routed |
+| top placed WNS no worse than -55 ps | -62.3 ps (`l2_rsp_id` and `l2_req_credit` into the sequencer), met by the repair after the tree | mxq-place-11 | **missed** at placement, met after the tree |
+| routed without router markers | slice 0 markers, 0 DRC; top: global route without overflow, detailed route 246 markers and unrouted nets | mxq_slice-final-4, mxq-route-5 | slice met, top **open** |
+| clock insertion at most 595 ps, skew 100 ps, flat | slice alone 204 ps, skew 25.2 ps (sign-off); top estimate: latest register of either level 577.6 ps | mxq_slice-final-4, mxq-cts-8 | flat figure **open** |
+| SLVT at most 25% of cells | slice 18.9% (routed), top 9.4% (clock tree) | mxq_slice-final-4, mxq-cts-8 | met |
 | slices start at 53% utilization | 53.0% | `make check-floorplan-final` | met |
 | channels between slices at most 12 um | 10.76, 10.91 and 10.76 um | `make check-floorplan-final` | met |
-| static IR drop 3% per rail (1% slice, 2% top) | slice 0.34% (sign-off); top not routed | mxq_slice-final-2 | slice met |
-| slice power | 34.9 mW on the workload | mxq_slice-final-2 | figure only |
+| static IR drop 3% per rail (1% slice, 2% top) | slice 0.34% (sign-off); top not routed | mxq_slice-final-4 | slice met |
+| slice power | 34.9 mW on the workload | mxq_slice-final-4 | figure only |
 | row bytes per cycle at least 56 | 53.86 | bench `+test=workload` | **missed**, runs/bench-workload.rst |
 | engine bytes per cycle at least 56 | 57.05 | bench `+test=workload` | met |
 | transposed bytes per cycle at least 28 | 30.06 | bench `+test=workload` | met |
-| planned size: slice 24,000 cells, top 17,000 | slice 41,052 (synthesis), top 51,468 (44,824 without buffers) | mxq_slice-place-4, mxq-place-10 | over the estimate, doc/plan.rst |
+| planned size: slice 24,000 cells, top 17,000 | slice 41,052 (synthesis), top 44,556 (synthesis) | mxq_slice-final-3, mxq-place-11 | over the estimate, doc/plan.rst |
 | kit-update ECO | not started | none | open |
 
 Function and logic, from `signoff run --only lock,design,bench,coverage,mutants` on both levels:
@@ -62,11 +67,12 @@ lane-write assertion firing on an engine that writes after a reset. The Murphi m
 2.79 and 2.32 million states). The pipeline model holds the accumulation chains, and the aging of
 TSTORE rows against fills at a scaled-down limit, but not the aging of drains or TZERO rows.
 
-The project's own checks (signoff/scripts/README.rst), run on the latest databases: the four-state
-simulation finds no unknown control output, the slice's scan chains shift end to end on its routed
-netlist, the Vt mix and the floorplan figures pass at both levels, and each of these fails on its
-bad input. The top's scan shift was not run on its clocked netlist, and the flat timing and
-clock-tree scripts need the routed top, so they fail for now.
+The project's own checks (signoff/scripts/README.rst): the four-state simulation finds no unknown
+control output and the slice's scan chains shift end to end on its routed netlist (both rerun on
+mxq_slice-final-4), and each fails on its bad input. The Vt mix and floorplan figures passed at both
+levels in the earlier pass; the floorplan checker now also holds the lane pins to their slice and
+channel, and fails on a port moved under a slice. The top's scan shift, flat timing and clock-tree
+scripts need the routed top, so they fail for now (rows in signoff/pending).
 
 Known weaknesses, besides the open rows above:
 - A row-major TSTORE that waits for write credits or tags under a continuous read stream has no
@@ -74,12 +80,14 @@ Known weaknesses, besides the open rows above:
 - The accumulation-chain test checks order only. In its chain the engine holds an operation 94.1%
   of the time against 82.4% before, but the chain takes about as long (590 against 596 cycles),
   because the later fills land in the bank the engine reads.
-- The top's lane inputs that meet a slice pin straight from their port miss hold by up to 12.5 ps
-  at FF in the top's context. The fix needs hold delay inside the slice.
+- The slice's worst slew is 319.2 ps against the 320 ps limit, on one 88-load net whose driver
+  the ECO moved to SLVT.
+- The top's hold repair on the global routes stops at once (EST-0104), so its last hold misses
+  rest on the ECO stage's hold buffers, which have run only on the slice, where they found none.
 
-What is open, in order: the top's global route overflow at the lane ports, then its routing, GDS and
-sign-off run; the flat timing, insertion and IR figures; the lane-input hold; the row throughput
-goal; the kit-update ECO and the hand-off views.
+What is open, in order: the top's detailed route (north-edge pins off the M5 straps, the slices'
+north pins, the trunk's rule below M6), then its ECO, GDS and sign-off run; the flat timing,
+insertion and IR figures; the row throughput goal; the kit-update ECO and the hand-off views.
 
 ## Layout of the repository
 
