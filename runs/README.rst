@@ -106,4 +106,5 @@ mxq-route-4         global       +20.1     0.0      -10.3     0         n/a    n
 mxq-route-5         detailed     n/a       n/a      n/a       n/a       246    n/a
                     route,
                     failed
+mxq-place-12        placement    -62.3     -566     -15.9     0.20      n/a    7,592
 ==================  ===========  ========  =======  ========  ========  =====  ==========

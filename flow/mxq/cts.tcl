@@ -106,9 +106,11 @@ for {set k 0} {$k < 4} {incr k} {
 set ::register_tap_nets $tap_nets
 set ::slices $slices
 
-# Double width and double spacing on the trunk, and the clock layer range (M6 and M7 for nets
-# that clock no register) keeps it on M6 along the strip.
-create_ndr -name clock_trunk -width {M2:M3 0.036 M4:M5 0.048 M6:M7 0.064} \
+# Double spacing on the trunk, and double width on M6 and M7, where the clock layer range (M6
+# and M7 for nets that clock no register) keeps it along the strip. Below M6 the trunk only
+# drops to its buffers' pins, and double width there broke the Rect Only rule (78 markers in
+# runs/mxq-route-5.rst), so it keeps the minimum width.
+create_ndr -name clock_trunk -width {M2:M3 0.018 M4:M5 0.024 M6:M7 0.064} \
   -spacing {M2:M3 0.036 M4:M5 0.048 M6:M7 0.064}
 set rule [$block findNonDefaultRule clock_trunk]
 foreach net $::trunk_nets {

@@ -92,6 +92,25 @@ foreach name [ports_matching $block {scan_in* scan_out*}] {
   }
 }
 
+# North-edge pins keep off the M5 straps, which run up to the die edge in the strip. Pins on a
+# strap's tracks and beside them could not be reached, and 99 markers of the first detailed route
+# stood there (runs/mxq-route-5.rst).
+set excluded {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} continue
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M5"} continue
+      if {[$wire yMax] < [$die yMax] - [ord::microns_to_dbu 1.0]} continue
+      set low [format %.3f [expr {[ord::dbu_to_microns [$wire xMin]] - 0.15}]]
+      set high [format %.3f [expr {[ord::dbu_to_microns [$wire xMax]] + 0.15}]]
+      lappend excluded -exclude top:$low-$high
+    }
+  }
+}
+set ::env(PLACE_PINS_ARGS) [concat [expr {[info exists ::env(PLACE_PINS_ARGS)] ? $::env(PLACE_PINS_ARGS) : ""}] $excluded]
+utl::info FLW 948 "[expr {[llength $excluded] / 2}] M5 straps kept free of north-edge pins"
+
 # west edge
 set_io_pin_constraint -pin_names [concat [ports_matching $block {hclk rst_n hresetn ahb_*}] $west_scan] \
   -region left:[expr {$strip_bottom + 2}]-[expr {$die_uy - 2}]

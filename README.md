@@ -32,7 +32,9 @@ own repair on the global routes, setup is +20.1 ps and hold -10.3 ps on four end
 Detailed routing (mxq-route-5) left 246 markers after 12 passes and some nets unrouted, so the
 top has no routed database, GDS or sign-off run yet, and each of its checks that needs one stands
 in signoff/pending. The markers come from pins on the north edge that sit on the M5 straps, from
-the wires that reach the slices' north pins, and from the clock trunk's wide rule below M6.
+the wires that reach the slices' north pins, and from the clock trunk's wide rule below M6. The
+next placement (mxq-place-12) keeps every north-edge pin off the straps, and the tree now keeps
+the trunk's double width on M6 and M7 only; neither has been through detailed routing yet.
 
 The RTL is frozen (doc/plan.rst, RTL freeze) at the commit that brought in the accumulation
 chains and the aged bank accesses, and the outlines are fixed: slice 124.74 um square, die
