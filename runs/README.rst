@@ -107,4 +107,5 @@ mxq-route-5         detailed     n/a       n/a      n/a       n/a       246    n
                     route,
                     failed
 mxq-place-12        placement    -62.3     -566     -15.9     0.20      n/a    7,592
+mxq-cts-9           clock tree   +21.4     0.0      -10.3     n/a       n/a    9,092
 ==================  ===========  ========  =======  ========  ========  =====  ==========
