@@ -108,4 +108,7 @@ mxq-route-5         detailed     n/a       n/a      n/a       n/a       246    n
                     failed
 mxq-place-12        placement    -62.3     -566     -15.9     0.20      n/a    7,592
 mxq-cts-9           clock tree   +21.4     0.0      -10.3     n/a       n/a    9,092
+mxq-route-6         global       +20.2     0.0      -7.2      0         n/a    n/a
+                    route,
+                    repair
 ==================  ===========  ========  =======  ========  ========  =====  ==========

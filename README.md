@@ -34,7 +34,9 @@ top has no routed database, GDS or sign-off run yet, and each of its checks that
 in signoff/pending. The markers come from pins on the north edge that sit on the M5 straps, from
 the wires that reach the slices' north pins, and from the clock trunk's wide rule below M6. The
 next placement (mxq-place-12) keeps every north-edge pin off the straps, and the tree now keeps
-the trunk's double width on M6 and M7 only; neither has been through detailed routing yet.
+the trunk's double width on M6 and M7 only. With both, the tree ends at setup +21.4 ps and hold
+-10.3 ps on the estimate (mxq-cts-9), and the global route has no overflow, setup +20.2 ps and hold
+-7.2 ps on one SI pin (mxq-route-6). Neither change has been through detailed routing yet.
 
 The RTL is frozen (doc/plan.rst, RTL freeze) at the commit that brought in the accumulation
 chains and the aged bank accesses, and the outlines are fixed: slice 124.74 um square, die
@@ -45,10 +47,10 @@ that commit and the flow of the commit that carries this file.
 |---|---|---|---|
 | 900 MHz, SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty: slice | setup +90.6 ps (sign-off, both modes) | mxq_slice-final-4 | **met** |
 | hold at FF, 10 ps uncertainty: slice | +15.8 ps (sign-off) | mxq_slice-final-4 | **met** |
-| the same: top | on the global routes after repair, setup +20.1 ps and hold -10.3 ps at FF (four endpoints) | mxq-route-4 | **open**: not routed |
+| the same: top | on the global routes after repair, setup +20.2 ps and hold -7.2 ps at FF (one endpoint) | mxq-route-6 | **open**: not routed |
 | top placed WNS no worse than -55 ps | -62.3 ps (`l2_rsp_id` and `l2_req_credit` into the sequencer), met by the repair after the tree | mxq-place-11 | **missed** at placement, met after the tree |
 | routed without router markers | slice 0 markers, 0 DRC; top: global route without overflow, detailed route 246 markers and unrouted nets | mxq_slice-final-4, mxq-route-5 | slice met, top **open** |
-| clock insertion at most 595 ps, skew 100 ps, flat | slice alone 204 ps, skew 25.2 ps (sign-off); top estimate: latest register of either level 577.6 ps | mxq_slice-final-4, mxq-cts-8 | flat figure **open** |
+| clock insertion at most 595 ps, skew 100 ps, flat | slice alone 204 ps, skew 25.2 ps (sign-off); top estimate: latest register of either level 569.1 ps | mxq_slice-final-4, mxq-cts-9 | flat figure **open** |
 | SLVT at most 25% of cells | slice 18.9% (routed), top 9.4% (clock tree) | mxq_slice-final-4, mxq-cts-8 | met |
 | slices start at 53% utilization | 53.0% | `make check-floorplan-final` | met |
 | channels between slices at most 12 um | 10.76, 10.91 and 10.76 um | `make check-floorplan-final` | met |
