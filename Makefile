@@ -102,6 +102,7 @@ route-$(2): cts-$(2)
 	grep "^detailed routing: go" $(call reports,$(1))/grt_summary.txt
 	$$(STAGE) --stamp $(call stamps,$(1))/droute.sha \
 	  --inputs $(call stamps,$(1))/grt.sha $(COMMON)/route.mk $(COMMON)/connect.tcl \
+	    $(wildcard $(PROJECT)/flow/$(1)/droute_edge.tcl $(PROJECT)/flow/$(1)/droute_post.tcl) \
 	  --outputs $(call results,$(1))/5_2_route.odb \
 	  -- $(call orfs,$(1)) do-5_2_route
 	$$(STAGE) --stamp $(call stamps,$(1))/route.sha \

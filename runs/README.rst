@@ -111,4 +111,7 @@ mxq-cts-9           clock tree   +21.4     0.0      -10.3     n/a       n/a    9
 mxq-route-6         global       +20.2     0.0      -7.2      0         n/a    n/a
                     route,
                     repair
+mxq-route-7         detailed     n/a       n/a      n/a       n/a       0      n/a
+                    route,
+                    failed
 ==================  ===========  ========  =======  ========  ========  =====  ==========
