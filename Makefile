@@ -102,11 +102,11 @@ route-$(2): cts-$(2)
 	grep "^detailed routing: go" $(call reports,$(1))/grt_summary.txt
 	$$(STAGE) --stamp $(call stamps,$(1))/droute.sha \
 	  --inputs $(call stamps,$(1))/grt.sha $(COMMON)/route.mk $(COMMON)/connect.tcl \
-	    $(wildcard $(PROJECT)/flow/$(1)/droute_edge.tcl $(PROJECT)/flow/$(1)/droute_post.tcl) \
+	    $(wildcard $(PROJECT)/flow/$(1)/droute.mk $(PROJECT)/flow/$(1)/droute_edge.tcl $(PROJECT)/flow/$(1)/droute_post.tcl) \
 	  --outputs $(call results,$(1))/5_2_route.odb \
 	  -- $(call orfs,$(1)) do-5_2_route
 	$$(STAGE) --stamp $(call stamps,$(1))/route.sha \
-	  --inputs $(call stamps,$(1))/droute.sha \
+	  --inputs $(call stamps,$(1))/droute.sha $(wildcard $(PROJECT)/flow/$(1)/droute.mk $(PROJECT)/flow/$(1)/fill_pre.tcl) \
 	  --outputs $(call results,$(1))/5_route.odb \
 	  -- $(call orfs,$(1)) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call report,$(1),route)
@@ -144,6 +144,11 @@ abstract-slice: final-slice
 picture-slice: final-slice
 	$(call orfs,mxq_slice) run-gds-image MXQ_IMAGE=$(PROJECT)/runs/mxq_slice.png
 
+# The routed top's picture, the four slices included (generated, committed)
+.PHONY: picture-top
+picture-top: final-top
+	$(call orfs,mxq) run-gds-image MXQ_IMAGE=$(PROJECT)/runs/mxq.png
+
 .PHONY: clean-flow
 clean-flow:
 	rm -rf $(BUILD)/mxq_slice $(BUILD)/mxq
@@ -157,7 +162,7 @@ SIGNOFF_OUT := $(BUILD)/signoff
 signoff-slice: abstract-slice picture-slice
 	$(SIGNOFF) run signoff/mxq_slice.toml -j $(THREADS) --out $(SIGNOFF_OUT)/mxq_slice
 
-signoff-top: final-top
+signoff-top: final-top picture-top
 	$(SIGNOFF) run signoff/mxq.toml -j $(THREADS) --out $(SIGNOFF_OUT)/mxq
 
 signoff:

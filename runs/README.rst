@@ -114,4 +114,6 @@ mxq-route-6         global       +20.2     0.0      -7.2      0         n/a    n
 mxq-route-7         detailed     n/a       n/a      n/a       n/a       0      n/a
                     route,
                     failed
+mxq-route-8         detailed     -58.2     -802     -12.9     n/a       0      n/a
+                    route
 ==================  ===========  ========  =======  ========  ========  =====  ==========

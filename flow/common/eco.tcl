@@ -24,6 +24,13 @@ foreach bterm [$block getBTerms] {
   if {[$bterm getName] in $clock_ports} continue
   set loads [$net getITerms]
   if {[llength $loads] == 0} continue
+  # A port that meets a hardened block's pin (the top's lane ports, which abut their slice) is
+  # budgeted in that block's constraints and gets no buffer.
+  set at_block 0
+  foreach iterm $loads {
+    if {[[[$iterm getInst] getMaster] isBlock]} { set at_block 1 }
+  }
+  if {$at_block} continue
   if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
     set port_buffer [[[lindex $loads 0] getInst] getMaster]
   } else {
@@ -70,6 +77,12 @@ foreach line [split [string trim [read $file]] "\n"] {
   lappend rerouted $net
   $iterm disconnect
   lassign [[$iterm getInst] getLocation] x y
+  # at a hardened block, the chain starts at the pin; legalization moves it to the nearest row
+  if {[[$inst getMaster] isBlock]} {
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
   for {set k 0} {$k < $count} {incr k} {
     set buffer [odb::dbInst_create $block $hold_master "eco_hold_$hold_added"]
     $buffer setLocation $x $y

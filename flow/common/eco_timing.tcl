@@ -28,10 +28,19 @@ if {$step eq "hold"} {
   set target 10.0
   set out [open $hold_file w]
   set listed 0
-  foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 10000 -endpoint_path_count 1 -slack_max 0] {
-    set pin [get_property $path endpoint]
-    set slack [get_property $path slack]
-    if {[get_property $pin is_port]} continue
+  # Endpoints by pin: the data pins of the registers and the inputs of the hardened blocks.
+  # (Reading slack and endpoint off find_timing_paths crashed OpenSTA on the top, in
+  # sta::Properties::getProperty, at its first hold miss.)
+  set endpoints [all_registers -data_pins]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+      if {[llength [get_property $pin clocks]] == 0} { lappend endpoints $pin }
+    }
+  }
+  foreach pin $endpoints {
+    set slack [get_property $pin slack_min]
+    if {$slack eq "" || $slack >= 0} continue
     set count [expr {max(1, int(ceil(($target - $slack) / 9.0)))}]
     set setup [get_property $pin slack_max]
     if {$setup < 25.0 * $count + 20.0} {
@@ -53,7 +62,8 @@ if {$step eq "hold"} {
   foreach line [split $report "\n"] {
     if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
     foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"] {
-      set inst [get_full_name [get_cells -of_objects $driver]]
+      # the database's name: STA's full name escapes the brackets
+      set inst [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getName]
       if {$inst ni $drivers} { lappend drivers $inst }
     }
   }

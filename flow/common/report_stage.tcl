@@ -21,8 +21,14 @@ switch $stage {
     estimate_parasitics -placement
   }
   route - eco {
+    # Extracted once and read back for each corner, as the ECO stage does. On the top's routed
+    # database of mxq-route-8 the extraction alone gave hold -74.7 ps and a clock 221 ps faster
+    # than the tree's estimate; the same wires read back for each corner gave -12.9 ps.
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set spef $::env(OBJECTS_DIR)/report_${stage}.spef
+    write_spef $spef
+    foreach corner $::env(CORNERS) { read_spef -corner $corner $spef }
   }
   final {
     foreach corner $::env(CORNERS) {

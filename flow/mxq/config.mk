@@ -25,8 +25,5 @@ export ADDITIONAL_GDS = $(SLICE_RESULTS)/6_final.gds
 # the top's own routing range and floors, after the shared ones
 include $(MXQ_FLOW)/mxq/route.mk
 
-# Before detailed routing, the M5 straps beside the slices' north pins start clear of the slices
-# (droute_edge.tcl); after it, the ports that abut slice pins get their wire (droute_post.tcl).
-# Set here rather than in route.mk, since they change detailed routing only.
-export PRE_DETAIL_ROUTE_TCL = $(MXQ_FLOW)/mxq/droute_edge.tcl
-export POST_DETAIL_ROUTE_TCL = $(MXQ_FLOW)/mxq/droute_post.tcl
+# hooks of detailed routing and fill only (droute.mk), which those stages list as inputs
+include $(MXQ_FLOW)/mxq/droute.mk
