@@ -116,4 +116,6 @@ mxq-route-7         detailed     n/a       n/a      n/a       n/a       0      n
                     failed
 mxq-route-8         detailed     -58.2     -802     -12.9     n/a       0      n/a
                     route
+mxq-final-1         ECO, final,  -57.9     -785     -3.7      n/a       8      9,229
+                    GDS
 ==================  ===========  ========  =======  ========  ========  =====  ==========

@@ -129,3 +129,48 @@ sources.VSS = [
   ["M9", 525.600, 125.000],
   ["M9", 525.600, 175.000],
 ]
+
+# Scan flops and chains are put in by the flow after synthesis, at both levels.
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in on the floorplan and the chains stitched after global placement"
+
+# AHB-Lite: a transfer starts on HTRANS[1] alone (NONSEQ and SEQ alike), so HTRANS[0] is unread.
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the slave starts a transfer on HTRANS[1] alone; NONSEQ and SEQ are served alike (MXQ plan, Units and pipelines, mxq_ahb)"
+
+# The register handshake between hclk and clk (MXQ plan, Clocks and crossings).
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.req_toggle", "u_csr.ack_toggle"]
+reason = "each side flips a toggle that crosses through the two stages of mxq_sync (MXQ plan, Clocks and crossings)"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_reset_hclk.capture", "u_reset_hclk.stable", "u_reset_hclk_in_clk.capture", "u_reset_hclk_in_clk.stable"]
+modes = ["func"]
+reason = "hresetn is released in each domain through its own mxq_reset_sync (MXQ plan, Clocks and crossings)"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_clk.capture", "u_reset_clk.stable", "u_reset_clk_in_hclk.capture", "u_reset_clk_in_hclk.stable"]
+modes = ["func"]
+reason = "rst_n is released in each domain through its own mxq_reset_sync (MXQ plan, Clocks and crossings)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.req_write", "u_ahb.req_wdata", "u_ahb.req_addr"]
+to = ["u_csr.write_q", "u_csr.wdata_q", "u_csr.address_q"]
+reason = "held by the hclk side while its request toggle is in flight; the clk side loads them on the synchronised toggle's edge (MXQ plan, Clocks and crossings)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.ack_error", "u_csr.ack_rdata"]
+to = ["u_ahb.state", "u_ahb.ahb_hrdata"]
+reason = "held by the clk side while its acknowledge toggle is in flight; the hclk side takes them on the synchronised toggle's edge (MXQ plan, Clocks and crossings)"

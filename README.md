@@ -8,7 +8,7 @@ and lets it read and write tile rows over four lanes. A scoreboard on the 32 til
 two sides, so loads run ahead of compute. The block is a top level `mxq` with four hardened
 `mxq_slice` partitions and 19 SRAM macros, on ASAP7 at 900 MHz.
 
-![routed mxq_slice (run mxq_slice-final-2)](runs/mxq_slice.png)
+![routed mxq with its four slices (run mxq-final-1)](runs/mxq.png)
 
 The specification is in doc/: the plan (doc/plan.rst), the interface specification
 (doc/interface.rst), the design review (doc/design_review.rst) and the integration notes
@@ -16,27 +16,30 @@ The specification is in doc/: the plan (doc/plan.rst), the interface specificati
 
 ## Status
 
-The block is **not signed off**: the slice is, the top is not yet routed.
+The block is **not signed off**: the slice is, the top is routed and streamed but misses setup,
+slew and the flat clock and timing targets.
 
 `mxq_slice` passes sign-off in full. Its last run, `signoff run signoff/mxq_slice.toml` on the
 routed slice of mxq_slice-final-4, ended in **SIGNOFF PASS** (28 checks passed, 6 not applicable),
 with setup +90.6 ps at SS and hold +15.8 ps at FF in both modes, no router or DRC marker, and no
-pending row of the slice. The slice now holds 30 ps more hold margin on the lane inputs that
-meet the top's ports directly.
+pending row of the slice. A rebuild by make after the ECO scripts changed gave the same database,
+netlist and views, byte for byte.
 
-The top's global route overflowed over the slices in mxq-route-1. A trial (mxq-route-2) showed
-that the router stepped the lane nets that the top also uses sideways over the slices, where the
-top has no horizontal layer. Those ports now stand in the channels beside their slices, and the
-top's global route has no overflow (mxq-route-4). With global routing by resistance and the top's
-own repair on the global routes, setup is +20.1 ps and hold -10.3 ps on four endpoints there.
-Detailed routing (mxq-route-5) left 246 markers after 12 passes and some nets unrouted, so the
-top has no routed database, GDS or sign-off run yet, and each of its checks that needs one stands
-in signoff/pending. The markers come from pins on the north edge that sit on the M5 straps, from
-the wires that reach the slices' north pins, and from the clock trunk's wide rule below M6. The
-next placement (mxq-place-12) keeps every north-edge pin off the straps, and the tree now keeps
-the trunk's double width on M6 and M7 only. With both, the tree ends at setup +21.4 ps and hold
--10.3 ps on the estimate (mxq-cts-9), and the global route has no overflow, setup +20.2 ps and hold
--7.2 ps on one SI pin (mxq-route-6). Neither change has been through detailed routing yet.
+The top now has a routed database and a GDS (mxq-route-8, mxq-final-1). Its detailed route ended
+with no marker, after the M5 straps beside the slices' north pins were moved clear of the slices.
+The ECO stage added 141 hold buffers and moved 153 drivers to a faster Vt. The first full
+`signoff run signoff/mxq.toml` on it (mxq-signoff-1, runs/mxq-signoff-1.rst) ended in SIGNOFF
+FAIL. Hold, LVS, the grid, placement, gatesim, bench, coverage and power pass. Structure,
+crossings, equivalence and the RTL comparison failed for want of their entries in the top's
+configuration ([[inserted]], [[crossing]], [[allow]]), and pass with them in a rerun of those
+four checks. What is left is in signoff/pending: setup -57.9 ps at SS on 65 endpoints, 159 slew
+misses, 556 nets with pieces on M8, and two rows that start with 'tool:'. The command reads the
+1,048 lane ports, which lie on their slice's pins as the plan places them, as ports without a
+buffer and as nets without parasitics. The slice's own run and the top's LVS stand in for them.
+
+Across the hierarchy, our flat timing finds setup -218.7 ps at SS on the L2 read data inside the
+slices, and the flat clock tree has 156.0 ps of skew at SS against 100 ps, with insertion 559.2 ps
+against 595 ps (both from the routed levels).
 
 The RTL is frozen (doc/plan.rst, RTL freeze) at the commit that brought in the accumulation
 chains and the aged bank accesses, and the outlines are fixed: slice 124.74 um square, die
@@ -47,14 +50,14 @@ that commit and the flow of the commit that carries this file.
 |---|---|---|---|
 | 900 MHz, SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty: slice | setup +90.6 ps (sign-off, both modes) | mxq_slice-final-4 | **met** |
 | hold at FF, 10 ps uncertainty: slice | +15.8 ps (sign-off) | mxq_slice-final-4 | **met** |
-| the same: top | on the global routes after repair, setup +20.2 ps and hold -7.2 ps at FF (one endpoint) | mxq-route-6 | **open**: not routed |
+| the same: top | setup -57.9 ps at SS on 65 endpoints; hold met (sign-off, both modes) | mxq-signoff-1 | setup **missed** |
 | top placed WNS no worse than -55 ps | -62.3 ps (`l2_rsp_id` and `l2_req_credit` into the sequencer), met by the repair after the tree | mxq-place-11 | **missed** at placement, met after the tree |
-| routed without router markers | slice 0 markers, 0 DRC; top: global route without overflow, detailed route 246 markers and unrouted nets | mxq_slice-final-4, mxq-route-5 | slice met, top **open** |
-| clock insertion at most 595 ps, skew 100 ps, flat | slice alone 204 ps, skew 25.2 ps (sign-off); top estimate: latest register of either level 569.1 ps | mxq_slice-final-4, mxq-cts-9 | flat figure **open** |
-| SLVT at most 25% of cells | slice 18.9% (routed), top 9.4% (clock tree) | mxq_slice-final-4, mxq-cts-8 | met |
+| routed without router markers | slice 0 markers, 0 DRC; top: 0 markers in the detailed route, router rules pass at sign-off, but 556 nets reach M8 | mxq_slice-final-4, mxq-signoff-1 | slice met, top **missed** (M8) |
+| clock insertion at most 595 ps, skew 100 ps, flat | 559.2 ps, skew 156.0 ps at SS over both levels (`make check-clock-tree`) | mxq-final-1 | skew **missed** |
+| SLVT at most 25% of cells | slice 18.9%, top 8.6% (routed, `make check-vt`) | mxq_slice-final-4, mxq-final-1 | met |
 | slices start at 53% utilization | 53.0% | `make check-floorplan-final` | met |
 | channels between slices at most 12 um | 10.76, 10.91 and 10.76 um | `make check-floorplan-final` | met |
-| static IR drop 3% per rail (1% slice, 2% top) | slice 0.34% (sign-off); top not routed | mxq_slice-final-4 | slice met |
+| static IR drop 3% per rail (1% slice, 2% top) | slice 0.34% (sign-off); top: see runs/mxq-signoff-1.rst | mxq_slice-final-4, mxq-signoff-1 | slice met |
 | slice power | 34.9 mW on the workload | mxq_slice-final-4 | figure only |
 | row bytes per cycle at least 56 | 53.86 | bench `+test=workload` | **missed**, runs/bench-workload.rst |
 | engine bytes per cycle at least 56 | 57.05 | bench `+test=workload` | met |
@@ -71,12 +74,12 @@ lane-write assertion firing on an engine that writes after a reset. The Murphi m
 2.79 and 2.32 million states). The pipeline model holds the accumulation chains, and the aging of
 TSTORE rows against fills at a scaled-down limit, but not the aging of drains or TZERO rows.
 
-The project's own checks (signoff/scripts/README.rst): the four-state simulation finds no unknown
-control output and the slice's scan chains shift end to end on its routed netlist (both rerun on
-mxq_slice-final-4), and each fails on its bad input. The Vt mix and floorplan figures passed at both
-levels in the earlier pass; the floorplan checker now also holds the lane pins to their slice and
-channel, and fails on a port moved under a slice. The top's scan shift, flat timing and clock-tree
-scripts need the routed top, so they fail for now (rows in signoff/pending).
+The project's own checks (signoff/scripts/README.rst), on the routed levels of mxq-final-1: the
+four-state simulation finds no unknown control output, the Vt mix and the floorplan figures pass
+at both levels, and the slice's scan chains shift end to end on its routed netlist. Flat timing
+fails on setup at SS (-218.7 ps) and the flat clock tree on skew (156.0 ps). The top's scan shift
+on its final netlist had not ended when this file was written; on the placed netlist all 21
+chains shifted. Each check fails on its bad input.
 
 Known weaknesses, besides the open rows above:
 - A row-major TSTORE that waits for write credits or tags under a continuous read stream has no
@@ -86,12 +89,19 @@ Known weaknesses, besides the open rows above:
   because the later fills land in the bank the engine reads.
 - The slice's worst slew is 319.2 ps against the 320 ps limit, on one 88-load net whose driver
   the ECO moved to SLVT.
-- The top's hold repair on the global routes stops at once (EST-0104), so its last hold misses
-  rest on the ECO stage's hold buffers, which have run only on the slice, where they found none.
+- The top's clock tree was balanced on an estimate of its wires. On the routed wires some capture
+  clocks come 81 ps before their launch clocks, which gives the worst setup paths.
+- The L2 read data reaches all four slices, and flat timing shows 1.75 ns of slew on those nets
+  inside the slices, which neither level's own timing sees.
+- The ECO stage's incremental route left 8 markers at the clock trunk's buffer pins, which the
+  sign-off router check did not find again.
+- Three scan flops of the top became SLVT in the ECO stage's slew step, a cell that the kit
+  update bans.
+- The lane ports and their nets are judged at the top by the 'tool:' rows in signoff/pending.
 
-What is open, in order: the top's detailed route (north-edge pins off the M5 straps, the slices'
-north pins, the trunk's rule below M6), then its ECO, GDS and sign-off run; the flat timing,
-insertion and IR figures; the row throughput goal; the kit-update ECO and the hand-off views.
+What is open, in order: setup and slew at the top (a clock tree balanced on routed wire values,
+setup repair in the ECO stage), detailed routing held to M7, the flat clock skew and flat timing
+into the slices, the row throughput goal, the kit-update ECO and the hand-off views.
 
 ## Layout of the repository
 
@@ -124,4 +134,4 @@ that ends in SIGNOFF PASS is signed off.
 | `make model` | the Murphi models (outside CI, about 6 minutes) |
 | `make own-checks` | the project's own sign-off scripts |
 | `signoff run signoff/mxq_slice.toml`, `signoff run signoff/mxq.toml` | sign-off of each level |
-| `make signoff` | both levels from the RTL to GDS, the signoff command on each and our own checks (outside CI; not yet run to the end, since the top does not route) |
+| `make signoff` | both levels from the RTL to GDS, the signoff command on each and our own checks (outside CI; its parts have run stage by stage, not yet as one command from a clean checkout) |
