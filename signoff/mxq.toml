@@ -38,96 +38,96 @@ sdc = ["constraints/mxq.shift.sdc"]
 # chip bumps at 50 um per rail, each on its nearest M9 strap (written by signoff/scripts/bump_sources.py)
 [power]
 sources.VDD = [
-  ["M9", 4.800, 25.000],
-  ["M9", 4.800, 75.000],
-  ["M9", 4.800, 125.000],
-  ["M9", 4.800, 175.000],
-  ["M9", 69.600, 25.000],
-  ["M9", 69.600, 75.000],
-  ["M9", 69.600, 125.000],
-  ["M9", 69.600, 175.000],
-  ["M9", 112.800, 25.000],
-  ["M9", 112.800, 75.000],
-  ["M9", 112.800, 125.000],
-  ["M9", 112.800, 175.000],
-  ["M9", 156.000, 25.000],
-  ["M9", 156.000, 75.000],
-  ["M9", 156.000, 125.000],
-  ["M9", 156.000, 175.000],
-  ["M9", 220.800, 25.000],
-  ["M9", 220.800, 75.000],
-  ["M9", 220.800, 125.000],
-  ["M9", 220.800, 175.000],
-  ["M9", 264.000, 25.000],
-  ["M9", 264.000, 75.000],
-  ["M9", 264.000, 125.000],
-  ["M9", 264.000, 175.000],
-  ["M9", 307.200, 25.000],
-  ["M9", 307.200, 75.000],
-  ["M9", 307.200, 125.000],
-  ["M9", 307.200, 175.000],
-  ["M9", 372.000, 25.000],
-  ["M9", 372.000, 75.000],
-  ["M9", 372.000, 125.000],
-  ["M9", 372.000, 175.000],
-  ["M9", 415.200, 25.000],
-  ["M9", 415.200, 75.000],
-  ["M9", 415.200, 125.000],
-  ["M9", 415.200, 175.000],
-  ["M9", 458.400, 25.000],
-  ["M9", 458.400, 75.000],
-  ["M9", 458.400, 125.000],
-  ["M9", 458.400, 175.000],
-  ["M9", 523.200, 25.000],
-  ["M9", 523.200, 75.000],
-  ["M9", 523.200, 125.000],
-  ["M9", 523.200, 175.000],
+  ["M9", 6.400, 25.000],
+  ["M9", 6.400, 75.000],
+  ["M9", 6.400, 125.000],
+  ["M9", 6.400, 175.000],
+  ["M9", 71.200, 25.000],
+  ["M9", 71.200, 75.000],
+  ["M9", 71.200, 125.000],
+  ["M9", 71.200, 175.000],
+  ["M9", 114.400, 25.000],
+  ["M9", 114.400, 75.000],
+  ["M9", 114.400, 125.000],
+  ["M9", 114.400, 175.000],
+  ["M9", 157.600, 25.000],
+  ["M9", 157.600, 75.000],
+  ["M9", 157.600, 125.000],
+  ["M9", 157.600, 175.000],
+  ["M9", 222.400, 25.000],
+  ["M9", 222.400, 75.000],
+  ["M9", 222.400, 125.000],
+  ["M9", 222.400, 175.000],
+  ["M9", 265.600, 25.000],
+  ["M9", 265.600, 75.000],
+  ["M9", 265.600, 125.000],
+  ["M9", 265.600, 175.000],
+  ["M9", 308.800, 25.000],
+  ["M9", 308.800, 75.000],
+  ["M9", 308.800, 125.000],
+  ["M9", 308.800, 175.000],
+  ["M9", 352.000, 25.000],
+  ["M9", 352.000, 75.000],
+  ["M9", 352.000, 125.000],
+  ["M9", 352.000, 175.000],
+  ["M9", 416.800, 25.000],
+  ["M9", 416.800, 75.000],
+  ["M9", 416.800, 125.000],
+  ["M9", 416.800, 175.000],
+  ["M9", 460.000, 25.000],
+  ["M9", 460.000, 75.000],
+  ["M9", 460.000, 125.000],
+  ["M9", 460.000, 175.000],
+  ["M9", 503.200, 25.000],
+  ["M9", 503.200, 75.000],
+  ["M9", 503.200, 125.000],
+  ["M9", 503.200, 175.000],
 ]
 sources.VSS = [
-  ["M9", 28.800, 25.000],
-  ["M9", 28.800, 75.000],
-  ["M9", 28.800, 125.000],
-  ["M9", 28.800, 175.000],
-  ["M9", 93.600, 25.000],
-  ["M9", 93.600, 75.000],
-  ["M9", 93.600, 125.000],
-  ["M9", 93.600, 175.000],
-  ["M9", 136.800, 25.000],
-  ["M9", 136.800, 75.000],
-  ["M9", 136.800, 125.000],
-  ["M9", 136.800, 175.000],
-  ["M9", 180.000, 25.000],
-  ["M9", 180.000, 75.000],
-  ["M9", 180.000, 125.000],
-  ["M9", 180.000, 175.000],
-  ["M9", 244.800, 25.000],
-  ["M9", 244.800, 75.000],
-  ["M9", 244.800, 125.000],
-  ["M9", 244.800, 175.000],
-  ["M9", 288.000, 25.000],
-  ["M9", 288.000, 75.000],
-  ["M9", 288.000, 125.000],
-  ["M9", 288.000, 175.000],
-  ["M9", 331.200, 25.000],
-  ["M9", 331.200, 75.000],
-  ["M9", 331.200, 125.000],
-  ["M9", 331.200, 175.000],
-  ["M9", 396.000, 25.000],
-  ["M9", 396.000, 75.000],
-  ["M9", 396.000, 125.000],
-  ["M9", 396.000, 175.000],
-  ["M9", 439.200, 25.000],
-  ["M9", 439.200, 75.000],
-  ["M9", 439.200, 125.000],
-  ["M9", 439.200, 175.000],
-  ["M9", 482.400, 25.000],
-  ["M9", 482.400, 75.000],
-  ["M9", 482.400, 125.000],
-  ["M9", 482.400, 175.000],
-  ["M9", 525.600, 25.000],
-  ["M9", 525.600, 75.000],
-  ["M9", 525.600, 125.000],
-  ["M9", 525.600, 175.000],
+  ["M9", 47.200, 25.000],
+  ["M9", 47.200, 75.000],
+  ["M9", 47.200, 125.000],
+  ["M9", 47.200, 175.000],
+  ["M9", 90.400, 25.000],
+  ["M9", 90.400, 75.000],
+  ["M9", 90.400, 125.000],
+  ["M9", 90.400, 175.000],
+  ["M9", 133.600, 25.000],
+  ["M9", 133.600, 75.000],
+  ["M9", 133.600, 125.000],
+  ["M9", 133.600, 175.000],
+  ["M9", 176.800, 25.000],
+  ["M9", 176.800, 75.000],
+  ["M9", 176.800, 125.000],
+  ["M9", 176.800, 175.000],
+  ["M9", 241.600, 25.000],
+  ["M9", 241.600, 75.000],
+  ["M9", 241.600, 125.000],
+  ["M9", 241.600, 175.000],
+  ["M9", 284.800, 25.000],
+  ["M9", 284.800, 75.000],
+  ["M9", 284.800, 125.000],
+  ["M9", 284.800, 175.000],
+  ["M9", 328.000, 25.000],
+  ["M9", 328.000, 75.000],
+  ["M9", 328.000, 125.000],
+  ["M9", 328.000, 175.000],
+  ["M9", 392.800, 25.000],
+  ["M9", 392.800, 75.000],
+  ["M9", 392.800, 125.000],
+  ["M9", 392.800, 175.000],
+  ["M9", 436.000, 25.000],
+  ["M9", 436.000, 75.000],
+  ["M9", 436.000, 125.000],
+  ["M9", 436.000, 175.000],
+  ["M9", 479.200, 25.000],
+  ["M9", 479.200, 75.000],
+  ["M9", 479.200, 125.000],
+  ["M9", 479.200, 175.000],
+  ["M9", 522.400, 25.000],
+  ["M9", 522.400, 75.000],
+  ["M9", 522.400, 125.000],
+  ["M9", 522.400, 175.000],
 ]
 
 # Scan flops and chains are put in by the flow after synthesis, at both levels.
