@@ -118,4 +118,6 @@ mxq-route-8         detailed     -58.2     -802     -12.9     n/a       0      n
                     route
 mxq-final-1         ECO, final,  -57.9     -785     -3.7      n/a       8      9,229
                     GDS
+mxq-signoff-1       sign-off,    -57.9     -797     +0.1      n/a       40     9,237
+                    failed
 ==================  ===========  ========  =======  ========  ========  =====  ==========

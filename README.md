@@ -33,9 +33,13 @@ FAIL. Hold, LVS, the grid, placement, gatesim, bench, coverage and power pass. S
 crossings, equivalence and the RTL comparison failed for want of their entries in the top's
 configuration ([[inserted]], [[crossing]], [[allow]]), and pass with them in a rerun of those
 four checks. What is left is in signoff/pending: setup -57.9 ps at SS on 65 endpoints, 159 slew
-misses, 556 nets with pieces on M8, and two rows that start with 'tool:'. The command reads the
+misses, 556 nets with pieces on M8, 40 DRC markers (the clock trunk's double width on M6 and M7,
+and spacing beside the M8 wires, on the 216 of 1,080 windows that the deck ran), the figures not
+yet recorded, and two rows that start with 'tool:'. The command reads the
 1,048 lane ports, which lie on their slice's pins as the plan places them, as ports without a
 buffer and as nets without parasitics. The slice's own run and the top's LVS stand in for them.
+The drop check, which stopped on misplaced feed points in the full run, passes on its own with
+the points on the straps (1.38%).
 
 Across the hierarchy, our flat timing finds setup -218.7 ps at SS on the L2 read data inside the
 slices, and the flat clock tree has 156.0 ps of skew at SS against 100 ps, with insertion 559.2 ps
@@ -57,7 +61,7 @@ that commit and the flow of the commit that carries this file.
 | SLVT at most 25% of cells | slice 18.9%, top 8.6% (routed, `make check-vt`) | mxq_slice-final-4, mxq-final-1 | met |
 | slices start at 53% utilization | 53.0% | `make check-floorplan-final` | met |
 | channels between slices at most 12 um | 10.76, 10.91 and 10.76 um | `make check-floorplan-final` | met |
-| static IR drop 3% per rail (1% slice, 2% top) | slice 0.34% (sign-off); top: see runs/mxq-signoff-1.rst | mxq_slice-final-4, mxq-signoff-1 | slice met |
+| static IR drop 3% per rail (1% slice, 2% top) | slice 0.34%, top 1.38% (9.7 mV), 1.72% together (sign-off) | mxq_slice-final-4, mxq-signoff-1 (`--only ir`) | met |
 | slice power | 34.9 mW on the workload | mxq_slice-final-4 | figure only |
 | row bytes per cycle at least 56 | 53.86 | bench `+test=workload` | **missed**, runs/bench-workload.rst |
 | engine bytes per cycle at least 56 | 57.05 | bench `+test=workload` | met |
