@@ -60,7 +60,8 @@ Verdict line of the run::
     routing, ir, drc, parasitics, slack, electrical, levels, record; open: goals; not applicable:
     frozen, antenna, rebuilt, faults
 
-The slice's own sign-off was run again on its rewritten GDS for the levels check.
+The slice's own sign-off was run again on its rewritten GDS and passed (28 checks), and
+``signoff run --only levels`` on the top then passed.
 
 The port-buffer and parasitics items stand as 'tool:' rows in ``signoff/pending``. The plan puts
 each lane's ports on its slice's pins at the die's south edge, so those nets have no wire and no

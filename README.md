@@ -23,7 +23,8 @@ slew and the flat clock and timing targets.
 routed slice of mxq_slice-final-4, ended in **SIGNOFF PASS** (28 checks passed, 6 not applicable),
 with setup +90.6 ps at SS and hold +15.8 ps at FF in both modes, no router or DRC marker, and no
 pending row of the slice. A rebuild by make after the ECO scripts changed gave the same database,
-netlist and views, byte for byte.
+netlist and views, byte for byte, and a new GDS file of the same layout; the slice's full run on
+that file passed again (28 checks), and the top's level check then passes.
 
 The top now has a routed database and a GDS (mxq-route-8, mxq-final-1). Its detailed route ended
 with no marker, after the M5 straps beside the slices' north pins were moved clear of the slices.
@@ -80,10 +81,9 @@ TSTORE rows against fills at a scaled-down limit, but not the aging of drains or
 
 The project's own checks (signoff/scripts/README.rst), on the routed levels of mxq-final-1: the
 four-state simulation finds no unknown control output, the Vt mix and the floorplan figures pass
-at both levels, and the slice's scan chains shift end to end on its routed netlist. Flat timing
-fails on setup at SS (-218.7 ps) and the flat clock tree on skew (156.0 ps). The top's scan shift
-on its final netlist had not ended when this file was written; on the placed netlist all 21
-chains shifted. Each check fails on its bad input.
+at both levels, and the scan chains shift end to end on the routed netlists (4 in the slice, all
+21 of the top through the slices). Flat timing fails on setup at SS (-218.7 ps) and the flat
+clock tree on skew (156.0 ps). Each check fails on its bad input.
 
 Known weaknesses, besides the open rows above:
 - A row-major TSTORE that waits for write credits or tags under a continuous read stream has no
