@@ -96,4 +96,9 @@ min = 56
 
 [[goal]]
 figure = "bench_transposed_bytes_per_cycle"
-min = 28
+min = 32                           # the rate given for one transpose stage; two must not fall below it
+
+# outline fixed at RTL freeze: 540.0 x 195.48 um
+[[goal]]
+figure = "die_area_um2"
+max = 105560

@@ -31,3 +31,8 @@ load_ff = 5.0
 
 [power]
 macro_mw = { fakeram_256x64 = 2.0 }
+
+# outline fixed at RTL freeze: 124.74 x 124.74 um, 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 15561
