@@ -148,10 +148,14 @@ are reviewed the same way and get rows here too.
      - serious
      - A drain, store read or zero write that has waited 32 cycles for a bank cycle holds back new
        row-major read requests until it has had all its bank cycles, which bounds its wait. A zero
-       write or store read holds back transposed reads as well. Still open: a row-major TSTORE that
-       waits for a write credit or tag is not counted, so that wait has no bound and no test.
+       write or store read holds back transposed reads as well. A row that sends a write also counts
+       the cycles in which it is offered and not taken while MXQ holds an unclaimed credit and a free
+       tag, and once it has aged every returning credit goes to the store's writes, so a TSTORE under
+       a read stream is bounded too (113 cycles row-major, 130 transposed).
      - ``limits`` (a TOP must take the drained tile, and a TSYNC must follow a zero write, within
-       their bounds while the stream still runs)
+       their bounds while the stream still runs); ``stores`` (a row-major TSTORE starved of credits
+       by three cores' read stream takes its last row within its bound, and the stream is still
+       running when its TSYNC completes; the RTL before the fix took 506 counted cycles)
 
 Noted, not faults
 -----------------

@@ -288,25 +288,45 @@ judged as above.
 
 Waiting bank accesses. Fills take the access side's bank cycle first and never wait, and a drain
 goes before the bank walker, so a stream of row-major fills can hold off drains, store reads and
-zero writes. Each drain, and each TZERO or TSTORE in the bank walker, counts the cycles in which it
-asked for a bank cycle and did not get it (a row-major store row counts only while it holds a write
-credit and tag). Once one has waited 32 cycles, MXQ sends no new row-major read request from the
-third cycle after its 32nd waiting cycle until it has taken its last bank cycle, and the fills of
-the reads already sent are the last to pass it. When the waiting access is a TZERO or TSTORE,
-transposed reads are held as well, so that only the stages already requested drain before it.
-Writes go on. With at most 32 requests outstanding this bounds the wait:
+zero writes. A stream of reads can also hold off the writes of a TSTORE, because a TLOAD that is
+sending its reads takes each credit as it comes back and keeps the last one for itself. So each
+drain, and each TZERO or TSTORE in the bank walker, counts its waiting cycles:
+
+* A drain row, a TZERO row or a transposed TSTORE's bank read waits in every cycle in which it asks
+  for a bank cycle and does not get it.
+* A row that sends a write (every row of a row-major TSTORE, and every row that a transposed TSTORE
+  puts from its stage) waits in every cycle in which it is offered and not taken while MXQ holds an
+  unclaimed credit and a free tag. Such a cycle counts whether a fill, a drain or a transposed beat
+  took it, or the credit was kept for a read.
+
+A cycle in which MXQ holds no unclaimed credit or no free tag does not count, because only the L2
+can end it, by a credit pulse or by acknowledging a write. A credit is held from the cycle after
+its pulse. A read claims it in the cycle in which the read is at the pins, and a write in the cycle
+after its row is taken, four cycles before the write is at the pins. A tag is free again from the
+third cycle after its acknowledgement is at the pins, so no free tag means 32 writes not yet
+acknowledged.
+
+Once an access has waited 32 cycles, MXQ sends no new row-major read request from the third cycle
+after its 32nd waiting cycle until the access has taken its last row, and the fills of the reads
+already sent are the last to pass it. When the waiting access is a TZERO or TSTORE, transposed
+reads are held as well, so that only the stages already requested drain before it, and every
+credit that comes back goes to the TSTORE's writes. Writes go on. With at most 32 requests
+outstanding this bounds the wait:
 
 =========================== ============== =============================================
-access                      waiting cycles last bank cycle after its first offered row
+access                      waiting cycles last row taken after its first offered row
 =========================== ============== =============================================
 drain of a transpose stage  at most 66     at most 81 cycles later
-TZERO, TSTORE bank rows     at most 98     at most 113 cycles later
+TZERO, row-major TSTORE     at most 98     at most 113 cycles later
+transposed TSTORE           at most 98     at most 130 cycles later
 =========================== ============== =============================================
 
-A drain waits 32 cycles before it holds the reads, and then at most for the fills of the 34 reads
-that can be outstanding or sent before the hold acts. A bank walker row can in addition lose 32
-cycles to the drains of the two transpose stages. A row-major TSTORE also waits in any cycle in
-which it has no write credit or free tag, which the table does not count. A transposed TLOAD's
+An access waits 32 cycles before it holds the reads, and at most 2 more before the hold acts. After
+that it waits only for the answers to the 32 reads that can be outstanding, because a TSTORE then
+loses no credit to a read. A TZERO or TSTORE can in addition lose 32 cycles to the drains of the two
+transpose stages. Without waits the last row is taken 15 cycles after the first, or 32 cycles for a
+transposed TSTORE, which reads 16 rows, idles one cycle and puts 16. For a TSTORE the last column
+leaves out the cycles in which MXQ holds no unclaimed credit or no free tag. A transposed TLOAD's
 drain offers its first row two cycles after the tile's 16th beat is at the pins, and a drain row is
 valid three edges after the cycle in which it is taken. So with no other drain in progress the tile
 is valid at most 86 edges after the cycle of its last beat at the pins.

@@ -19,7 +19,8 @@ CTRL = {
     "TWINDOW_START": 22, "TWINDOW_END": 23, "RESET_AHB": 24, "L2_QUICK": 25, "ENG_FIRST_READ": 26,
     "L2_DUP": 27, "TOUCH_CLEAR": 28, "CHECK_REQ": 29, "CHECK_ORDER": 30, "CHECK_CREDITS": 31,
     "L2_LATE": 32, "CHECK_AHEAD": 33, "WAIT_SYNC_BY": 34, "CHECK_L2_BUSY": 35,
-    "CHECK_WITHIN": 36,
+    "CHECK_WITHIN": 36, "STREAM_WINDOW": 37,
+    "MARK_PUSH": 38, "CHECK_STORE": 39,
 }
 
 # L2 line flags, kept equal to tb/mxq_tb_l2.sv
@@ -496,9 +497,28 @@ def workload(s, phases=14, per_phase=5):
     s.ctrl(0, "WAIT_SYNC")
     s.ctrl(0, "TWINDOW_END")
     accumulation_chain(s)
+    transposed_stream(s)
     for core in range(1, 4):
         s.ctrl(core, "IDLE", 4)
     s.barrier()
+
+
+def transposed_stream(s, moves=12, skip=64, count=256):
+    """Transposed loads and stores back to back on core 0, for the transposed throughput figure.
+
+    The loads read the lines of the transposed moves before them into bank 0, and the stores write
+    bank 1 slots to the lines that those moves stored, so no load overlaps a waiting store. The
+    bench counts 64-byte units (transposed read beats and write requests) from the control on. It
+    lets the first skip units pass while both stages fill, then measures the cycles of the next
+    count units, which ends the window before the last tiles drain.
+    """
+    upper = 0x00002A52
+    s.ctrl(0, "STREAM_WINDOW", skip | count << 12)
+    for k in range(moves):
+        load(s, 0, 2 * (k % 8), byte_address(768 + 16 * (k % 8), upper), transpose=1, esize=k % 3)
+        store(s, 0, 1 + 2 * (k % 8), byte_address(896 + 16 * (k % 8), upper), transpose=1, esize=(k + 1) % 3)
+    s.push(0, m.encode_tsync())
+    s.ctrl(0, "WAIT_SYNC")
 
 
 def accumulation_chain(s, steps=8):
@@ -850,6 +870,37 @@ def stores(s):
     s.sync_all()
     waiting_stores(s, upper, 600)
     negative_strides(s, upper, 272)
+    starved_store(s, upper)
+
+
+def starved_store(s, upper, stream_index=(32, 48, 144), out_index=176, loads=12, store_limit=125):
+    """A row-major TSTORE while three cores keep every L2 credit busy with row-major reads.
+
+    Cores 1 to 3 each stream row-major loads over four slots of bank 1 from lines that answer in 32
+    cycles, so the reads take each credit as it comes back and a fill reaches a bank in almost every
+    cycle. Core 0 then stores slot 16 with stride 64 and sends a TSYNC. Before the store is pushed the
+    L2 must hold at least 28 reads, and when the TSYNC completes at least 16, so the store runs
+    inside the stream.
+
+    The specification bounds the store's last row at 113 cycles after its first offered row, leaving
+    out the cycles in which MXQ holds no unclaimed credit or no free tag. The bench counts the other
+    cycles from the store's push, so store_limit adds 12 cycles from the push to the first offered
+    row, which the specification does not give (11 in the RTL on an idle core).
+    """
+    for core in range(1, 4):
+        base = s.add_lines(stream_index[core - 1], 16, upper, LINE_SLOW)
+        for k in range(loads):
+            load(s, core, 8 * core + 1 + 2 * (k % 4), base)
+    out = s.add_lines(out_index, 16, upper)
+    s.ctrl(0, "IDLE", 150)
+    s.ctrl(0, "CHECK_L2_BUSY", 28)
+    s.ctrl(0, "MARK_PUSH")
+    store(s, 0, 16, out)
+    s.push(0, m.encode_tsync())
+    s.ctrl(0, "WAIT_SYNC")
+    s.ctrl(0, "CHECK_L2_BUSY", 16)
+    s.ctrl(0, "CHECK_STORE", out_index | store_limit << 10)
+    s.sync_all()
 
 
 def negative_strides(s, upper, first_index):

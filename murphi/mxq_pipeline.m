@@ -699,8 +699,9 @@ ruleset pick: 0..CORES; read_pick: 0..CORES+1; bank_pick: 0..CORES; exec_pick: 0
     end;
 
     -- bank walker
-    -- A row counts as waiting only when it has a write credit and a tag and a
-    -- fill takes the bank cycle.
+    -- A row counts as waiting when there is a credit and a tag, and a fill
+    -- takes the bank cycle or the read walker keeps the last credit, as it
+    -- does while it has a read to send and no aged store holds the reads.
     if !bank_busy & bank_pick < CORES then
       bank_busy := true;
       bank_core := bank_pick;
@@ -710,7 +711,7 @@ ruleset pick: 0..CORES; read_pick: 0..CORES+1; bank_pick: 0..CORES; exec_pick: 0
       c := bank_core;
       x := cores[c].store_queue.entry[0];
       if l2_count < L2_DEPTH & free_tag_exists() then
-        if fill then
+        if fill | (l2_count + 1 = L2_DEPTH & (read_busy | read_pick = CORES) & !held) then
           bank_age := bank_age + 1;
         else
           r := x.rows;
@@ -910,7 +911,7 @@ invariant "the engine reads source rows of the producer it wants"
       endforall
   endforall;
 
-invariant "a store waits at most AGE_BOUND bank cycles"
+invariant "a store waits at most AGE_BOUND cycles"
   bank_busy -> bank_age <= AGE_BOUND;
 
 invariant "TSYNC counter covers every incomplete instruction"

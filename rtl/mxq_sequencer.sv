@@ -210,8 +210,9 @@ module mxq_sequencer (
   assign write_pending = write_stage_valid_q[0];
 
   // credits
-  // The last credit goes to a read while the read walker is busy, so a write then needs two. The
-  // check uses read_q alone to keep the bank walker's request short.
+  // The last credit goes to a read while the read walker is busy, so a write then needs two, unless
+  // an aged walker instruction holds every read. The check uses registers alone to keep the bank
+  // walker's request short.
   logic [5:0] credits_q;
   logic       credit_ok;
   logic       write_credit;
@@ -222,7 +223,7 @@ module mxq_sequencer (
   logic       hold_all_q;
 
   assign credit_ok    = credits_q > 6'(write_pending);
-  assign write_credit = (credits_q > (write_pending ? 6'd2 : 6'd1)) | (credit_ok & ~read_q);
+  assign write_credit = (credits_q > (write_pending ? 6'd2 : 6'd1)) | (credit_ok & (~read_q | hold_all_q));
   assign read_issue   = read_q & ~write_stage_valid_q[3] & credit_ok & ~(hold_reads_q & (~read_transpose_q | hold_all_q));
 
   // write tags
@@ -396,21 +397,26 @@ module mxq_sequencer (
   // aging
   // A drain or a bank walker instruction counts the cycles in which it asked for the bank and did
   // not get it. Once it has waited 32 it holds back new row-major reads until it has taken its last
-  // bank cycle, so only the fills already requested still pass it. An aged walker instruction holds
-  // transposed reads as well, so that at most the two stages already requested drain before it.
-  // The counts are taken from the registered takes, to keep them off the response pins. A store
-  // row that waits for a write credit or tag does not count.
+  // row, so only the fills already requested still pass it. An aged walker instruction holds
+  // transposed reads as well, so that at most the two stages already requested drain before it,
+  // and lets its writes have the last credit. The counts are taken from the registered takes, to
+  // keep them off the response pins. A row that sends a write also counts the cycles in which the
+  // read walker kept the last credit, but not those with no credit or tag at all, which only the
+  // L2 can end.
   logic       drain_offered_q;
   logic       bank_offered_q;
   logic [5:0] drain_age_q;
   logic [5:0] bank_age_q;
-  logic       bank_needs;
+  logic       bank_writes;
+  logic       bank_offered;
   logic       drain_aged;
   logic       bank_aged;
 
-  assign bank_needs = bank_zero | ~bank_transpose | bank_phase == PHASE_READ;
-  assign drain_aged = drain_busy & drain_age_q[5];
-  assign bank_aged  = bank_busy & bank_needs & ~bank_commit & bank_age_q[5];
+  assign bank_writes  = ~bank_zero & (~bank_transpose | bank_phase == PHASE_PUT);
+  assign bank_offered = bank_busy & (bank_writes ? credit_ok & tag_offer_valid
+                                                 : bank_zero | bank_phase == PHASE_READ);
+  assign drain_aged   = drain_busy & drain_age_q[5];
+  assign bank_aged    = bank_busy & ~bank_commit & bank_age_q[5];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -422,14 +428,14 @@ module mxq_sequencer (
       hold_all_q      <= 1'b0;
     end else begin
       drain_offered_q <= drain_busy;
-      bank_offered_q  <= bank_want;
+      bank_offered_q  <= bank_offered;
       if (drain_start)
         drain_age_q <= '0;
       else if (drain_offered_q && !drain_taken_q && !drain_age_q[5])
         drain_age_q <= drain_age_q + 6'd1;
       if (bank_commit)
         bank_age_q <= '0;
-      else if (bank_offered_q && !walker_taken_q && !bank_age_q[5])
+      else if (bank_offered_q && !bank_advance && !bank_age_q[5])
         bank_age_q <= bank_age_q + 6'd1;
       hold_reads_q <= drain_aged | bank_aged;
       hold_all_q   <= bank_aged;
@@ -1000,8 +1006,8 @@ module mxq_sequencer (
   end
 
   // waits of the current drain and bank walker instruction
-  // A drain waits at most 32 cycles, and then 34 for the fills of the reads sent until the hold
-  // acts. A walker instruction can also lose 32 cycles to the drains of the two stages.
+  // A drain waits at most 32 cycles, 2 more until the hold acts and then 32 for the answers to the
+  // reads outstanding. A walker instruction can also lose 32 cycles to the drains of the two stages.
   logic [7:0] drain_waits_q;
   logic [7:0] bank_waits_q;
 
@@ -1016,7 +1022,7 @@ module mxq_sequencer (
         drain_waits_q <= drain_waits_q + 8'd1;
       if (bank_commit)
         bank_waits_q <= '0;
-      else if (bank_offered_q && !walker_taken_q)
+      else if (bank_offered_q && !bank_advance)
         bank_waits_q <= bank_waits_q + 8'd1;
     end
   end

@@ -114,6 +114,12 @@ module mxq_tb;
   logic         ahb_reset_request;
   logic         twindow_start;
   logic         twindow_end;
+  logic         swindow_arm;
+  int           swindow_skip;
+  int           swindow_count;
+  logic         push_marked;
+  logic         store_check;
+  int           store_check_arg;
   int           row_window_start;
   int           row_window_end;
   int           eng_held;
@@ -230,6 +236,12 @@ module mxq_tb;
     .ahb_reset_request (ahb_reset_request),
     .twindow_start     (twindow_start),
     .twindow_end       (twindow_end),
+    .swindow_arm       (swindow_arm),
+    .swindow_skip      (swindow_skip),
+    .swindow_count     (swindow_count),
+    .push_marked       (push_marked),
+    .store_check       (store_check),
+    .store_check_arg   (store_check_arg),
     .row_window_start  (row_window_start),
     .row_window_end    (row_window_end)
   );
@@ -333,6 +345,12 @@ module mxq_tb;
   int twindow_end_cycle;
   int twindow_start_count;
   int twindow_end_count;
+  logic swindow_armed;
+  int swindow_base;
+  int swindow_start_cycle;
+  int swindow_end_cycle;
+  int swindow_start_count;
+  int swindow_end_count;
 
   task automatic fail(input string message);
     errors++;
@@ -404,6 +422,104 @@ module mxq_tb;
     if (twindow_end) begin
       twindow_end_cycle = cycles;
       twindow_end_count = l2.transposed_beats + l2.write_requests;
+    end
+    // transposed stream: a window of a fixed number of 64-byte units, after the first ones
+    if (swindow_arm) begin
+      swindow_armed = 1'b1;
+      swindow_base = l2.transposed_beats + l2.write_requests;
+    end
+    if (swindow_armed && swindow_start_cycle < 0 &&
+        l2.transposed_beats + l2.write_requests - swindow_base >= swindow_skip) begin
+      swindow_start_cycle = cycles;
+      swindow_start_count = l2.transposed_beats + l2.write_requests;
+    end
+    if (swindow_armed && swindow_end_cycle < 0 &&
+        l2.transposed_beats + l2.write_requests - swindow_base >= swindow_skip + swindow_count) begin
+      swindow_end_cycle = cycles;
+      swindow_end_count = l2.transposed_beats + l2.write_requests;
+    end
+  end
+
+  // Credits and tags seen from the L2 pins, for the bound on a TSTORE's wait. In cycle n MXQ holds
+  // an unclaimed credit when more credits were pulsed before n than were claimed before n, a read
+  // claiming its credit in its own cycle and a write four cycles before it is at the pins. It has a
+  // free tag unless 32 claimed writes have no acknowledgement that is at least three cycles old.
+  // Writes are known four cycles late, so cycle n is judged at the edge after cycle n+4.
+  int pin_cycle;
+  int credits_held;
+  int tags_busy;
+  logic [3:0] pin_pulse;
+  logic [3:0] pin_read;
+  logic [7:0] pin_ack;
+  int counted_before [0:MAX_CYCLES+8];
+  int line_last_write [0:1023];
+  int marked_push;
+
+  initial begin
+    pin_cycle = 0;
+    credits_held = 0;
+    tags_busy = 0;
+    pin_pulse = '0;
+    pin_read = '0;
+    pin_ack = '0;
+    counted_before[0] = 0;
+    marked_push = -1;
+    for (int i = 0; i < 1024; i++)
+      line_last_write[i] = -1;
+  end
+
+  always @(posedge clk) begin
+    logic write_now;
+    int judged;
+    write_now = l2_req_valid && l2_req_write;
+    judged = pin_cycle - 4;
+    if (judged >= 0) begin
+      counted_before[judged + 1] = counted_before[judged] + int'(credits_held >= 1 && tags_busy < 32);
+      credits_held += int'(pin_pulse[3]) - int'(pin_read[3]);
+    end
+    credits_held -= int'(write_now);
+    tags_busy += int'(write_now) - int'(pin_ack[5]);
+    if (!rst_n || !l2_active) begin
+      credits_held = 0;
+      tags_busy = 0;
+    end
+    pin_pulse = {pin_pulse[2:0], l2_req_credit};
+    pin_read = {pin_read[2:0], l2_req_valid && !l2_req_write};
+    pin_ack = {pin_ack[6:0], l2_rsp_valid && l2_rsp_write};
+    if (write_now)
+      line_last_write[l2_req_addr[15:6]] = pin_cycle;
+    if (push_marked)
+      marked_push = pin_cycle;
+    if (pin_cycle < MAX_CYCLES)
+      pin_cycle++;
+  end
+
+  // A row-major TSTORE's last row is taken five cycles before its last write is at the pins. The
+  // cycles from its push to that one, leaving out those with no unclaimed credit or no free tag,
+  // must not exceed the limit.
+  always @(posedge clk) begin
+    if (store_check) begin
+      int first_line;
+      int limit;
+      int last_taken;
+      int waited;
+      first_line = store_check_arg & 1023;
+      limit = store_check_arg >> 10;
+      last_taken = -1;
+      for (int k = 0; k < 16; k++)
+        if (line_last_write[(first_line + k) & 1023] > last_taken)
+          last_taken = line_last_write[(first_line + k) & 1023];
+      last_taken -= 5;
+      if (marked_push < 0 || last_taken <= marked_push || last_taken + 1 > pin_cycle - 4)
+        fail($sformatf("TSTORE of line %03x: push or last write not seen", first_line));
+      else begin
+        waited = counted_before[last_taken + 1] - counted_before[marked_push + 1];
+        $display("CHECK store: line %03x last row taken %0d cycles after the push, %0d of them with a credit and a tag, limit %0d",
+                 first_line, last_taken - marked_push, waited, limit);
+        if (waited > limit)
+          fail($sformatf("TSTORE of line %03x took its last row %0d counted cycles after its push, limit %0d",
+                         first_line, waited, limit));
+      end
     end
   end
 
@@ -802,6 +918,12 @@ module mxq_tb;
     twindow_end_cycle = -1;
     twindow_start_count = 0;
     twindow_end_count = 0;
+    swindow_armed = 1'b0;
+    swindow_base = 0;
+    swindow_start_cycle = -1;
+    swindow_end_cycle = -1;
+    swindow_start_count = 0;
+    swindow_end_count = 0;
 
     if (!$value$plusargs("test=%s", test))
       test = "mix";
@@ -952,7 +1074,8 @@ module mxq_tb;
 
     if (test == "workload") begin
       real window;
-      if (row_start_cycle < 0 || row_end_cycle < 0 || twindow_start_cycle < 0 || twindow_end_cycle < 0)
+      if (row_start_cycle < 0 || row_end_cycle < 0 || twindow_start_cycle < 0 || twindow_end_cycle < 0 ||
+          swindow_start_cycle < 0 || swindow_end_cycle <= swindow_start_cycle)
         fail("workload windows not seen");
       else begin
         window = real'(row_end_cycle - row_start_cycle);
@@ -960,9 +1083,12 @@ module mxq_tb;
                  64.0 * real'(row_end_beats - row_start_beats + row_end_writes - row_start_writes) / window);
         $display("FIGURE engine_bytes_per_cycle %0.2f", 16.0 * real'(row_end_accesses - row_start_accesses) / window);
         $display("FIGURE transposed_bytes_per_cycle %0.2f",
+                 64.0 * real'(swindow_end_count - swindow_start_count) / real'(swindow_end_cycle - swindow_start_cycle));
+        $display("FIGURE mixed_transposed_bytes_per_cycle %0.2f",
                  64.0 * real'(twindow_end_count - twindow_start_count) / real'(twindow_end_cycle - twindow_start_cycle));
-        $display("CHECK workload: row window cycles %0d to %0d, transposed window cycles %0d to %0d",
-                 row_start_cycle, row_end_cycle, twindow_start_cycle, twindow_end_cycle);
+        $display("CHECK workload: row window cycles %0d to %0d, transposed stream cycles %0d to %0d, mixed transposed window cycles %0d to %0d",
+                 row_start_cycle, row_end_cycle, swindow_start_cycle, swindow_end_cycle, twindow_start_cycle,
+                 twindow_end_cycle);
       end
     end
 

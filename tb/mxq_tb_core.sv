@@ -47,6 +47,12 @@ module mxq_tb_core
   output logic         ahb_reset_request,
   output logic         twindow_start,
   output logic         twindow_end,
+  output logic         swindow_arm,
+  output int           swindow_skip,
+  output int           swindow_count,
+  output logic         push_marked,
+  output logic         store_check,
+  output int           store_check_arg,
   output int           row_window_start,
   output int           row_window_end
 );
@@ -63,6 +69,7 @@ module mxq_tb_core
   int scalar_pc [0:3];
   int sync_deadline [0:3];
   logic restart_pending [0:3];
+  logic mark_pending [0:3];
   logic reset_taken;
   int command_credits [0:3];
   int scalar_credits [0:3];
@@ -138,6 +145,12 @@ module mxq_tb_core
     ahb_reset_request = 1'b0;
     twindow_start = 1'b0;
     twindow_end = 1'b0;
+    swindow_arm = 1'b0;
+    swindow_skip = 0;
+    swindow_count = 0;
+    push_marked = 1'b0;
+    store_check = 1'b0;
+    store_check_arg = 0;
     row_window_start = -1;
     row_window_end = -1;
     reset_taken = 1'b0;
@@ -155,6 +168,7 @@ module mxq_tb_core
       scalar_pc[c] = 0;
       sync_deadline[c] = -1;
       restart_pending[c] = 1'b0;
+      mark_pending[c] = 1'b0;
       command_credits[c] = 0;
       scalar_credits[c] = 0;
       command_quiet[c] = 0;
@@ -197,6 +211,9 @@ module mxq_tb_core
     ahb_reset_request <= 1'b0;
     twindow_start <= 1'b0;
     twindow_end <= 1'b0;
+    swindow_arm <= 1'b0;
+    push_marked <= 1'b0;
+    store_check <= 1'b0;
 
     // A reset of the clk domain sends every core to its next restart point, the first RESET_MARK at
     // or after its position, with the scalars that follow the matching scalar mark.
@@ -404,6 +421,20 @@ module mxq_tb_core
         end else if (ctrl == CTRL_TWINDOW_END) begin
           twindow_end <= 1'b1;
           pc[c]++;
+        end else if (ctrl == CTRL_STREAM_WINDOW) begin
+          // arg: 64-byte transposed units to let pass, then the units the window holds
+          swindow_arm <= 1'b1;
+          swindow_skip <= arg & 12'hFFF;
+          swindow_count <= arg >> 12;
+          pc[c]++;
+        end else if (ctrl == CTRL_MARK_PUSH) begin
+          mark_pending[c] = 1'b1;
+          pc[c]++;
+        end else if (ctrl == CTRL_CHECK_STORE) begin
+          // arg: first line of a row-major TSTORE pushed after MARK_PUSH, and its limit
+          store_check <= 1'b1;
+          store_check_arg <= arg;
+          pc[c]++;
         end else if (ctrl == CTRL_RESET_AHB) begin
           ahb_reset_request <= 1'b1;
           pc[c]++;
@@ -539,6 +570,10 @@ module mxq_tb_core
       cq_cmd_data <= command_word[pick];
       command_turn = (pick + 1) % 4;
       pushes++;
+      if (mark_pending[pick]) begin
+        push_marked <= 1'b1;
+        mark_pending[pick] = 1'b0;
+      end
       e = entry(pick);
       ctrl = int'(e[159:152]);
       if (!force_command[pick])

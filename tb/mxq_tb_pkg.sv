@@ -40,6 +40,9 @@ package mxq_tb_pkg;
   localparam int CTRL_WAIT_SYNC_BY   = 34;
   localparam int CTRL_CHECK_L2_BUSY  = 35;
   localparam int CTRL_CHECK_WITHIN   = 36;
+  localparam int CTRL_STREAM_WINDOW  = 37;
+  localparam int CTRL_MARK_PUSH      = 38;
+  localparam int CTRL_CHECK_STORE    = 39;
 
   // L2 line flags
   localparam int LINE_VALID       = 1;

@@ -76,8 +76,9 @@ mutant check passes (29 of 30 overall and 20 of 20 in control logic at the top; 
 the survivor). The slice's full run adds gatesim (synthesized and final netlists, from random and
 all-ones starts), equivalence and crossings, all passing. `make bench-bad-engine` shows the
 lane-write assertion firing on an engine that writes after a reset. The Murphi models pass (`make model`,
-2.79 and 2.32 million states). The pipeline model holds the accumulation chains, and the aging of
-TSTORE rows against fills at a scaled-down limit, but not the aging of drains or TZERO rows.
+2.79 and 2.38 million states). The pipeline model holds the accumulation chains, the aging of
+TSTORE rows against fills at a scaled-down limit and the credits that the model's own loads keep,
+but not the aging of drains or TZERO rows, nor a read stream that keeps the last credit.
 
 The project's own checks (signoff/scripts/README.rst), on the routed levels of mxq-final-1: the
 four-state simulation finds no unknown control output, the Vt mix and the floorplan figures pass
@@ -86,8 +87,6 @@ at both levels, and the scan chains shift end to end on the routed netlists (4 i
 clock tree on skew (156.0 ps). Each check fails on its bad input.
 
 Known weaknesses, besides the open rows above:
-- A row-major TSTORE that waits for write credits or tags under a continuous read stream has no
-  bound on its wait (the aging rule counts only bank waits), and no test covers it.
 - The accumulation-chain test checks order only. In its chain the engine holds an operation 94.1%
   of the time against 82.4% before, but the chain takes about as long (590 against 596 cycles),
   because the later fills land in the bank the engine reads.
