@@ -77,7 +77,7 @@ place-$(2): floorplan-$(2)
 	$$(STAGE) --stamp $(call stamps,$(1))/place.sha \
 	  --inputs $(call stamps,$(1))/floorplan.sha $(call layout,$(1)) \
 	    $(COMMON)/rc.tcl $(PROJECT)/flow/$(1)/pins.tcl $(COMMON)/scan_stitch.tcl $(COMMON)/connect.tcl \
-	    $(wildcard $(PROJECT)/flow/$(1)/regions.tcl) \
+	    $(wildcard $(PROJECT)/flow/$(1)/regions.tcl $(PROJECT)/flow/$(1)/global_place.tcl) \
 	  --outputs $(call results,$(1))/3_place.odb \
 	  -- $(call orfs,$(1)) do-place
 	$(call report,$(1),place)
@@ -102,11 +102,11 @@ route-$(2): cts-$(2)
 	grep "^detailed routing: go" $(call reports,$(1))/grt_summary.txt
 	$$(STAGE) --stamp $(call stamps,$(1))/droute.sha \
 	  --inputs $(call stamps,$(1))/grt.sha $(COMMON)/route.mk $(COMMON)/connect.tcl \
-	    $(wildcard $(PROJECT)/flow/$(1)/droute.mk $(PROJECT)/flow/$(1)/droute_edge.tcl $(PROJECT)/flow/$(1)/droute_post.tcl) \
+	    $(wildcard $(PROJECT)/flow/$(1)/droute.mk $(PROJECT)/flow/$(1)/droute_edge.tcl) \
 	  --outputs $(call results,$(1))/5_2_route.odb \
 	  -- $(call orfs,$(1)) do-5_2_route
 	$$(STAGE) --stamp $(call stamps,$(1))/route.sha \
-	  --inputs $(call stamps,$(1))/droute.sha $(wildcard $(PROJECT)/flow/$(1)/droute.mk $(PROJECT)/flow/$(1)/fill_pre.tcl) \
+	  --inputs $(call stamps,$(1))/droute.sha \
 	  --outputs $(call results,$(1))/5_route.odb \
 	  -- $(call orfs,$(1)) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call report,$(1),route)
@@ -119,16 +119,11 @@ eco-$(2): route-$(2)
 	  -- $(call orfs,$(1)) run-eco
 	$(call report,$(1),eco)
 
-# The top's final report leaves the drop analysis to sign-off's ir check: after final_pre.tcl
-# the flow's analysis still stopped on VSS (PSM-0069), on two 18 nm pieces at the die's south
-# corners that the database no longer holds (runs/mxq-final-1.rst).
 final-$(2): eco-$(2)
 	$$(STAGE) --stamp $(call stamps,$(1))/final.sha \
-	  --inputs $(call stamps,$(1))/eco.sha $(COMMON)/route.mk $(wildcard $(PROJECT)/flow/$(1)/final_pre.tcl) \
+	  --inputs $(call stamps,$(1))/eco.sha $(COMMON)/route.mk \
 	  --outputs $(call results,$(1))/6_final.odb $(call results,$(1))/6_final.gds \
-	  -- $(call orfs,$(1)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds \
-	    $(if $(wildcard $(PROJECT)/flow/$(1)/final_pre.tcl),PRE_FINAL_REPORT_TCL=$(PROJECT)/flow/$(1)/final_pre.tcl \
-	      PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES=)
+	  -- $(call orfs,$(1)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	$(call report,$(1),final)
 endef
 
@@ -182,3 +177,4 @@ signoff:
 include $(PROJECT)/flow/ci.mk
 -include $(PROJECT)/murphi/model.mk
 -include $(PROJECT)/signoff/scripts/own.mk
+-include $(PROJECT)/flow/kit/kit.mk

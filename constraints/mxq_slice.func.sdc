@@ -43,18 +43,14 @@ set shared_lane [get_ports {eng_row_ready* eng_row_valid eng_row_slot*}]
 set_input_delay {*}$outside -max 550 $shared_lane
 set_input_delay {*}$outside -min 0 $shared_lane
 
-# south face: the rest of the engine lane, wired straight to the block's engine pins
+# south face: the rest of the engine lane, through the top's port buffers in the strip of rows
+# under the slice. The engine's 450 ps at the top's port, plus the port buffer and about 4 um of
+# wire (under 25 ps at SS), gives 480 ps at the slice's pin.
 set south_inputs [get_ports {eng_row_write eng_row_index* eng_wdata*}]
-set_input_delay {*}$outside -max 450 $south_inputs
-# These pins meet the top's engine ports with no top logic between them, so the top cannot add
-# hold delay on them. In the top the slice's registers are clocked after the top's mean arrival,
-# which the top's budget counts from; placed and clocked, the top read these inputs 12.5 ps short
-# of hold at FF. The slice therefore holds 30 ps more than the engine budget's 0 ps on them:
-# 12.5 ps of that miss, about 5 ps by which flat timing reads a block's hold worse than the block
-# alone, and the rest as margin.
-set_input_delay {*}$outside -min -30 $south_inputs
+set_input_delay {*}$outside -max 480 $south_inputs
+set_input_delay {*}$outside -min 0 $south_inputs
 set south_outputs [get_ports {eng_rdata* eng_rdata_valid}]
-set_output_delay {*}$outside -max 450 $south_outputs
+set_output_delay {*}$outside -max 480 $south_outputs
 set_output_delay {*}$outside -min 0 $south_outputs
 
 # scan

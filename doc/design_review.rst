@@ -157,6 +157,97 @@ are reviewed the same way and get rows here too.
        by three cores' read stream takes its last row within its bound, and the stream is still
        running when its TSYNC completes; the RTL before the fix took 506 counted cycles)
 
+Closure and kit update
+----------------------
+
+The plan for closing both levels and for the kit-update ECO was reviewed the same way, and so was
+the layout of the first full pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - K1
+     - The slice's grid shares M1, M2, M5 and M6 with its signals. An ECO configuration whose frozen
+       layers include those would fail on the wires of the first hold buffer.
+     - serious
+     - The frozen table keeps ports, pins, pin order and outline, and holds only layers that carry
+       the grid alone (M8 and M9 at the top). A check of our own compares every supply net's
+       special wires and vias, and every macro's place and orientation, with the frozen database.
+     - ``signoff/scripts/eco_check.py`` (a cut grid and a moved macro fail it)
+   * - K2
+     - The flat timing and clock-tree checks extract with the installed rules, so after the kit's
+       capacitance rise they would read the old delays. The clock check failed only at SS, and flat
+       hold was judged at FF only.
+     - serious
+     - Both checks take the kit's rules and Liberty as parameters and read the updated kit on the
+       ECO'd databases. Skew and insertion are judged at SS and FF, flat hold at both corners.
+     - ``make check-clock-tree``, ``make check-flat-timing`` and their bad inputs
+   * - K3
+     - Slew, insertion and skew closed at their limits leave no room for the kit update, and the
+       clock pin had left the west edge that the requirements name.
+     - medium
+     - A dry run of the ECO on copies of the routed databases prices each figure, and closure keeps
+       that cost as its margin. ``clk`` enters on the west edge again, and the trunk is designed for
+       the insertion budget before the pins freeze.
+     - ``runs/kit-trial-1.rst``; the floorplan checker's clock rule
+   * - K4
+     - A ban list by name misses the fractional clock inverters (``CKINVDCx5p33``), and the four-input
+       AOI and OAI families have no allowed cell of their function.
+     - medium
+     - The ban list is derived from the Liberty by function and drive. A four-input AOI or OAI is
+       replaced by an allowed pair (an AO22 and an inverter for an AOI22), counted as its
+       replacement.
+     - ``flow/kit/kit_update.py`` and its check on the written Liberty
+   * - K5
+     - A strip of top rows under the slices puts some lane wires under the top's M5 straps at a fixed
+       lane pitch, and the strip's rails had no vias.
+     - medium
+     - The slices stand 135.0 um apart, 25 strap pitches, and the lane pins skip the places where
+       the straps' via stacks come down. Every strip rail has its stacks to the straps.
+     - ``check-floorplan-final`` (lane port at its pin's x, every strip rail on the grid)
+   * - K6
+     - The top's lane ports lay on their slice pins. They had no buffer and no wire of the top's own,
+       so the top's port and parasitic checks could not judge them, and a wire was added and removed
+       again around fill only to satisfy the flow.
+     - medium
+     - The slices stand on a lane strip of 12 rows. Each lane port stands on the die's edge straight
+       under its slice pin, with a port buffer in the strip and a routed wire, and the slice's
+       engine budgets take the strip's 30 ps.
+     - ``check-floorplan-final``; the top's ``electrical`` and ``parasitics`` checks
+   * - K7
+     - The slice's pin table held 1,362 lines that the pin placer had written, with the bits of one
+       bus scattered (``eng_rdata[100]`` to ``[109]`` over 12 um, out of order).
+     - low
+     - Pins are placed by rule, each bus in bit order at a fixed pitch on the edge facing its other
+       end, the lane interleaving write and read data by bit.
+     - ``check-plan-slice``; doc/integration.rst gives the lane's order
+   * - K8
+     - Flat timing read 1.75 ns of slew on the L2 read data inside the slices, on the wire from each
+       pin to an input buffer that placement had pulled among its loads.
+     - serious
+     - Every port buffer of the slice stands next to its pin, so the view's pin load is the true one
+       and the long wire is timed and repaired inside the slice.
+     - ``make check-flat-timing``
+   * - K9
+     - The row throughput stays under its goal after three attempts.
+     - low
+     - A fourth attempt held row-major reads while a store waited and 20 fills were in flight. It
+       raised the figure to 53.93 but let a load pass a store it must not, so it was reverted. The
+       goal stays open at 53.39 (``runs/bench-workload.rst``).
+     - the workload run's figure
+   * - K10
+     - See R15: a row-major TSTORE that waited for a write credit or tag under a read stream had no
+       bound.
+     - serious
+     - As R15.
+     - ``stores``
+
 Noted, not faults
 -----------------
 

@@ -12,45 +12,52 @@ Outline and pins
 The outline is 540.0 x 195.48 um, fixed at RTL freeze.
 The block uses every layer up to M9. Signals route on M1 to M7, and M8 and M9 carry the block's grid,
 so nothing of the chip's may be routed over it. Pins on the north and south edges are on M5, but for
-the lane pins in line with a slice, which are on M3 and M5 as the slice's own pins are. Pins on the
-west edge are on M4. The east edge has no pins.
+the lane data pins under each slice, which are on M3. Pins on the west edge are on M4, and ``clk`` is
+on M6. The east edge has no pins.
 
 ============ ===================================================================================
 edge         pins
 ============ ===================================================================================
 north        core queues (``cq_*``) in the west half; L2 (``l2_*``) with the data bits of each
-             128-bit band above the slice that owns it; ``clk`` above the channel between slices
-             1 and 2; scan chains 4k to 4k+3 (``scan_in``, ``scan_out``) above slice ``k``
-south        engine lanes: lane ``k``'s data, write and row index pins in line with slice ``k``,
+             128-bit band above the slice that owns it; scan chains 4k to 4k+3 (``scan_in``,
+             ``scan_out``) above slice ``k``
+south        engine lanes: lane ``k``'s data, write and row index pins under slice ``k``,
              and its valid, slot and ready pins in a channel beside it (lanes 0 and 1 in the
              channel between slices 0 and 1, lanes 2 and 3 in the channel between slices 2
              and 3); engine commands (``eng_cmd_*``, ``eng_done_*``, ``eng_active``) in the three
              channels
-west         ``hclk``, ``rst_n``, ``hresetn``, the AHB-Lite port, ``scan_en``, ``scan_mode``,
-             and scan chains 16 to 20
+west         ``clk`` just above the slices, ``hclk``, ``rst_n``, ``hresetn``, the AHB-Lite port,
+             ``scan_en``, ``scan_mode``, and scan chains 16 to 20
 ============ ===================================================================================
 
-The slices are 124.74 um wide with channels of about 10.8 um between them, which puts the lanes and
-channels at these x ranges from the block's west edge (as placed in the top's layout). The engine's lane ``k`` should face its
-range.
+The slices are 124.74 um wide and stand 135.0 um apart over a strip of 12 rows (3.24 um) above the
+block's south edge. The macro placer puts slices 1 and 3 0.072 um east of that pitch, on the track grid.
+The engine's lane ``k`` should face its slice.
 
-============ ==================
-item         x (um)
-============ ==================
-lane 0       4.32 to 129.06
-channel      129.06 to 139.82
-lane 1       139.82 to 264.56
-channel      264.56 to 275.47
-lane 2       275.47 to 400.21
-channel      400.21 to 410.98
-lane 3       410.98 to 535.72
-============ ==================
+============ ================== ===================================
+item         x (um)             lane data pins, first to last (um)
+============ ================== ===================================
+lane 0       5.184 to 129.924   25.965 to 109.197
+channel      129.924 to 140.256
+lane 1       140.256 to 264.996 161.037 to 244.269
+channel      264.996 to 275.184
+lane 2       275.184 to 399.924 295.965 to 379.197
+channel      399.924 to 410.256
+lane 3       410.256 to 534.996 431.037 to 514.269
+============ ================== ===================================
+
+Each lane's 262 south pins stand on M3 at a pitch of 0.288 um in this order, from west to east:
+``eng_row_write``, ``eng_row_index[0]`` to ``[3]``, then ``eng_wdata[i]`` and ``eng_rdata[i]`` for
+``i`` from 0 to 127, then ``eng_rdata_valid``. Where the block's M5 straps come down to the strip's
+rails, every 5.4 um, the pattern skips two or three places, so the exact positions are those of the
+block's LEF. Each pin meets a port buffer of the block's own in the strip, and the slice's pin above it
+about 3.5 um further north.
 
 Clocks
 ------
 
-``clk`` (900 MHz) enters in the middle of the north edge and ``hclk`` (400 MHz, asynchronous to
-``clk``) on the west edge. Inside the block the insertion delay to every register and macro clock pin is
+``clk`` (900 MHz) enters on the west edge at y 130.26 um, on M6 just above the slices, and ``hclk``
+(400 MHz, asynchronous to ``clk``) on the west edge further north. Inside the block the insertion delay to every register and macro clock pin is
 at most 595 ps and the skew at most 100 ps. The cluster's and the engine's clock trees are built to the
 same insertion, so the registers on both sides of an interface are clocked together within the skew.
 The port budgets below rely on this. In scan shift both clocks run at 100 MHz.

@@ -215,7 +215,7 @@ clock     ``func``  ``shift``  sinks
 ``hclk``  2.5 ns    10 ns      ``mxq_ahb`` and its synchronizers
 ========= ========= ========== ========================================================
 
-``clk`` enters in the middle of the north edge and ``hclk`` on the west edge. The only crossing is the register handshake. The hclk side
+``clk`` and ``hclk`` enter on the west edge. The only crossing is the register handshake. The hclk side
 registers the address, control and write data, then flips a request toggle. The clk side passes the
 toggle through ``mxq_sync``, does the access on the toggle's edge, loads the read data into a holding
 register and flips an acknowledge toggle, which goes back through ``mxq_sync`` to end the transfer
@@ -278,16 +278,18 @@ Floorplan
 ---------
 
 The data flows from north to south. The cores and the L2 sit to the north and the engine to the
-south, so the four slices sit in a row on the south edge, slice 0 at the west and each flush with the
-south edge so that its lane pins face the engine. The top's logic and the three queue macros take the
-north strip above them. Channels between slices are at most 12 um wide and carry the engine command
-pins and the top's wiring to them.
+south, so the four slices sit in a row along the south edge, slice 0 at the west, with their lane
+pins facing the engine. Under them a lane strip of top rows holds a port buffer for each lane pin,
+so that every port of the top has a cell and a routed wire of the top's own. The top's logic and the
+three queue macros take the north strip above the slices. Channels between slices are at most 12 um
+wide and carry the engine command pins and the top's wiring to them.
 
 =================================== ===========================================================
 item                                placement
 =================================== ===========================================================
-slices                              south edge, slice ``k`` at x = 6.68 + 122.16k um
-                                    (first estimate)
+slices                              along the south edge over a lane strip of 12 rows
+                                    (3.24 um), slice ``k`` at x = 5.184 + 135.0k um, 25 M5
+                                    strap pitches apart
 top logic and queue macros          north strip, with AHB and CSR at the west end, queues
                                     and dispatch in the west half, the sequencer near the
                                     middle and the L2 data registers above their slices
@@ -296,12 +298,13 @@ L2 pins                             north edge, with the data bits above the sli
                                     their band and ``l2_rsp_valid`` and ``l2_rsp_id`` next to
                                     the sequencer
 engine lane pins                    south edge, the data, write and row index pins of lane
-                                    ``k`` on slice ``k``'s own pins, and its valid, slot and
-                                    ready pins in a channel beside it (lanes 0 and 1 in the
+                                    ``k`` straight under slice ``k``'s pins, each with a port
+                                    buffer in the lane strip, and its valid, slot and ready
+                                    pins in a channel beside it (lanes 0 and 1 in the
                                     channel between slices 0 and 1, lanes 2 and 3 between
                                     slices 2 and 3)
 engine command pins                 south edge, spread over the three channels
-``clk``                             north edge, above the channel between slices 1 and 2
+``clk``                             west edge, just above the slices
 scan chains of slice ``k``          north edge, above slice ``k``
 AHB, ``hclk``, resets, test         west edge, with the top's own scan chains
 =================================== ===========================================================

@@ -1,10 +1,11 @@
-# mxq: hooks of detailed routing and fill, read only by those two stages, which list this file
-# among their inputs
-#
+# mxq: settings of detailed routing only, which that stage lists among its inputs
+
 # Before detailed routing, the M5 straps beside the slices' north pins start clear of the slices
-# (droute_edge.tcl); after it, the ports that abut slice pins get a wire over the shape that they
-# share, for the flow's check that every net is routed (droute_post.tcl). Before fill, those wires
-# come off again, since extraction rejects a wire inside a pin (fill_pre.tcl).
+# (droute_edge.tcl).
 export PRE_DETAIL_ROUTE_TCL = $(MXQ_FLOW)/mxq/droute_edge.tcl
-export POST_DETAIL_ROUTE_TCL = $(MXQ_FLOW)/mxq/droute_post.tcl
-export PRE_FILLCELL_TCL = $(MXQ_FLOW)/mxq/fill_pre.tcl
+
+# Signals stay on M2 to M7. Global routing ranges up to M8 with no capacity there (fastroute.tcl),
+# and detailed routing, left to that range, put pieces of 556 nets on M8 (runs/mxq-final-1.rst).
+# These are the stock arguments with the layer range added.
+export DETAILED_ROUTE_ARGS = -bottom_routing_layer M2 -top_routing_layer M7 \
+  -droute_end_iter $(DETAILED_ROUTE_END_ITERATION) -verbose 1 -drc_report_iter_step 5

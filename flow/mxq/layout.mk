@@ -4,7 +4,12 @@
 # The width takes four slices of 124.74 um and three channels of 10.8 um. The north strip is
 # 70.74 um tall, because the east-west buses above the slices need that many M4 and M6 tracks.
 export DIE_AREA = 0 0 540.0 195.48
-export CORE_AREA = 0 0 540.0 195.48
+# The core stops a row short of the south and north edges, so that its outer rails stand inside
+# the die and the straps' via stacks reach them.
+export CORE_AREA = 0 0.27 540.0 195.21
+# Rows stop one row short of a macro, not the kit's 2 um, so that the lane strip under the
+# slices keeps eleven whole rows, each with its rails on the grid.
+export MACRO_ROWS_HALO_Y = 0.27
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 

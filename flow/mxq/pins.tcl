@@ -1,11 +1,11 @@
 # Top pins, by interface:
-#   west edge, beside the north strip: hclk, resets, AHB-Lite, the test controls and the
+#   west edge, beside the north strip: clk, hclk, resets, AHB-Lite, the test controls and the
 #     top's own scan chains
 #   north edge: core queues in the west half, each slice's L2 data band and scan chains above
-#     it, clk and the other L2 pins between bands 1 and 2, where the sequencer is placed
-#   south edge: engine commands shared out over the three channels between the slices, and
-#     each lane's pins that wire straight to a slice pin on that pin, the others under their
-#     slice on M7, which the top routes over the slice
+#     it, the other L2 pins between bands 1 and 2, where the sequencer is placed
+#   south edge: engine commands shared out over the three channels between the slices, each
+#     lane's data pins straight under their slice pins, and its valid, slot and ready pins in a
+#     channel
 
 set block [ord::get_db_block]
 set die [$block getDieArea]
@@ -39,41 +39,39 @@ foreach inst [$block getInsts] {
 set slices [lsort -real -index 0 $slices]
 set strip_bottom [lindex $slices 0 2]
 
-# taps and row ends under the blockages below the strip (macros.tcl), where no cell will stand
-set strip_bottom_dbu [[lindex [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq "mxq_slice" ? $inst : [continue]}}]] 0] getBBox]
-set strip_bottom_dbu [$strip_bottom_dbu yMax]
+# taps and row ends under the blockages beside the slices (macros.tcl), where no cell will stand;
+# the lane strip under the slices keeps its own
+set slice_box [[lindex [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq "mxq_slice" ? $inst : [continue]}}] 0] getBBox]
 set removed 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ni {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST} && ![string match PHY_EDGE* [$inst getName]]} continue
-  if {[[$inst getBBox] yMax] > $strip_bottom_dbu} continue
+  if {[[$inst getBBox] yMax] > [$slice_box yMax] || [[$inst getBBox] yMin] < [$slice_box yMin]} continue
   odb::dbInst_destroy $inst
   incr removed
 }
-utl::info FLW 940 "$removed taps and row ends below the strip removed"
+utl::info FLW 940 "$removed taps and row ends beside the slices removed"
 
 # lane ports that wire straight to a slice pin
-# A slice is flush with the south edge, so such a port is placed on the slice's own pin, same
-# layer and shape, and its net is kept from port buffering: no top cell fits under a slice.
-set abutted 0
+# Each stands on the die's south edge right under its slice pin, on the pin's layer and with its
+# width. buffer_ports gives it a buffer in the lane strip, the rows between the die's edge and the
+# slice, and the wire runs straight up to the slice pin.
+set under 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [llength [$net getITerms]] != 1} continue
   set iterm [lindex [$net getITerms] 0]
   if {[[[$iterm getInst] getMaster] getName] ne "mxq_slice"} continue
   set box [$iterm getBBox]
-  if {[$box yMin] != [$die yMin]} continue
+  if {[$box yMin] != [[[$iterm getInst] getBBox] yMin]} continue
   set mpin [lindex [[$iterm getMTerm] getMPins] 0]
   set layer [[lindex [$mpin getGeometry] 0] getTechLayer]
-  # The port takes the slice pin's own box. place_pin, given its centre and size, rounds the
-  # centre of a box with an odd size and left these ports 1 nm below the die edge.
   foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
   set bpin [odb::dbBPin_create $bterm]
-  odb::dbBox_create $bpin $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  odb::dbBox_create $bpin $layer [$box xMin] [$die yMin] [$box xMax] [expr {[$die yMin] + [$box yMax] - [$box yMin]}]
   $bpin setPlacementStatus FIRM
-  $net setDoNotTouch 1
-  incr abutted
+  incr under
 }
-utl::info FLW 941 "$abutted lane ports placed on their slice pins"
+utl::info FLW 941 "$under lane ports placed under their slice pins"
 
 # scan chain ports
 # A slice's chains (bits 4k to 4k+3) stand on the north edge above that slice, where the plan had
@@ -113,7 +111,7 @@ utl::info FLW 948 "[expr {[llength $excluded] / 2}] M5 straps kept free of north
 
 # west edge
 set_io_pin_constraint -pin_names [concat [ports_matching $block {hclk rst_n hresetn ahb_*}] $west_scan] \
-  -region left:[expr {$strip_bottom + 2}]-[expr {$die_uy - 2}]
+  -region left:[expr {$strip_bottom + 6}]-[expr {$die_uy - 2}]
 
 # north edge
 set_io_pin_constraint -pin_names [ports_matching $block {cq_*}] -region top:0-[expr {$die_ux / 2}]
@@ -141,10 +139,9 @@ utl::info FLW 942 [format "l2_rsp_valid and l2_rsp_id above the sequencer at x %
 
 set middle [expr {([lindex $slices 1 1] + [lindex $slices 2 0]) / 2}]
 
-# clk stands in the middle of the north edge, above the channel between slices 1 and 2, where
-# the plan had it on the west edge. From there the trunk reaches every slice's tap in about 200 um
-# instead of up to 465 um, which the block's 595 ps of insertion needs (runs/mxq-cts-4.rst).
-set_io_pin_constraint -pin_names clk -region top:[expr {$middle - 1}]-[expr {$middle + 1}]
+# clk enters on the west edge just above the slices, where the trunk starts east along them
+# (doc/plan.rst, Clock insertion)
+place_pin -pin_name clk -layer M6 -location [list 0 [expr {$strip_bottom + 2.0}]] -force_to_die_boundary
 set_io_pin_constraint -pin_names [ports_matching $block {l2_active l2_req_valid l2_req_write l2_req_addr* l2_req_id* l2_req_credit l2_rsp_write l2_rsp_error}] \
   -region top:[expr {$middle - 60}]-[expr {$middle + 60}]
 

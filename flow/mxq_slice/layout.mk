@@ -7,8 +7,8 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
 # placement
-# About 1,050 pins stand on the north edge, more than M5 alone holds at the placer's spacing.
-export IO_PLACER_V = M5 M3
+# pins by rule (pins.tcl), and after global placement the port buffers beside their pins
+export POST_GLOBAL_PLACE_TCL = $(MXQ_FLOW)/mxq_slice/global_place.tcl
 # At 0.62 the datapath between the macro columns packed to 55-68% of its area while the strips
 # under the macros stayed nearly empty, and the first detailed route took 1 h 48 min.
 export PLACE_DENSITY = 0.55

@@ -230,9 +230,16 @@ def check_top(block):
     slices = sorted((inst for inst in block.getInsts() if inst.getMaster().getName() == "mxq_slice"),
                     key=lambda inst: inst.getBBox().xMin())
     check(len(slices) == 4, f"four mxq_slice partitions (found {len(slices)})")
-    tolerance = int(EDGE_TOLERANCE_UM * block.getDbUnitsPerMicron())
+    # The slices stand on the lane strip, rows of the top's own that hold the lane ports' buffers
+    # between the die's south edge and the slices.
+    bottoms = sorted({inst.getBBox().yMin() for inst in slices})
+    check(len(bottoms) == 1, f"slices in one row (bottoms at {' '.join(f'{microns(block, y):.3f}' for y in bottoms)} um)")
     for index, inst in enumerate(slices):
-        check(inst.getBBox().yMin() <= die.yMin() + tolerance, f"{inst.getName()} flush with the south edge")
+        box = inst.getBBox()
+        rows = [row for row in block.getRows() if row.getBBox().yMax() <= box.yMin()
+                and row.getBBox().xMin() < box.xMax() and row.getBBox().xMax() > box.xMin()]
+        check(box.yMin() > die.yMin() and rows, f"{inst.getName()} over the lane strip "
+              f"(bottom at {microns(block, box.yMin()):.3f} um, {len(rows)} top rows under it)")
         check(inst.getName().endswith(str(index)), f"{inst.getName()} is slice {index} from the west")
     for west, east in zip(slices, slices[1:]):
         gap = microns(block, east.getBBox().xMin() - west.getBBox().xMax())
@@ -250,13 +257,11 @@ def check_top(block):
     check_pins(block, [("ahb_*", "west"), ("hclk", "west"), ("hresetn", "west"), ("rst_n", "west"),
                        ("scan_en", "west"), ("scan_mode", "west"), ("eng_cmd_*", "south"), ("eng_done_*", "south")])
 
-    # clk above the middle channel, and each slice's scan chains (bits 4k to 4k+3) above it; the
-    # top's own chains 16 to 20 on the west edge
+    # clk on the west edge above the slices, where the trunk starts east along them, and each
+    # slice's scan chains (bits 4k to 4k+3) above it; the top's own chains 16 to 20 on the west edge
     clock = pin_boxes(block, "clk")
-    if len(slices) == 4:
-        low, high = slices[1].getBBox().xMax(), slices[2].getBBox().xMin()
-        check(bool(clock) and all(edge_of(block, box) == "north" and low <= box.xMin() and box.xMax() <= high
-                                  for _, box in clock), "clk on the north edge above the channel between slices 1 and 2")
+    check(bool(clock) and all(edge_of(block, box) == "west" and box.yMin() >= slice_top for _, box in clock),
+          f"clk on the west edge above the slices ({' '.join(f'{edge_of(block, box)} y {microns(block, box.yMin()):.3f}' for _, box in clock) or 'no pin'})")
     scan = pin_boxes(block, "scan_in*") + pin_boxes(block, "scan_out*")
     misplaced = []
     for name, box in scan:
@@ -286,7 +291,8 @@ def check_top(block):
         check(not outside and used == {0, 1, 2}, f"engine command pins spread over the three channels ({len(outside)} outside)")
 
         # lane k: valid, slot and ready in the channel beside slice k (lanes 0 and 1 between slices 0
-        # and 1, lanes 2 and 3 between slices 2 and 3), the rest on the south edge under slice k
+        # and 1, lanes 2 and 3 between slices 2 and 3), the rest on the south edge under slice k,
+        # below the lane strip
         width = {"eng_row_valid": 1, "eng_row_slot": 5, "eng_row_ready": 2, "eng_row_write": 1,
                  "eng_row_index": 4, "eng_wdata": 128, "eng_rdata": 128, "eng_rdata_valid": 1}
         misplaced = []
@@ -296,11 +302,13 @@ def check_top(block):
             lane = int(bit) // width[bus]
             if bus in ("eng_row_valid", "eng_row_slot", "eng_row_ready"):
                 low, high = channels[0] if lane < 2 else channels[2]
+                under = True
             else:
                 low, high = slices[lane].getBBox().xMin(), slices[lane].getBBox().xMax()
-            if edge_of(block, box) != "south" or not (low <= box.xMin() and box.xMax() <= high):
+                under = box.yMax() <= slices[lane].getBBox().yMin()
+            if edge_of(block, box) != "south" or not (low <= box.xMin() and box.xMax() <= high) or not under:
                 misplaced.append(name)
-        check(bool(lane_pins) and not misplaced, f"lane pins in line with their slice, valid, slot and ready in the "
+        check(bool(lane_pins) and not misplaced, f"lane pins under their slice, valid, slot and ready in the "
               f"channel beside it ({len(lane_pins)} shapes, {len(misplaced)} elsewhere"
               f"{': ' + ' '.join(misplaced[:4]) if misplaced else ''})")
 

@@ -1,7 +1,9 @@
-# Parasitics of one level's routed database, with the platform's extraction rules
-if {![file exists $::env(OWN_DB)]} {
-  puts "Error: missing $::env(OWN_DB)"
-  exit 1
+# Parasitics of one level's routed database, with the installed or the updated kit's extraction rules
+foreach input [list $::env(OWN_DB) $::env(OWN_RCX_RULES)] {
+  if {![file exists $input]} {
+    puts "Error: missing $input"
+    exit 1
+  }
 }
 read_db $::env(OWN_DB)
 

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Flat timing of mxq and its slices in OpenSTA: runs the sessions, then judges slack or the clock tree."""
 import argparse
+import math
 import os
 import pathlib
 import re
@@ -28,8 +29,8 @@ def fail(check, message):
     sys.exit(1)
 
 
-def libraries(corner):
-    folder = pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/lib/NLDM"
+def libraries(folder, corner):
+    folder = pathlib.Path(folder)
     files = [folder / f"asap7sc7p5t_{group}_{vt}_{CORNERS[corner]}_nldm_{suffix}"
              for vt in ("LVT", "RVT", "SLVT") for group, suffix in GROUPS.items()]
     return files + [folder / name for name in MACROS]
@@ -47,12 +48,23 @@ def sessions(args):
     if missing:
         fail("flat timing", f"cannot run, missing: {' '.join(missing)}")
 
+    # The extraction log beside each SPEF names the rules it was extracted with.
+    rules = []
+    for spef in spefs[::2]:
+        log = pathlib.Path(f"{spef}.log")
+        text = log.read_text(errors="replace") if log.is_file() else ""
+        found = re.search(r"RCX-0435\] Reading extraction model file (\S+)", text)
+        if not found:
+            fail("flat timing", f"no extraction rules named in {log}")
+        rules.append(str(pathlib.Path(found.group(1)).resolve()))
+    liberty = pathlib.Path(args.liberty).resolve()
+
     broken = 0
     for mode in args.modes:
         for corner in args.corners:
             folder = out / f"{mode}_{corner}"
             folder.mkdir(parents=True, exist_ok=True)
-            libs = libraries(corner)
+            libs = libraries(liberty, corner)
             absent = [str(path) for path in libs if not path.is_file()]
             if absent:
                 fail("flat timing", f"missing libraries: {' '.join(absent)}")
@@ -66,6 +78,8 @@ def sessions(args):
             log = folder / "session.log"
             with open(log, "w") as output:
                 output.write(f"parasitics: {'none' if not spefs else ' '.join(map(str, spefs))}\n")
+                output.write(f"rules: {' '.join(sorted(set(rules))) or 'none'}\n")
+                output.write(f"liberty: {liberty}\n")
                 output.flush()
                 try:
                     code = subprocess.run(["sta", "-no_splash", "-exit", str(SESSION)], stdout=output,
@@ -90,7 +104,12 @@ def read_session(out, mode, corner, check):
     text = log.read_text(errors="replace")
     if "FLAT done" not in text:
         fail(check, f"session {log} did not finish")
-    figures = {"parasitics": text.splitlines()[0].split(": ", 1)[1]}
+    figures = {}
+    for name in ("parasitics", "rules", "liberty"):
+        found = re.search(rf"^{name}: (.+)$", text, re.M)
+        if not found:
+            fail(check, f"no {name} line in {log}")
+        figures[name] = found.group(1)
     for name in ("setup", "hold"):
         found = re.search(rf"^FLAT {name} wns (\S+) tns (\S+)$", text, re.M)
         worst = re.search(rf"^FLAT {name} worst_slack (\S+)$", text, re.M)
@@ -106,6 +125,18 @@ def read_session(out, mode, corner, check):
     return figures
 
 
+def kit_misses(args, figures, mode, corner):
+    """The session's parasitics and Liberty against the kit that the check was asked for."""
+    misses = []
+    if figures["parasitics"] == "none":
+        misses.append(f"{mode} {corner}: timed without parasitics, which is no sign-off figure")
+    elif args.rcx_rules and figures["rules"] != str(pathlib.Path(args.rcx_rules).resolve()):
+        misses.append(f"{mode} {corner}: parasitics extracted with {figures['rules']}, not {args.rcx_rules}")
+    if args.liberty and figures["liberty"] != str(pathlib.Path(args.liberty).resolve()):
+        misses.append(f"{mode} {corner}: Liberty from {figures['liberty']}, not {args.liberty}")
+    return misses
+
+
 def judge_timing(args):
     check = "check-flat-timing"
     failed = 0
@@ -115,16 +146,18 @@ def judge_timing(args):
             figures = read_session(args.out, mode, corner, check)
             setup, hold = figures["setup"], figures["hold"]
             print(f"      {mode:6} {corner:6} {setup[2]:11.2f} {setup[1]:11.2f} {hold[2]:10.2f} {hold[1]:10.2f}")
-            if figures["parasitics"] == "none":
+            for miss in kit_misses(args, figures, mode, corner):
                 failed += 1
-                print(f"FAIL  {mode} {corner}: timed without parasitics, which is no sign-off figure")
-            # setup is judged at SS, hold at FF
-            if corner == "slow" and setup[2] < 0:
-                failed += 1
-                print(f"FAIL  {mode} {corner} setup: worst slack {setup[2]:.2f} ps, total {setup[1]:.2f} ps")
-            if corner == "fast" and hold[2] < 0:
-                failed += 1
-                print(f"FAIL  {mode} {corner} hold: worst slack {hold[2]:.2f} ps, total {hold[1]:.2f} ps")
+                print(f"FAIL  {miss}")
+            # setup and hold bind at both corners
+            for name, (_, total, worst) in (("setup", setup), ("hold", hold)):
+                # sta gives a slack near 1e30 when no path of that side is timed
+                if not math.isfinite(worst) or abs(worst) > 1e6:
+                    failed += 1
+                    print(f"FAIL  {mode} {corner} {name}: no path timed (worst slack {worst})")
+                elif worst < 0:
+                    failed += 1
+                    print(f"FAIL  {mode} {corner} {name}: worst slack {worst:.2f} ps, total {total:.2f} ps")
     if failed:
         print(f"{check}: FAIL")
         sys.exit(1)
@@ -134,25 +167,32 @@ def judge_timing(args):
 def judge_clock(args):
     check = "check-clock-tree"
     failed = 0
-    for corner in args.corners:
-        figures = read_session(args.out, "func", corner, check)
+    found = {corner: read_session(args.out, "func", corner, check) for corner in args.corners}
+    print(f"      {'corner':6} {'sinks':>6} {'insertion':>9} {'skew':>7} {'largest leaf net':>16}  (ps, loads)")
+    for corner, figures in found.items():
+        sinks, insertion, skew, loads = figures["clock"][:4]
+        print(f"      {corner:6} {sinks:6d} {insertion:9.1f} {skew:7.1f} {loads:16d}")
+    for corner, figures in found.items():
         sinks, insertion, skew, loads, latest, earliest, net = figures["clock"]
-        print(f"      clk at {corner}: {sinks} sinks, insertion {insertion:.1f} ps ({latest}), "
-              f"skew {skew:.1f} ps (earliest {earliest}), largest leaf net {loads} loads")
+        print(f"      {corner}: latest {latest}, earliest {earliest}, largest leaf net {net}")
         if sinks == 0:
             failed += 1
             print(f"FAIL  {corner}: clk reaches no register or macro clock pin")
         if loads > LEAF_LOADS_MAX:
             failed += 1
             print(f"FAIL  {corner}: the clock tree is not built ({net} drives {loads} pins)")
-        if figures["parasitics"] == "none":
+        for miss in kit_misses(args, figures, "func", corner):
             failed += 1
-            print(f"FAIL  {corner}: measured without parasitics, which is no sign-off figure")
-        # the limits bind at the slow corner; the fast corner is reported
-        if corner == "slow" and insertion > INSERTION_MAX_PS:
+            print(f"FAIL  {miss}")
+        # insertion and skew bind at both corners
+        if not (math.isfinite(insertion) and math.isfinite(skew)):
+            failed += 1
+            print(f"FAIL  {corner}: no arrival at some sink (insertion {insertion}, skew {skew})")
+            continue
+        if insertion > INSERTION_MAX_PS:
             failed += 1
             print(f"FAIL  {corner}: insertion {insertion:.1f} ps, over {INSERTION_MAX_PS:.0f} ps")
-        if corner == "slow" and skew > SKEW_MAX_PS:
+        if skew > SKEW_MAX_PS:
             failed += 1
             print(f"FAIL  {corner}: skew {skew:.1f} ps, over {SKEW_MAX_PS:.0f} ps")
     if failed:
@@ -172,6 +212,9 @@ def main():
     parser.add_argument("--top-spef")
     parser.add_argument("--slice-spef")
     parser.add_argument("--sdc-dir", default=str(PROJECT / "constraints"))
+    parser.add_argument("--liberty", help="folder of the kit's Liberty files (sessions: read; judges: expected)",
+                        default=str(pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/lib/NLDM"))
+    parser.add_argument("--rcx-rules", help="extraction rules that the judges expect the SPEF files to name")
     parser.add_argument("--no-parasitics", action="store_true", help="time placed netlists on wire-free estimates")
     parser.add_argument("--ideal-clocks", action="store_true", help="the SDC keeps ideal clocks (no tree yet)")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for one session")
