@@ -37,13 +37,13 @@ The engine's lane ``k`` should face its slice.
 ============ ================== ===================================
 item         x (um)             lane data pins, first to last (um)
 ============ ================== ===================================
-lane 0       5.184 to 129.924   25.965 to 109.197
+lane 0       5.184 to 129.924   25.389 to 109.773
 channel      129.924 to 140.256
-lane 1       140.256 to 264.996 161.037 to 244.269
+lane 1       140.256 to 264.996 160.461 to 244.845
 channel      264.996 to 275.184
-lane 2       275.184 to 399.924 295.965 to 379.197
+lane 2       275.184 to 399.924 295.389 to 379.773
 channel      399.924 to 410.256
-lane 3       410.256 to 534.996 431.037 to 514.269
+lane 3       410.256 to 534.996 430.461 to 514.845
 ============ ================== ===================================
 
 Each lane's 262 south pins stand on M3 at a pitch of 0.288 um in this order, from west to east:

@@ -120,4 +120,8 @@ mxq-final-1         ECO, final,  -57.9     -785     -3.7      n/a       8      9
                     GDS
 mxq-signoff-1       sign-off,    -57.9     -797     +0.1      n/a       40     9,237
                     failed
+mxq_slice-final-5   flow, ECO,   +95.9     0.0      +13.5     0.19      0      5,855
+                    final,
+                    sign-off
+mxq-place-13        placement    -75.5     -593     -14.0     0.19      n/a    7,630
 ==================  ===========  ========  =======  ========  ========  =====  ==========

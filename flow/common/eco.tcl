@@ -1,12 +1,81 @@
 # Last fixes on the routed and filled database (5_3_fillcell.odb), written as 5_route.odb for
-# the final stage: a buffer for each input port that still meets logic directly, an incremental
-# route, fill and supplies, with hold buffers where eco_timing.tcl found hold misses before it and
-# faster drivers for nets over the slew limit after it.
+# the final stage: slew and setup repair on the extracted wires, a buffer for each input port that
+# still meets logic directly, an incremental route, fill and supplies, with hold buffers where
+# eco_timing.tcl found hold misses before it and faster drivers for nets over the slew limit after it.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 source $::env(FASTROUTE_TCL)
 set block [ord::get_db_block]
 set core [$block getCoreArea]
+
+proc timing_line {step} {
+  utl::info FLW 984 [format "%s: setup %.1f ps, hold %.1f ps, %d slew misses" $step \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+    [sta::max_slew_violation_count]]
+}
+
+# worst slew at either corner over the pins of a net that have a Liberty limit
+proc worst_slew {net} {
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects $net] {
+    if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} continue
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
+# Drivers of nets still over the target after repair_design, which resizes only logic gates for
+# a driver's own slew and keeps off the strip's port nets (cts.tcl). Each takes the smallest
+# stronger cell of its function and threshold voltage that brings its net and its inputs under
+# the target, and keeps its cell where none does.
+proc upsize_drivers {target} {
+  sta::find_delays
+  set drivers {}
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin slew_max] <= $target} continue
+    if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} continue
+    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+      if {$driver ni $drivers} { lappend drivers $driver }
+    }
+  }
+  foreach driver $drivers {
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if {![regexp {^([A-Za-z0-9]+?)x\d+(p\d+)?f?_ASAP7_75t_(L|R|SL)$} $master -> family fraction vt]} continue
+    set original [lindex [get_lib_cells */$master] 0]
+    set nets [concat [get_nets -of_objects $driver] \
+      [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == input"]]]
+    set before [worst_slew [get_nets -of_objects $driver]]
+    # fractional drives aside, as the kit update bans them
+    set candidates {}
+    foreach lib_cell [get_lib_cells -quiet */${family}x*_ASAP7_75t_$vt] {
+      set name [get_name $lib_cell]
+      if {[lsearch -index 0 $candidates $name] >= 0 || [get_property $lib_cell dont_use]} continue
+      if {![regexp "^${family}x\\d+f?_ASAP7_75t_$vt\$" $name]} continue
+      if {[get_property $lib_cell area] <= [get_property $original area]} continue
+      lappend candidates [list $name [get_property $lib_cell area] $lib_cell]
+    }
+    set fixed 0
+    foreach candidate [lsort -real -index 1 $candidates] {
+      replace_cell $cell [lindex $candidate 2]
+      sta::find_delays
+      set worst 0.0
+      foreach net $nets { set worst [expr {max($worst, [worst_slew $net])}] }
+      if {$worst <= $target} {
+        set fixed 1
+        break
+      }
+    }
+    if {$fixed} {
+      utl::info FLW 985 [format "%s: %s to %s, slew %.1f to %.1f ps" [get_full_name $cell] $master \
+        [get_property $cell ref_name] $before $worst]
+    } else {
+      replace_cell $cell $original
+      utl::warn FLW 986 [format "%s (%s): no stronger cell brings its slew of %.1f ps under %.1f ps" \
+        [get_full_name $cell] $master $before $target]
+    }
+  }
+}
 
 set clock_ports {}
 foreach clock [all_clocks] {
@@ -41,6 +110,34 @@ utl::info FLW 960 "[llength $bare] input ports without a buffer"
 
 remove_fillers
 global_route -start_incremental
+
+# cells before the repairs, to find the ones that they add, resize or move
+set cells [dict create]
+foreach inst [$block getInsts] { dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]] }
+
+# extracted parasitics of the hold step (eco_timing.tcl), read for each corner
+# A net that the repairs change is estimated from its placement instead. On the top's routed
+# database the extracted capacitance of nets over 20 fF was 1.45 to 1.67 times the estimate's
+# (runs/eco-repair-trial-1.rst), so the slew repair estimates new wires at 1.5 times the
+# platform's signal capacitance and 1.1 times its resistance.
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+set_wire_rc -signal -resistance 3.55e-02 -capacitance 2.60e-01
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) { read_spef -corner $corner $::env(OBJECTS_DIR)/eco_timing.spef }
+timing_line "extracted"
+
+# Slew to 296 ps at both corners, 7.5% under the Liberty limit of 320 ps, which leaves the kit
+# update's rise in wire capacitance some room: buffers on long nets and nets with many loads,
+# larger drivers for the rest.
+repair_design -slew_margin 7.5
+upsize_drivers 296.0
+timing_line "slew repair"
+
+# setup, with the platform's wire estimate again
+source $::env(LAYER_PARASITICS_FILE)
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
+timing_line "setup repair"
 
 set rerouted {}
 foreach bterm $bare {
@@ -97,18 +194,43 @@ foreach line [split [string trim [read $file]] "\n"] {
 }
 close $file
 utl::info FLW 968 "$hold_added hold buffers"
+timing_line "hold buffers"
 
-# legalize the new cells only, then route what changed
+# The chains are sized from a fixed delay a buffer, so the resizer takes the endpoints that they
+# leave below zero. With the flow's hold margin it added 965 buffers on the top, against 4 at zero.
+repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN)
+timing_line "hold repair"
+
+# legalize the new and resized cells only, then route what changed
 set locked {}
+set added 0
+set resized 0
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![string match *_input_buffer [$inst getName]] &&
-      ![string match eco_hold_* [$inst getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  set name [$inst getName]
+  if {[dict exists $cells $name]} {
+    lassign [dict get $cells $name] before location
+    set after [[$inst getMaster] getName]
+    if {$before ne $after} { incr resized }
+    # another threshold voltage of the same cell keeps its place and wires
+    if {[regsub {_(L|R|SL)$} $before {}] eq [regsub {_(L|R|SL)$} $after {}] && $location eq [$inst getLocation]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+      continue
+    }
+  } else {
+    incr added
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { lappend rerouted $net }
   }
 }
+utl::info FLW 987 "$added cells added, $resized resized"
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
+set rerouted [lsort -unique $rerouted]
 foreach net $rerouted {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }

@@ -2,7 +2,8 @@
 # Extraction rewrites the wires that it reads (written back, the slice's database lost wires and
 # broke thousands of rules in mxq_slice-eco-3), so these sessions never write the database they
 # extract. MXQ_ECO_STEP picks the step:
-#   hold   on 5_3_fillcell.odb, lists the hold misses at FF for eco.tcl's hold buffers
+#   hold   on 5_3_fillcell.odb, lists the hold misses at FF for eco.tcl's hold buffers; eco.tcl
+#          repairs slew and setup on the parasitics that it writes
 #   slew   on 5_route.odb, lists the drivers of nets over the slew limit
 #   apply  on a fresh copy of 5_route.odb, gives those drivers the next faster threshold voltage
 #          of the same cell, which keeps the footprint and pins, so no wire changes
@@ -72,6 +73,11 @@ if {$step eq "hold"} {
     set master [[[[ord::get_db_block] findInst $inst] getMaster] getName]
     if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem vt]} {
       utl::warn FLW 963 "$inst ($master) has no faster threshold voltage"
+      continue
+    }
+    # the kit update bans SLVT scan flops
+    if {$vt eq "L" && [string match SDF* $master]} {
+      utl::warn FLW 992 "$inst ($master) stays LVT, since the kit update bans SLVT scan flops"
       continue
     }
     puts $out [list $inst $stem[dict get {R L L SL} $vt]]
