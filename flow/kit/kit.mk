@@ -1,0 +1,139 @@
+# Kit update: an updated copy of the ASAP7 platform under build/kit, written from the installed one
+# by kit_update.py. The installed platform is never changed.
+
+KIT := $(BUILD)/kit
+KIT_PLATFORM := $(KIT)/asap7
+INSTALLED_PLATFORM := $(FLOW_HOME)/platforms/asap7
+KIT_SCRIPTS := $(PROJECT)/flow/kit
+
+# the banned cells, for DONT_USE_CELLS of a flow on the updated kit
+KIT_DONT_USE = $(shell cat $(KIT)/dont_use.txt)
+
+.PHONY: kit kit-check kit-check-bad
+
+kit: $(KIT)/kit.done
+
+$(KIT)/kit.done: $(KIT_SCRIPTS)/kit_update.py $(INSTALLED_PLATFORM)/setRC.tcl \
+  $(INSTALLED_PLATFORM)/rcx_patterns.rules $(wildcard $(INSTALLED_PLATFORM)/lib/NLDM/asap7sc7p5t_*)
+	rm -f $@
+	mkdir -p $(KIT)
+	$(PYTHON) $(KIT_SCRIPTS)/kit_update.py --platform $(INSTALLED_PLATFORM) --out $(KIT_PLATFORM) \
+	  > $(KIT)/kit_update.log 2>&1; status=$$?; cat $(KIT)/kit_update.log; exit $$status
+	touch $@
+
+# each change of the kit against the installed one
+kit-check: kit
+	$(PYTHON) $(KIT_SCRIPTS)/kit_check.py --kit $(KIT_PLATFORM) --installed $(INSTALLED_PLATFORM) \
+	  --ban-list $(KIT)/ban_families.txt
+
+# The installed kit in place of the updated one must fail on every change.
+kit-check-bad: kit
+	$(PYTHON) $(KIT_SCRIPTS)/kit_check.py --kit $(INSTALLED_PLATFORM) --installed $(INSTALLED_PLATFORM) \
+	  --ban-list $(KIT)/ban_families.txt > $(KIT)/check_bad.log; test $$? -eq 1
+	grep -q "^FAIL  AOI22x1_ASAP7_75t_L is banned but not dont_use in asap7sc7p5t_AO_LVT_FF" $(KIT)/check_bad.log
+	grep -q "^FAIL  setRC.tcl M2 capacitance .* (x1.0000, expected x1.08)" $(KIT)/check_bad.log
+	grep -q "^FAIL  rcx_patterns.rules Metal 4: .* rows not scaled by x1.05" $(KIT)/check_bad.log
+	grep "^FAIL" $(KIT)/check_bad.log
+
+# Trial of the ECO on copies of the routed databases of both levels: each banned instance replaced
+# (trial_replace.tcl), then setup, hold, slew and the clock tree measured at SS and at FF, one
+# corner a session, on the frozen database with the installed kit, the frozen database with the
+# updated kit, and the replaced database with the updated kit. No timing repair.
+TRIAL := $(KIT)/trial
+TRIAL_THREADS := 2
+TRIAL_FILL := $(foreach vt,L R SL,$(addsuffix $(vt),FILLERxp5_ASAP7_75t_ DECAPx1_ASAP7_75t_ DECAPx2_ASAP7_75t_ \
+	DECAPx4_ASAP7_75t_ DECAPx6_ASAP7_75t_ DECAPx10_ASAP7_75t_))
+
+# the level's global routing layers, as its layout.mk, cts.mk and fastroute.tcl set them
+trial_route_mxq_slice = KIT_FASTROUTE_TCL=$(INSTALLED_PLATFORM)/fastroute.tcl MIN_ROUTING_LAYER=M2 \
+	MAX_ROUTING_LAYER=M6 MIN_CLK_ROUTING_LAYER=M4
+trial_route_mxq = KIT_FASTROUTE_TCL=$(PROJECT)/flow/mxq/fastroute.tcl MIN_ROUTING_LAYER=M2 \
+	MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M6
+
+trial_extract = OWN_DB=$(1) OWN_SPEF=$(2) OWN_RCX_RULES=$(3) \
+	$(OPENROAD) -no_splash -exit -threads $(TRIAL_THREADS) $(PROJECT)/signoff/scripts/extract.tcl > $(2).log 2>&1 \
+	|| { tail -5 $(2).log; exit 1; }
+
+# The functional constraints of each level; another file can be named on the command line, such
+# as the version that the routed database was built with.
+TRIAL_SDC_mxq_slice ?= $(PROJECT)/constraints/mxq_slice.func.sdc
+TRIAL_SDC_mxq ?= $(PROJECT)/constraints/mxq.func.sdc
+
+# $(1) level, $(2) state, $(3) corner, $(4) database, $(5) SPEF, $(6) platform
+define trial_session
+$(TRIAL)/$(1)/$(2)_$(3)/session.log: $(4) $(5) $(TRIAL_SDC_$(1)) $(KIT_SCRIPTS)/trial_timing.tcl $(KIT_SCRIPTS)/trial.py
+	mkdir -p $$(@D)
+	libs=$$$$($(PYTHON) $(KIT_SCRIPTS)/trial.py libs --platform $(6) --corner $(3) --level $(1) \
+	  --slice-views $(call results,mxq_slice)) || exit 1; \
+	KIT_LIBS="$$$$libs" KIT_DB=$(4) KIT_SPEF=$(5) KIT_SDC=$(TRIAL_SDC_$(1)) KIT_OUT=$$(@D) \
+	  $(OPENROAD) -no_splash -exit -threads $(TRIAL_THREADS) $(KIT_SCRIPTS)/trial_timing.tcl > $$@ 2>&1; \
+	grep "^TRIAL" $$@; grep -q "^TRIAL done" $$@ || { mv $$@ $$@.failed; exit 1; }
+endef
+
+# $(1) level, $(2) name in the targets
+define trial_level
+.PHONY: kit-trial-$(2)
+
+$(TRIAL)/$(1)/frozen.odb: $(call results,$(1))/6_final.odb
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+$(TRIAL)/$(1)/frozen_installed.spef: $(TRIAL)/$(1)/frozen.odb
+	$(call trial_extract,$$<,$$@,$(INSTALLED_PLATFORM)/rcx_patterns.rules)
+
+$(TRIAL)/$(1)/frozen_kit.spef: $(TRIAL)/$(1)/frozen.odb $(KIT)/kit.done
+	$(call trial_extract,$$<,$$@,$(KIT_PLATFORM)/rcx_patterns.rules)
+
+$(TRIAL)/$(1)/eco.odb: $(TRIAL)/$(1)/frozen.odb $(KIT)/kit.done $(KIT_SCRIPTS)/trial_replace.tcl
+	KIT_IN=$$< KIT_PLACED=$(TRIAL)/$(1)/placed.odb KIT_OUT=$$@ KIT_REPLACEMENTS=$(KIT)/replacements.txt KIT_FILL_CELLS="$(TRIAL_FILL)" \
+	  KIT_REPORT=$$(@D) $(trial_route_$(1)) \
+	  $(OPENROAD) -no_splash -exit $(KIT_SCRIPTS)/trial_replace.tcl > $(TRIAL)/$(1)/replace.log 2>&1 \
+	  || { rm -f $$@; tail -20 $(TRIAL)/$(1)/replace.log; exit 1; }
+	grep "FLW-080[345]\|DRT-0199" $(TRIAL)/$(1)/replace.log | tail -20
+
+$(TRIAL)/$(1)/eco_kit.spef: $(TRIAL)/$(1)/eco.odb
+	$(call trial_extract,$$<,$$@,$(KIT_PLATFORM)/rcx_patterns.rules)
+
+$(foreach corner,slow fast,$(eval $(call trial_session,$(1),installed,$(corner),$(TRIAL)/$(1)/frozen.odb,$(TRIAL)/$(1)/frozen_installed.spef,$(INSTALLED_PLATFORM))))
+$(foreach corner,slow fast,$(eval $(call trial_session,$(1),kit,$(corner),$(TRIAL)/$(1)/frozen.odb,$(TRIAL)/$(1)/frozen_kit.spef,$(KIT_PLATFORM))))
+$(foreach corner,slow fast,$(eval $(call trial_session,$(1),eco,$(corner),$(TRIAL)/$(1)/eco.odb,$(TRIAL)/$(1)/eco_kit.spef,$(KIT_PLATFORM))))
+
+kit-trial-$(2): $(foreach state,installed kit eco,$(foreach corner,slow fast,$(TRIAL)/$(1)/$(state)_$(corner)/session.log))
+	$(PYTHON) $(KIT_SCRIPTS)/trial.py table --out $(TRIAL)/$(1) | tee $(TRIAL)/$(1)/table.txt
+	grep -q "^kit trial: table written" $(TRIAL)/$(1)/table.txt
+endef
+
+$(eval $(call trial_level,mxq_slice,slice))
+$(eval $(call trial_level,mxq,top))
+
+# ECO checks (signoff/scripts/eco_check.py): the trial's replaced database of each level against
+# its copy of the level's routed database, and four bad inputs made from the slice's replaced
+# database, each of which must fail its own item and no other.
+ECO_CHECK := $(PROJECT)/signoff/scripts/eco_check.py
+ECO_OUT := $(KIT)/eco_check
+ECO_BAD := banned_cell many_changes moved_macro cut_grid
+eco_check = $(PYTHON) $(ECO_CHECK) --frozen $(1) --eco $(2) --ban-list $(KIT)/dont_use.txt --level $(3) --out $(4)
+
+.PHONY: eco-check-slice eco-check-top eco-check-bad
+
+eco-check-slice: $(TRIAL)/mxq_slice/eco.odb
+	$(call eco_check,$(TRIAL)/mxq_slice/frozen.odb,$<,mxq_slice,$(ECO_OUT)/mxq_slice)
+
+eco-check-top: $(TRIAL)/mxq/eco.odb
+	$(call eco_check,$(TRIAL)/mxq/frozen.odb,$<,mxq,$(ECO_OUT)/mxq)
+
+eco-check-bad: $(TRIAL)/mxq_slice/eco.odb
+	mkdir -p $(ECO_OUT)/bad
+	for case in $(ECO_BAD); do \
+	  OWN_IN=$< OWN_OUT=$(ECO_OUT)/bad/$$case.odb $(OPENROAD) -no_splash -exit -threads 1 \
+	    $(PROJECT)/tests/cases/eco_$$case/modify.tcl > $(ECO_OUT)/bad/$$case.modify.log 2>&1 \
+	    || { tail -5 $(ECO_OUT)/bad/$$case.modify.log; exit 1; }; \
+	  $(call eco_check,$(TRIAL)/mxq_slice/frozen.odb,$(ECO_OUT)/bad/$$case.odb,mxq_slice,$(ECO_OUT)/bad/$$case) \
+	    > $(ECO_OUT)/bad/$$case.log; test $$? -eq 1 || exit 1; \
+	  grep "^FAIL" $(ECO_OUT)/bad/$$case.log; test $$(grep -c "^FAIL" $(ECO_OUT)/bad/$$case.log) -eq 1 || exit 1; \
+	done
+	grep -q "^FAIL  mxq_slice: 1 banned instances after the ECO (INVxp67_ASAP7_75t_R 1)" $(ECO_OUT)/bad/banned_cell.log
+	grep -q "^FAIL  mxq_slice: .* instances changed beyond the replacements (.*): added 0, removed 0, resized" \
+	  $(ECO_OUT)/bad/many_changes.log
+	grep -q "^FAIL  mxq_slice: 4 macros, changed or gone" $(ECO_OUT)/bad/moved_macro.log
+	grep -q "^FAIL  mxq_slice: VDD special wires and vias, .*: 1 missing, 0 new" $(ECO_OUT)/bad/cut_grid.log
