@@ -1,5 +1,5 @@
 Kit update, first trial: the ECO priced on copies of both routed levels
-======================================================================
+=======================================================================
 
 The kit release bans cells and raises wire capacitance after closure. Before the ECO itself we
 priced it on copies of the closed databases, so that closure can keep the cost as margin. The
@@ -117,9 +117,83 @@ since the wires are slower.
 Top
 ---
 
-The top's trial (``make kit-trial-top``) did not finish: its replacement session needed about
-13 GB and was stopped three times while the slice's and the top's flows ran beside it, so the
-top has no figures here yet.
+The top is the routed database of ``mxq-final-1``, read with the views of the slice that it was
+built with. It had 709 banned instances: 436 ``OAI22x1``, 117 ``AOI22x1``, 112 ``AOI211x1``, 41
+``CKINVDCx5p33`` in the clock tree and the three SLVT ``SDFHx1`` of its ECO stage. They became
+1,374 instances (665 pairs, 41 clock inverters and 3 LVT flops), legalized within 0.9 um, with
+3,141 nets to route again. ``eco_check.py`` passes on that legalized database
+(``placed.odb``, written before any wire changes)::
+
+    pass  mxq: 0 banned instances after the ECO, 96 cells on the ban list
+          mxq: 709 banned instances replaced, 665 inverters added with them
+    pass  mxq: 0 of 68523 instances changed beyond the replacements (0.00%, at most 5%): added 0, removed 0, resized 0, moved 0
+    pass  mxq: VDD special wires and vias, 63071 in the frozen database, equal
+    pass  mxq: VSS special wires and vias, 63164 in the frozen database, equal
+    pass  mxq: 7 macros, each in its place and orientation
+
+Its detailed route did not finish. The first run stopped on a detailed-route argument that this
+OpenROAD no longer takes, and the next two, at about 13 GB each, were stopped from outside while
+other flows filled the machine's memory, the last one in its third pass (8,175 markers after the
+first pass, 499 after the second). So the top has no timing of
+the replaced database. What it has is the cost of the capacitance on the frozen database, from
+``make kit-trial-top-frozen TRIAL_SLICE_VIEWS=...`` with a copy of the slice's views of
+``mxq_slice-final-4``, in ps:
+
+=============================================  ==============================  ============================  ======
+figure (func)                                  frozen database, installed kit  frozen database, updated kit  change
+=============================================  ==============================  ============================  ======
+setup worst slack, SS                          -57.9                           -86.6                         -28.7
+setup failing endpoints, SS                    65                              132                           +67
+hold worst slack, SS                           +6.5                            +7.8                          +1.3
+hold failing endpoints, SS                     0                               0                             +0
+worst slew, SS                                 384.0                           404.1                         +20.1
+pins over the slew limit, SS                   159                             325                           +166
+clock insertion, latest, SS                    559.2                           568.5                         +9.3
+clock insertion, earliest, SS                  312.6                           316.8                         +4.2
+clock skew, SS                                 246.6                           251.6                         +5.0
+clock at fakeregfile_64x64 pins, latest, SS    408.1                           413.9                         +5.8
+clock at fakeregfile_64x64 pins, earliest, SS  403.2                           408.9                         +5.7
+clock at mxq_slice pins, latest, SS            327.8                           332.6                         +4.8
+clock at mxq_slice pins, earliest, SS          312.6                           316.8                         +4.2
+setup worst slack, FF                          +108.2                          +94.9                         -13.3
+setup failing endpoints, FF                    0                               0                             +0
+hold worst slack, FF                           +0.1                            -1.8                          -1.9
+hold failing endpoints, FF                     0                               21                            +21
+worst slew, FF                                 352.7                           372.1                         +19.4
+pins over the slew limit, FF                   7                               14                            +7
+clock insertion, latest, FF                    348.8                           355.8                         +7.0
+clock insertion, earliest, FF                  189.1                           191.9                         +2.8
+clock skew, FF                                 159.7                           163.9                         +4.2
+clock at fakeregfile_64x64 pins, latest, FF    242.1                           245.9                         +3.8
+clock at fakeregfile_64x64 pins, earliest, FF  237.3                           240.9                         +3.6
+clock at mxq_slice pins, latest, FF            200.9                           204.1                         +3.2
+clock at mxq_slice pins, earliest, FF          189.1                           191.9                         +2.8
+=============================================  ==============================  ============================  ======
+
+The installed kit gives the sign-off figures again (setup -57.9 ps on 65 endpoints at SS, hold
++0.1 ps at FF, 159 slew misses at SS). The capacitance alone takes 28.7 ps more of setup and
+doubles the failing endpoints, adds 166 slew misses at SS, and turns hold at FF to -1.8 ps on
+21 endpoints. The insertion at SS rises by 9.3 ps to 568.5 ps, and the slices' clock pins come
+4.2 to 4.8 ps later.
+
+For the replacements, ``flow/kit/trial_slack.tcl`` reads the slack at the output of every banned
+instance on the same database with the updated kit. A pair puts a gate's delay more on every
+path through it. At SS, 233 pairs lie within 40 ps of zero slack, and 76 of them are already on
+failing paths. Hold through them has 27 ps or more at FF, and the clock inverters
+carry no data::
+
+    SS: cell, instances, worst setup, setup under 0 / 20 / 40 ps, worst hold, hold under 0 ps
+      AOI211x1        112     -66.6  12 / 20 / 40      52.1  0
+      AOI22x1         117     -10.5  2 / 7 / 14      68.5  0
+      CKINVDCx5p33     41       inf  0 / 0 / 0       inf  0
+      OAI22x1         436     -66.6  62 / 122 / 179      67.5  0
+      SDFHx1            3      13.2  0 / 1 / 2      81.2  0
+    FF: cell, instances, worst setup, setup under 0 / 20 / 40 ps, worst hold, hold under 0 ps
+      AOI211x1        112     228.9  0 / 0 / 0      27.7  0
+      AOI22x1         117     475.7  0 / 0 / 0      29.9  0
+      CKINVDCx5p33     41       inf  0 / 0 / 0       inf  0
+      OAI22x1         436     203.6  0 / 0 / 0      29.4  0
+      SDFHx1            3     491.9  0 / 0 / 0      42.2  0
 
 What was not checked
 --------------------
@@ -129,6 +203,12 @@ through the ``signoff`` command, DRC or LVS, and no GDS was written. Flat timing
 clock tree across both levels were not run on the replaced databases: the top's sessions read
 the slice through the views that the installed kit gave. The fill was put back with the fill
 cells of all three Vts, so its count differs from the frozen database's (57,529 physical-only
-cells before, 69,331 after, on the slice). Two changes to ``trial_replace.tcl`` came after the
-slice's route, its message identifiers and a detailed-route argument that stayed empty for the
-slice, so the slice's replaced database was not routed again for them.
+cells before, 69,331 after, on the slice). Three changes to ``trial_replace.tcl`` came after the
+slice's route (its message identifiers, a detailed-route argument that stayed empty for the
+slice, and the legalized database that it now also writes), so the slice's replaced database
+was not routed again for them.
+
+The slice trialled here is the signed-off slice of ``mxq_slice-final-4``. The slice has since
+been laid out again (``mxq_slice-final-5``), and ``make kit-trial-slice`` repeats the trial on
+it once its copy is taken again. The top's routed trial is left to run on a machine with the
+memory free.

@@ -59,20 +59,37 @@ trial_extract = OWN_DB=$(1) OWN_SPEF=$(2) OWN_RCX_RULES=$(3) \
 TRIAL_SDC_mxq_slice ?= $(PROJECT)/constraints/mxq_slice.func.sdc
 TRIAL_SDC_mxq ?= $(PROJECT)/constraints/mxq.func.sdc
 
+# the slice's timing views for the top's sessions: those that the routed top was built with
+TRIAL_SLICE_VIEWS ?= $(call results,mxq_slice)
+
 # $(1) level, $(2) state, $(3) corner, $(4) database, $(5) SPEF, $(6) platform
 define trial_session
 $(TRIAL)/$(1)/$(2)_$(3)/session.log: $(4) $(5) $(TRIAL_SDC_$(1)) $(KIT_SCRIPTS)/trial_timing.tcl $(KIT_SCRIPTS)/trial.py
 	mkdir -p $$(@D)
 	libs=$$$$($(PYTHON) $(KIT_SCRIPTS)/trial.py libs --platform $(6) --corner $(3) --level $(1) \
-	  --slice-views $(call results,mxq_slice)) || exit 1; \
+	  --slice-views $(TRIAL_SLICE_VIEWS)) || exit 1; \
 	KIT_LIBS="$$$$libs" KIT_DB=$(4) KIT_SPEF=$(5) KIT_SDC=$(TRIAL_SDC_$(1)) KIT_OUT=$$(@D) \
 	  $(OPENROAD) -no_splash -exit -threads $(TRIAL_THREADS) $(KIT_SCRIPTS)/trial_timing.tcl > $$@ 2>&1; \
 	grep "^TRIAL" $$@; grep -q "^TRIAL done" $$@ || { mv $$@ $$@.failed; exit 1; }
 endef
 
+# slack through the banned instances of the frozen database, with the updated kit
+# $(1) level, $(2) corner
+define trial_slack
+$(TRIAL)/$(1)/slack_$(2)/session.log: $(TRIAL)/$(1)/frozen.odb $(TRIAL)/$(1)/frozen_kit.spef $(TRIAL_SDC_$(1)) \
+  $(KIT_SCRIPTS)/trial_slack.tcl
+	mkdir -p $$(@D)
+	libs=$$$$($(PYTHON) $(KIT_SCRIPTS)/trial.py libs --platform $(KIT_PLATFORM) --corner $(2) --level $(1) \
+	  --slice-views $(TRIAL_SLICE_VIEWS)) || exit 1; \
+	KIT_LIBS="$$$$libs" KIT_DB=$(TRIAL)/$(1)/frozen.odb KIT_SPEF=$(TRIAL)/$(1)/frozen_kit.spef \
+	  KIT_SDC=$(TRIAL_SDC_$(1)) KIT_BANNED=$(KIT)/dont_use.txt \
+	  $(OPENROAD) -no_splash -exit -threads $(TRIAL_THREADS) $(KIT_SCRIPTS)/trial_slack.tcl > $$@ 2>&1; \
+	grep -q "^SLACK done" $$@ || { mv $$@ $$@.failed; exit 1; }
+endef
+
 # $(1) level, $(2) name in the targets
 define trial_level
-.PHONY: kit-trial-$(2)
+.PHONY: kit-trial-$(2) kit-trial-$(2)-frozen
 
 $(TRIAL)/$(1)/frozen.odb: $(call results,$(1))/6_final.odb
 	mkdir -p $$(@D)
@@ -97,6 +114,16 @@ $(TRIAL)/$(1)/eco_kit.spef: $(TRIAL)/$(1)/eco.odb
 $(foreach corner,slow fast,$(eval $(call trial_session,$(1),installed,$(corner),$(TRIAL)/$(1)/frozen.odb,$(TRIAL)/$(1)/frozen_installed.spef,$(INSTALLED_PLATFORM))))
 $(foreach corner,slow fast,$(eval $(call trial_session,$(1),kit,$(corner),$(TRIAL)/$(1)/frozen.odb,$(TRIAL)/$(1)/frozen_kit.spef,$(KIT_PLATFORM))))
 $(foreach corner,slow fast,$(eval $(call trial_session,$(1),eco,$(corner),$(TRIAL)/$(1)/eco.odb,$(TRIAL)/$(1)/eco_kit.spef,$(KIT_PLATFORM))))
+
+$(foreach corner,slow fast,$(eval $(call trial_slack,$(1),$(corner))))
+
+# The capacitance alone and the slack through the banned instances, without the replaced
+# database, whose route takes about 13 GB and an hour and a half on 2 threads at the top.
+kit-trial-$(2)-frozen: $(foreach state,installed kit,$(foreach corner,slow fast,$(TRIAL)/$(1)/$(state)_$(corner)/session.log)) \
+  $(foreach corner,slow fast,$(TRIAL)/$(1)/slack_$(corner)/session.log)
+	$(PYTHON) $(KIT_SCRIPTS)/trial.py table --out $(TRIAL)/$(1) --states installed,kit | tee $(TRIAL)/$(1)/table_frozen.txt
+	$(PYTHON) $(KIT_SCRIPTS)/trial.py slack --out $(TRIAL)/$(1) | tee -a $(TRIAL)/$(1)/table_frozen.txt
+	grep -q "^kit trial: slack written" $(TRIAL)/$(1)/table_frozen.txt
 
 kit-trial-$(2): $(foreach state,installed kit eco,$(foreach corner,slow fast,$(TRIAL)/$(1)/$(state)_$(corner)/session.log))
 	$(PYTHON) $(KIT_SCRIPTS)/trial.py table --out $(TRIAL)/$(1) | tee $(TRIAL)/$(1)/table.txt

@@ -4,7 +4,6 @@ import argparse
 import collections
 import gzip
 import itertools
-import os
 import pathlib
 import re
 import sys

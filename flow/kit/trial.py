@@ -66,9 +66,10 @@ def read_session(log):
 
 def table(args):
     out = pathlib.Path(args.out)
+    states = [(state, label) for state, label in STATES if state in args.states.split(",")]
     figures = {}
     problems = []
-    for state, _ in STATES:
+    for state, _ in states:
         for corner in CORNERS:
             found, problem = read_session(out / f"{state}_{corner}" / "session.log")
             if problem:
@@ -92,20 +93,20 @@ def table(args):
                                         ("clock insertion, latest", "clock", 1, "ps"),
                                         ("clock insertion, earliest", "clock", 2, "ps"),
                                         ("clock skew", "clock", 3, "ps")):
-            values = [figures[(state, corner)][key][index] for state, _ in STATES]
+            values = [figures[(state, corner)][key][index] for state, _ in states]
             text = [f"{value:.0f}" if not unit else f"{value:+.1f}" if "slack" in label else f"{value:.1f}"
                     for value in values]
-            cost = values[2] - values[0]
+            cost = values[-1] - values[0]
             rows.append([f"{label}, {CORNERS[corner]}"] + text
                         + [f"{cost:+.0f}" if not unit else f"{cost:+.1f}"])
         # the clock pins of the macros and hardened blocks, by cell
-        masters = sorted(set.intersection(*(set(figures[(state, corner)]["blocks"]) for state, _ in STATES)))
+        masters = sorted(set.intersection(*(set(figures[(state, corner)]["blocks"]) for state, _ in states)))
         for master in masters:
             for label, pick in (("latest", max), ("earliest", min)):
-                values = [pick(figures[(state, corner)]["blocks"][master]) for state, _ in STATES]
+                values = [pick(figures[(state, corner)]["blocks"][master]) for state, _ in states]
                 rows.append([f"clock at {master} pins, {label}, {CORNERS[corner]}"]
-                            + [f"{value:.1f}" for value in values] + [f"{values[2] - values[0]:+.1f}"])
-    header = ["figure (func)"] + [label for _, label in STATES] + ["change"]
+                            + [f"{value:.1f}" for value in values] + [f"{values[-1] - values[0]:+.1f}"])
+    header = ["figure (func)"] + [label for _, label in states] + ["change"]
     widths = [max(len(row[column]) for row in rows + [header]) for column in range(len(header))]
     rule = "  ".join("=" * width for width in widths)
     print(rule)
@@ -115,6 +116,31 @@ def table(args):
         print("  ".join(cell.ljust(width) for cell, width in zip(row, widths)))
     print(rule)
     print("kit trial: table written")
+
+
+def slack(args):
+    """Setup and hold slack at the outputs of the banned instances, by cell, from trial_slack.tcl."""
+    out = pathlib.Path(args.out)
+    for corner in CORNERS:
+        log = out / f"slack_{corner}" / "session.log"
+        lines = log.read_text().splitlines() if log.is_file() else []
+        if "SLACK done" not in lines:
+            print(f"FAIL  {log}: missing or without its SLACK done line")
+            sys.exit(1)
+        cells = {}
+        for line in lines:
+            fields = line.split()
+            if len(fields) == 5 and fields[0] == "SLACK":
+                values = [float(value) if value not in ("INF", "") else float("inf") for value in fields[3:]]
+                cells.setdefault(fields[1].split("_ASAP7_")[0], []).append(values)
+        print(f"{CORNERS[corner]}: cell, instances, worst setup, setup under 0 / 20 / 40 ps, worst hold, hold under 0 ps")
+        for cell, values in sorted(cells.items()):
+            setups = [value[0] for value in values]
+            holds = [value[1] for value in values]
+            print(f"  {cell:14s} {len(values):4d}  {min(setups):8.1f}  "
+                  + " / ".join(str(sum(value < limit for value in setups)) for limit in (0, 20, 40))
+                  + f"  {min(holds):8.1f}  {sum(value < 0 for value in holds)}")
+    print("kit trial: slack written")
 
 
 def main():
@@ -127,8 +153,11 @@ def main():
     listing.add_argument("--slice-views", default="")
     report = commands.add_parser("table")
     report.add_argument("--out", required=True)
+    report.add_argument("--states", default="installed,kit,eco", help="the sessions to show, in order")
+    through = commands.add_parser("slack")
+    through.add_argument("--out", required=True)
     args = parser.parse_args()
-    libraries(args) if args.command == "libs" else table(args)
+    {"libs": libraries, "table": table, "slack": slack}[args.command](args)
 
 
 if __name__ == "__main__":

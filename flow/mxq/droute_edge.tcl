@@ -83,3 +83,9 @@ foreach net [$block getNets] {
 }
 utl::info FLW 982 "M5 straps trimmed at the slices' north edges: $trimmed, vias removed: $vias"
 if {$trimmed == 0} { utl::error FLW 983 "no M5 strap found beside a slice's north pin" }
+
+# Signals stay on M2 to M7. Global routing ranges up to M8 with no capacity there (fastroute.tcl),
+# and detailed routing, left to that range, put pieces of 556 nets on M8 (runs/mxq-final-1.rst).
+# The router takes its range from set_routing_layers (its own layer options are deprecated).
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

@@ -96,8 +96,12 @@ Known weaknesses, besides the open rows above:
 - The flat checks refuse sessions extracted with other rules or Liberty than they were given; that
   refusal was seen by hand but has no bad-input target, since it needs the routed sessions.
 - The kit trial on the slice priced setup at -25.6 ps and slew at +12.6 ps at SS, nearly all from
-  the wire capacitance (runs/kit-trial-1.rst, on the previous slice); the top's trial has not
-  finished.
+  the wire capacitance (runs/kit-trial-1.rst, on the previous slice). On the previous top the
+  capacitance alone took setup from -57.9 to -86.6 ps and the slew misses from 159 to 325 at SS;
+  the top's replaced and routed trial did not finish.
+- The top's detailed routing now takes its M2 to M7 range from `set_routing_layers` in its
+  pre-route hook; that has not run on the top yet, nor has the ECO stage's route, which still
+  takes the global router's range.
 
 What is open, in order: the top's clock tree from the west edge, its route, ECO and sign-off on the
 new floorplan; flat timing and the flat clock tree on that pair; the row throughput goal; the
