@@ -86,7 +86,7 @@ cts-$(2): place-$(2)
 	$$(STAGE) --stamp $(call stamps,$(1))/cts.sha \
 	  --inputs $(call stamps,$(1))/place.sha $(COMMON)/cts.mk $(COMMON)/rc.tcl \
 	    $(COMMON)/cts_detach.tcl $(COMMON)/cts_repair.tcl $(COMMON)/vt_recover.tcl $(COMMON)/connect.tcl \
-	    $(wildcard $(PROJECT)/flow/$(1)/cts.*) \
+	    $(wildcard $(PROJECT)/flow/$(1)/cts.* $(PROJECT)/flow/$(1)/cts_*.tcl) \
 	  --outputs $(call results,$(1))/4_cts.odb \
 	  -- $(call orfs,$(1)) do-cts
 	$(call report,$(1),cts)
@@ -96,7 +96,7 @@ route-$(2): cts-$(2)
 	$$(STAGE) --stamp $(call stamps,$(1))/grt.sha \
 	  --inputs $(call stamps,$(1))/cts.sha $(COMMON)/route.mk $(COMMON)/grt_report.tcl $(COMMON)/vt_recover.tcl $(COMMON)/connect.tcl \
 	    $(wildcard $(PROJECT)/flow/$(1)/route.mk $(PROJECT)/flow/$(1)/fastroute.tcl $(PROJECT)/flow/$(1)/hold_scan.tcl \
-	      $(PROJECT)/flow/$(1)/grt_repair.tcl) \
+	      $(PROJECT)/flow/$(1)/grt_repair.tcl $(PROJECT)/flow/$(1)/cts_rebalance.tcl $(PROJECT)/flow/$(1)/cts_groups.tcl) \
 	  --outputs $(call results,$(1))/5_1_grt.odb $(call reports,$(1))/grt_summary.txt \
 	  -- $(call orfs,$(1)) do-5_1_grt
 	grep "^detailed routing: go" $(call reports,$(1))/grt_summary.txt

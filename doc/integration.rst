@@ -12,8 +12,8 @@ Outline and pins
 The outline is 540.0 x 195.48 um, fixed at RTL freeze.
 The block uses every layer up to M9. Signals route on M1 to M7, and M8 and M9 carry the block's grid,
 so nothing of the chip's may be routed over it. Pins on the north and south edges are on M5, but for
-the lane data pins under each slice, which are on M3. Pins on the west edge are on M4, and ``clk`` is
-on M6. The east edge has no pins.
+the lane data pins under each slice, which are on M3. Pins on the west edge are on M4. The east
+edge has no pins.
 
 ============ ===================================================================================
 edge         pins
@@ -56,7 +56,7 @@ about 3.5 um further north.
 Clocks
 ------
 
-``clk`` (900 MHz) enters on the west edge at y 130.26 um, on M6 just above the slices, and ``hclk``
+``clk`` (900 MHz) enters on the west edge on M4, about 1 um above the slices (y 129.2 um), and ``hclk``
 (400 MHz, asynchronous to ``clk``) on the west edge further north. Inside the block the insertion delay to every register and macro clock pin is
 at most 595 ps and the skew at most 100 ps. The cluster's and the engine's clock trees are built to the
 same insertion, so the registers on both sides of an interface are clocked together within the skew.

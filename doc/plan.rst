@@ -398,36 +398,83 @@ Clock insertion
 ~~~~~~~~~~~~~~~
 
 Insertion at every register and macro clock pin of both levels must stay under 595 ps, with skew
-under 100 ps, measured flat. A slice adds about 220 to 250 ps of its own behind its clock pin
-(mxq_slice-cts-3), so the top must bring the clock to the four slice pins within about 320 ps. The
-first layout had the clk pin on the west edge, 453 um of trunk from slice 3's pin, and its estimated
-arrivals came to 686 to 725 ps (mxq-cts-4). The pin therefore stands in the middle of the north edge,
-above the channel between slices 1 and 2. From there the trunk runs along the strip to the midpoints
-of slices 0 and 1 and of slices 2 and 3, about 135 um each way, and splits to a tap above each slice's
-clock pin, so every tap is about 200 um of wire from the pin and the four are balanced by
-construction. The top's own sinks hang on taps of the same trunk and are balanced to the slices'
-registers within the skew.
+under 100 ps, measured flat at SS and at FF. The kit update takes its share of both (see the end of
+this section), so the tree is designed for 570 ps and 85 ps.
 
-The plan's estimates for the wire delay, repeaters included, at SS are 0.72 to 0.82 ps/um for a plain
-repeated line on the platform's clock wire model (51.4 ohm/um, 0.145 fF/um) and 0.40 to 0.43 ps/um for
-M6 (11.9 ohm/um, 0.176 fF/um) drawn with a double-width, double-spacing rule (0.064 um wide at 0.064 um
-spacing). M6 is the horizontal layer with the lowest resistance below the grid.
+``clk`` enters on the west edge, as the requirements place it. It stands on M4 at x = 0, on the
+M4 track nearest to 1 um above the slices' north edge (y = 128.988 um with the slices raised by the
+lane strip, whose north edge is then at 127.98 um). That is below the AHB-Lite and test pins, which
+start 2 um or more above the slices, and clear of the M6 supply straps (VSS at 129.969 to 130.257 um
+on the west edge).
 
-==================================== ==================================================
-item                                 estimate
-==================================== ==================================================
-plain repeated line, 453 um          326 to 372 ps
-with 300 ps inside a slice           626 to 672 ps, over the 595 ps cap
-M6 trunk with the rule, 453 um       181 to 195 ps
-to the slice pins, with the root     about 230 ps (35 to 49 ps for the root driver)
-inside a slice                       300 ps
-total                                530 ps
-margin under 595 ps                  65 ps
-==================================== ==================================================
+From a root buffer beside the pin the trunk runs east along the strip, 12 um above the slices, to
+the middle of the row with one repeater halfway. There it splits west and east to the midpoints of
+slices 0 and 1 and of slices 2 and 3, and each of those feeds three taps for each of its two
+slices: one above the slice's clock pin for the slice alone, one beside it for the top's registers
+nearest to the slice, and one among the top's clock gates nearest to it. Every tap is four
+``BUFx16f`` and about 487 um of wire from the pin, so the four slices and the top's trees start
+together at every corner. A straight trunk would reach slice 3 through the same length and slice 0
+much sooner, and the difference would have to be made up by delay cells, which do not scale with
+the corner as wire does.
 
-The 65 ps is meant for derates and the kit update. A 5% late derate on 530 ps takes 27 ps. The kit
-update's 5% on M4 to M7 adds at most 0.05 x 195 = 10 ps on the trunk, and its 8% on M1 to M3 at most
-0.08 x 300 = 24 ps inside a slice if all of that were wire. Together that is 61 ps.
+The trunk is drawn 0.160 um wide with 0.096 um of space on M6 and M7. The platform's DRC deck bars
+an M6 or M7 width that is an even multiple of the 0.032 um minimum (rules M6.W.3 and M7.W.3), which
+the double width of 0.064 um broke, and the technology LEF's width table for both layers allows
+0.032, 0.160, 0.288, 0.416 and 0.544 um. So 0.160 um, five times the minimum, is the narrowest
+wider width that both accept. The LEF asks for 0.072 um of space beside a wire wider than
+0.033 um, and the rule keeps 0.096 um. At that width M6 has a fifth of the minimum wire's
+11.9 ohm/um, so a 135 um stage costs 8 to 13 ps of wire and 29 to 46 ps in its ``BUFx16f``.
+The first trunk from the west edge, on the platform's clock wire, brought the clock to the top's
+registers at 686 to 725 ps on the placement estimate (mxq-cts-4), and the trunk on the 0.064 um
+rule cost 0.7 ps/um (mxq-final-1).
+
+The split follows from the slice's own tree and the top's deepest one. Measured flat, a slice
+clocks its registers and macros 194 to 222 ps after its pin, so with 570 ps in all the slice pins
+may see the clock at up to about 348 ps. The trunk to a slice tap is about 487 um, which at 0.4
+ps/um with its repeaters and the root is about 195 ps, and the slice tap and its 11 um to the pin
+add 32 ps, so a slice pin could see the clock at 227 ps. The top's gated registers, which are most
+of its 10,234, take a gate tap, three levels of the tree builder's tree to their gate, the gate and
+two to four levels below it, about 300 ps after the same 195 ps. The slices therefore wait for the
+top, and the 90 ps of delay buffers ahead of each slice tap make up the difference. Measured at SS
+on the global routes of mxq-cts-10, with the slice's own tree flat on its extracted wires:
+
+=========================================== ========== ===================
+stage                                       wire       SS
+=========================================== ========== ===================
+port to the root's input                    1.5 um     4 ps
+root and the run to the middle, 3 buffers   281 um     126 ps
+middle to the west or east buffer           135 um     54 to 59 ps
+to each slice's first delay buffer          70 um      6 to 8 ps
+delay buffers ahead of each slice tap                  91 to 93 ps
+slice tap and its wire to the slice pin     11 um      32 to 33 ps
+port to the slice pin                       498 um     315 to 320 ps
+the slice's own tree                                   194 to 222 ps
+slice registers and macros                             507 to 538 ps
+top's registers and queue macros                       495 to 530 ps
+=========================================== ========== ===================
+
+A slice could therefore give up about 90 ps of its own insertion, for power or for a tighter
+spread of its own, without lengthening the block's. Its own spread, 27 ps, is the widest of any
+group and sets most of the block's skew.
+
+Balancing. After the tree is built, cts.balance.tcl sorts every sink into a group: a slice, counted
+through its own insertion, the register tree of a register tap, or the sinks behind one clock gate,
+the queue macros' read and write clock pins among them. The slice's insertion is its Liberty view's
+shortest and longest clock path with the SDC's 5% late derate, which flat timing applies inside the
+slice too. Each group's range of late SS arrivals is moved by a run of ``BUFx4`` ahead of its root
+until its midpoint meets the latest group's, 27 ps a buffer, and the last buffer of each run is
+then sized for the remainder. cts_rebalance.tcl repeats the same steps first thing in the global
+route stage, where every clock net below the trunk takes its own layers and length. It shortens runs as well as
+lengthening them, so the insertion does not grow. In mxq-cts-10 the groups spanned 63.8 ps at SS
+on the global routes before it and 40.5 ps after, and flat timing of the whole block then read
+538.1 ps of insertion and 43.0 ps of skew at SS, and 326.5 and 34.5 ps at FF.
+
+Kit update. We estimate its cost, without a run. The wider capacitance acts mostly on the trunk's
+drivers, which are common to every sink: 5% of the trunk's 24 fF a stage at 0.35 ps/fF is under 1 ps a stage, 2 ps to every sink.
+The leaf nets on M1 to M3 gain 8%, about 0.5 ps a level over six levels, and the slice's own tree
+a few ps more. Together that adds under 15 ps of insertion and under 5 ps of skew, against the 25
+and 15 ps held back. The tree has no fractional-drive cell (``BUFx16f``, ``BUFx12``, ``BUFx2`` to
+``BUFx8`` and the RTL's ``ICGx2``), so the ECO leaves it in place.
 
 IR drop
 ~~~~~~~

@@ -124,4 +124,6 @@ mxq_slice-final-5   flow, ECO,   +95.9     0.0      +13.5     0.19      0      5
                     final,
                     sign-off
 mxq-place-13        placement    -75.5     -593     -14.0     0.19      n/a    7,630
+mxq-cts-10          clock tree   +20.0     n/a      -31.3     n/a       n/a    n/a
+                    (trial)
 ==================  ===========  ========  =======  ========  ========  =====  ==========

@@ -1,13 +1,15 @@
-# Clock trunk along the north strip, built before the tree builder runs below it.
-# From the root beside the clk pin the trunk runs to the middle of the row of slices, splits
-# to the midpoints of slices 0 and 1 and of slices 2 and 3, and splits again to two taps above
-# each slice's clock pin, one for the slice alone and one for the top's own sinks nearest to it.
-# Every tap is the same wire length and number of buffers from the root. The slice's own tree
-# follows its pin, so cts.balance.tcl delays the taps after the tree is built until the top's
-# registers and the slice's registers are clocked together.
+# Clock trunk from the clk pin on the west edge, built before the tree builder runs below it.
+# From the root beside the pin the trunk runs east along the strip to the middle of the row of
+# slices, splits there to the midpoints of slices 0 and 1 and of slices 2 and 3, and splits again
+# to three taps for each slice: one above its clock pin for the slice alone, one beside it for the
+# top's registers nearest to it and one among the top's clock gates nearest to it. Every tap is the
+# same wire length and number of buffers from the root, so the four slices and the top's trees
+# start together. cts.balance.tcl then delays each clock group until the slices' registers and the
+# top's are clocked together.
 set block [ord::get_db_block]
-set ::buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-set ::repeater_step 120.0
+set ::buffer_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set ::tap_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set ::repeater_step 140.0
 
 # The nets between a south-edge port and its buffer in the strip run straight up a channel or
 # over a slice on M7. Later repairs keep off them, because a buffer that they put there could not
@@ -24,7 +26,7 @@ foreach bterm [$block getBTerms] {
 utl::info FLW 960 "$held south-edge port nets kept from repair"
 
 # no SRAM clock pin is taken off for the tree (cts_repair.tcl reads this list): the queue macros sit
-# behind their clock gates, which are sinks of the register tree
+# behind their clock gates, which hang on the gate taps
 set ::sram_clock_pins {}
 
 proc centre_of {box} {
@@ -32,19 +34,11 @@ proc centre_of {box} {
     [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
+source [file join [file dirname [info script]] cts_groups.tcl]
+
 proc trunk_buffer {name x y input_net {master ""}} {
   if {$master eq ""} { set master $::buffer_master }
-  set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block $master $name]
-  set half_width [expr {[ord::dbu_to_microns [$master getWidth]] / 2}]
-  set site_x [expr {0.054 * round(($x - $half_width) / 0.054)}]
-  set row_y [expr {0.27 * round($y / 0.27)}]
-  $inst setLocation [ord::microns_to_dbu $site_x] [ord::microns_to_dbu $row_y]
-  $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $input_net
-  set output_net [odb::dbNet_create $block "${name}_out"]
-  $output_net setSigType CLOCK
-  [$inst findITerm Y] connect $output_net
+  set output_net [place_buffer $name $master $x $y $input_net]
   lappend ::trunk_nets $output_net
   return $output_net
 }
@@ -60,12 +54,8 @@ proc trunk_run {name x0 x1 y input_net} {
   return $net
 }
 
-# slices and their clock pins, west to east
-set slices {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "mxq_slice"} { lappend slices $inst }
-}
-set slices [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $slices]
+# slices (cts_groups.tcl) and their clock pins, west to east
+set slices $::slices
 if {[llength $slices] != 4} { utl::error FLW 961 "expected 4 mxq_slice, found [llength $slices]" }
 set strip_bottom [ord::dbu_to_microns [[[lindex $slices 0] getBBox] yMax]]
 set pin_x {}
@@ -77,6 +67,9 @@ foreach inst $slices {
 set clock_port [$block findBTerm clk]
 set clock_net [$clock_port getNet]
 lassign [centre_of [[lindex [$clock_port getBPins] 0] getBBox]] port_x port_y
+if {$port_x > 1.0} {
+  utl::error FLW 964 [format "clk at (%.2f, %.2f) um is not on the west edge, which the trunk starts from" $port_x $port_y]
+}
 set sinks [$clock_net getITerms]
 foreach iterm $sinks { $iterm disconnect }
 
@@ -88,58 +81,87 @@ set tap_y [expr {$strip_bottom + 9.0}]
 set middle_x [expr {([lindex $pin_x 1] + [lindex $pin_x 2]) / 2}]
 set west_x [expr {([lindex $pin_x 0] + [lindex $pin_x 1]) / 2}]
 set east_x [expr {([lindex $pin_x 2] + [lindex $pin_x 3]) / 2}]
-# the root 2 um inside the edge that carries the pin
-set die [$block getDieArea]
-set root_x [expr {min(max($port_x, 2.0), [ord::dbu_to_microns [$die xMax]] - 2.0)}]
-set root_y [expr {min(max($port_y, 2.0), [ord::dbu_to_microns [$die yMax]] - 2.0)}]
-set root_net [trunk_buffer clock_trunk_root $root_x $root_y $clock_net]
+# the root 1.5 um inside the west edge, in the row of the pin
+set root_x 1.5
+set root_net [trunk_buffer clock_trunk_root $root_x $port_y $clock_net]
 set middle_net [trunk_run clock_trunk_middle $root_x $middle_x $trunk_y $root_net]
 set west_net [trunk_buffer clock_trunk_west $west_x $trunk_y $middle_net]
 set east_net [trunk_buffer clock_trunk_east $east_x $trunk_y $middle_net]
+
+# The top's sinks go to the quarter of the strip whose slice pin is nearest. A clock gate adds its
+# own cell and tree below it, so the gates get a tap of their own, at the middle of their quarter's
+# gates, which keeps them off the registers' trees. In mxq-cts-10 that clocked the latest gated
+# registers 20 ps sooner than gates on the register taps.
+proc quarter_of {iterm pin_x} {
+  set x [ord::dbu_to_microns [lindex [[$iterm getInst] getLocation] 0]]
+  set k 0
+  for {set other 1} {$other < 4} {incr other} {
+    if {abs($x - [lindex $pin_x $other]) < abs($x - [lindex $pin_x $k])} { set k $other }
+  }
+  return $k
+}
+set gate_x {{} {} {} {}}
+set gate_y {{} {} {} {}}
+foreach iterm $sinks {
+  if {![string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
+  set k [quarter_of $iterm $pin_x]
+  lassign [[$iterm getInst] getLocation] x y
+  lset gate_x $k [concat [lindex $gate_x $k] [ord::dbu_to_microns $x]]
+  lset gate_y $k [concat [lindex $gate_y $k] [ord::dbu_to_microns $y]]
+}
+proc average {values} { expr {[tcl::mathop::+ {*}$values] / double([llength $values])} }
+
 set tap_nets {}
+set gate_nets {}
 set ::slice_tap_nets {}
 for {set k 0} {$k < 4} {incr k} {
   set feed [expr {$k < 2 ? $west_net : $east_net}]
-  lappend tap_nets [trunk_buffer clock_tap_$k [expr {[lindex $pin_x $k] + 2.0}] $tap_y $feed]
-  lappend ::slice_tap_nets [trunk_buffer clock_slice_$k [expr {[lindex $pin_x $k] - 2.0}] $tap_y $feed]
+  lappend tap_nets [trunk_buffer clock_tap_$k [expr {[lindex $pin_x $k] + 2.0}] $tap_y $feed $::tap_master]
+  lappend ::slice_tap_nets [trunk_buffer clock_slice_$k [expr {[lindex $pin_x $k] - 2.0}] $tap_y $feed $::tap_master]
+  if {[llength [lindex $gate_x $k]]} {
+    lappend gate_nets [trunk_buffer clock_gate_$k [average [lindex $gate_x $k]] [average [lindex $gate_y $k]] $feed $::tap_master]
+  } else {
+    lappend gate_nets ""
+  }
 }
-set ::register_tap_nets $tap_nets
-set ::slices $slices
 
-# Double spacing on the trunk, and double width on M6 and M7, where the clock layer range (M6
-# and M7 for nets that clock no register) keeps it along the strip. Below M6 the trunk only
-# drops to its buffers' pins, and double width there broke the Rect Only rule (78 markers in
-# runs/mxq-route-5.rst), so it keeps the minimum width.
-create_ndr -name clock_trunk -width {M2:M3 0.018 M4:M5 0.024 M6:M7 0.064} \
-  -spacing {M2:M3 0.036 M4:M5 0.048 M6:M7 0.064}
+# Non-default rule of the trunk: 0.160 um wide and 0.096 um apart on M6 and M7, where the clock
+# layer range (M6 and M7 for nets that clock no register) keeps it along the strip. The deck bars
+# an M6 or M7 width that is an even multiple of the 0.032 um minimum (M6.W.3, M7.W.3), and the
+# technology LEF allows 0.032, 0.160, 0.288 and wider, so 0.160 (five times the minimum) is the
+# narrowest width above the minimum that both accept. Wider than 0.033 um the LEF asks for
+# 0.072 um of space. Below M6 the trunk only drops to its buffers' pins, and double width there
+# broke the Rect Only rule (78 markers in runs/mxq-route-5.rst), so it keeps the minimum width.
+create_ndr -name clock_trunk -width {M2:M3 0.018 M4:M5 0.024 M6:M7 0.160} \
+  -spacing {M2:M3 0.036 M4:M5 0.048 M6:M7 0.096}
 set rule [$block findNonDefaultRule clock_trunk]
 foreach net $::trunk_nets {
-  if {$net in $tap_nets || $net in $::slice_tap_nets} continue
+  if {$net in $tap_nets || $net in $gate_nets || $net in $::slice_tap_nets} continue
   $net setNonDefaultRule $rule
   $net setDoNotTouch 1
 }
 
-# sinks: each slice's clock pin on its own tap, the top's registers and clock gates on the nearest
-# register tap
+# sinks: each slice's clock pin on its own tap, the top's registers on the nearest register tap and
+# its clock gates on the nearest gate tap
 foreach iterm $sinks {
   set inst [$iterm getInst]
   if {[[$inst getMaster] getName] eq "mxq_slice"} {
     $iterm connect [lindex $::slice_tap_nets [lsearch -exact $slices $inst]]
     continue
   }
-  lassign [$inst getLocation] x
-  set x [ord::dbu_to_microns $x]
-  set k 0
-  for {set other 1} {$other < 4} {incr other} {
-    if {abs($x - [lindex $pin_x $other]) < abs($x - [lindex $pin_x $k])} { set k $other }
+  set k [quarter_of $iterm $pin_x]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $iterm connect [lindex $gate_nets $k]
+  } else {
+    $iterm connect [lindex $tap_nets $k]
   }
-  $iterm connect [lindex $tap_nets $k]
 }
 foreach net $::slice_tap_nets {
   $net setNonDefaultRule $rule
   $net setDoNotTouch 1
 }
-foreach net $tap_nets {
+foreach net [concat $tap_nets $gate_nets] {
+  if {$net eq ""} continue
   utl::info FLW 962 "[$net getName]: [llength [$net getITerms]] pins"
 }
 
@@ -147,7 +169,9 @@ foreach net $tap_nets {
 # clock gate get a tree only when they are listed, so every gate's output is listed too, and the
 # host clock gets its own tree from its port.
 set clock_nets {}
-foreach net $tap_nets { lappend clock_nets [$net getName] }
+foreach net [concat $tap_nets $gate_nets] {
+  if {$net ne ""} { lappend clock_nets [$net getName] }
+}
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
   set gated [[$inst findITerm GCLK] getNet]

@@ -141,7 +141,8 @@ set middle [expr {([lindex $slices 1 1] + [lindex $slices 2 0]) / 2}]
 
 # clk enters on the west edge just above the slices, where the trunk starts east along them
 # (doc/plan.rst, Clock insertion)
-place_pin -pin_name clk -layer M6 -location [list 0 [expr {$strip_bottom + 2.0}]] -force_to_die_boundary
+# On M4, since M6 carries a supply strap pair every 5.4 um there, and about 1 um above the slices.
+place_pin -pin_name clk -layer M4 -location [list 0 [expr {$strip_bottom + 1.0}]] -force_to_die_boundary
 set_io_pin_constraint -pin_names [ports_matching $block {l2_active l2_req_valid l2_req_write l2_req_addr* l2_req_id* l2_req_credit l2_rsp_write l2_rsp_error}] \
   -region top:[expr {$middle - 60}]-[expr {$middle + 60}]
 
