@@ -29,7 +29,12 @@ What changed for closure, in the flow of the commit that carries this file:
 - The slice's pins are placed by rule, each bus in bit order at a fixed pitch (doc/integration.rst
   gives the lane's order), and every port buffer of the slice stands beside its pin. The slice's
   lane budgets take the strip's 30 ps (480 ps).
-- `clk` enters on the west edge again. Detailed routing is held to M2 to M7.
+- `clk` enters on the west edge again, and the top's tree is designed from there: a balanced trunk
+  of BUFx16f on a 0.160 um M6 and M7 rule (a width the deck allows) to three taps a slice, with
+  every register, queue macro clock pin and slice pin (counting the slice's own tree) balanced at
+  the tree and again on global routes. A trial on a copy of the earlier placement (mxq-cts-10)
+  read flat insertion 538.1 ps and skew 43.0 ps at SS, 326.5 and 34.5 ps at FF, on global routes.
+- Detailed routing is held to M2 to M7.
 - The ECO stage repairs slew to 296 ps and setup on the extracted wires, before its hold step.
 - A row-major or transposed TSTORE that waits for write credits or tags under a read stream is now
   bounded (113 and 130 cycles) and tested (`stores`, which fails on the earlier RTL).
@@ -99,6 +104,12 @@ Known weaknesses, besides the open rows above:
   the wire capacitance (runs/kit-trial-1.rst, on the previous slice). On the previous top the
   capacitance alone took setup from -57.9 to -86.6 ps and the slew misses from 159 to 325 at SS;
   the top's replaced and routed trial did not finish.
+- In the tree trial the tree stage's hold repair stopped at its buffer limit (6,586 buffers, hold
+  -31.3 ps on the estimate), mostly on scan hops between registers of different clock gates.
+- The flat clock check lists register clock pins as the timer gives them, which leaves out the
+  queue macros' write clocks; the tree trial measured those separately (517.0 to 518.7 ps at SS).
+- The global-route re-balance of the tree (`cts_rebalance.tcl`) is written but not yet called from
+  the global route stage.
 - The top's detailed routing now takes its M2 to M7 range from `set_routing_layers` in its
   pre-route hook; that has not run on the top yet, nor has the ECO stage's route, which still
   takes the global router's range.
