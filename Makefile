@@ -178,3 +178,4 @@ include $(PROJECT)/flow/ci.mk
 -include $(PROJECT)/murphi/model.mk
 -include $(PROJECT)/signoff/scripts/own.mk
 -include $(PROJECT)/flow/kit/kit.mk
+-include $(PROJECT)/flow/handoff.mk

@@ -66,6 +66,44 @@ Every flop takes its reset synchronously, the reset synchronizers included, so b
 while their resets are asserted. The logic is in reset from the second clock edge after a reset pin
 falls.
 
+Clock insertion
+~~~~~~~~~~~~~~~
+
+Each Liberty view gives the clock's path from its clock pin to the block's registers and macros as
+``min_clock_tree_path`` and ``max_clock_tree_path``, timed with the 5% derate of the functional SDC.
+A chip timer that balances its own trees against the block reads them from there. The figures below
+are for the rising edge, in ps.
+
+The slice's figures come from its views of mxq_slice-final-5 (``make abstract-slice``), which the
+hand-off copies unchanged. Inside the top the slice's ``clk`` pin follows the top's trunk, so these
+figures add to the top's own path to the slice pin.
+
+========== ======================= =======================
+corner     slice ``clk``, min      slice ``clk``, max
+========== ======================= =======================
+SS         167.3                   205.8
+TT         127.7                   155.6
+FF         104.5                   126.7
+========== ======================= =======================
+
+The top's views so far were made by ``make handoff-base``, as a test, from the routed database of
+mxq-final-1 on the previous floorplan, with ``clk`` on the north edge. They stand until the top on
+the present floorplan is routed and its views are made.
+
+========== ============ ============ ============= =============
+corner     ``clk`` min  ``clk`` max  ``hclk`` min  ``hclk`` max
+========== ============ ============ ============= =============
+SS         372.1        526.6        56.2          61.5
+TT         274.4        399.2        42.4          46.7
+FF         219.4        329.2        34.5          38.1
+========== ============ ============ ============= =============
+
+The limit of 595 ps and 100 ps is checked flat, through the slices' own trees. On the present
+floorplan, a trial of the tree on global routes (mxq-cts-10) read 538.1 ps of insertion and 43.0 ps
+of skew at SS, and 326.5 and 34.5 ps at FF. The routed mxq-final-1 read 559.2 ps and 156.0 ps at SS.
+The plan derives the split of the 595 ps between the trunk and the slices (section "Clock
+insertion").
+
 Port budgets
 ------------
 
@@ -89,6 +127,27 @@ on every input and 5 fF on every output. In shift mode every port is held to 4 n
 ``rst_n`` and ``hresetn`` are bounded inside the block to one clk period and need nothing from the chip
 beyond a clean edge.
 
+The slice's budgets are shares of the top's own paths, set in its functional SDC and held by
+sign-off to at least the floor of its configuration (``[[timing.port]]``). Every minimum delay is 0,
+and the driver and load are the block's.
+
+====================================================== ======= ======= ================================
+slice ports                                            budget  floor   outside the slice
+====================================================== ======= ======= ================================
+``acc_*``, ``rst_n``, ``slice_index``                  500 ps  500 ps  a top register above the slice
+                                                                       and up to three slices of wire
+``eng_row_ready``, ``eng_row_valid``, ``eng_row_slot`` 550 ps  550 ps  the engine's 450 ps and a wire
+                                                                       down the channel
+other ``eng_*`` ports (south face)                     480 ps  450 ps  the engine's 450 ps and the
+                                                                       top's port buffer in the strip
+``scan_*``                                             600 ps  600 ps  as other ports of the block
+every port, ``shift``                                  4 ns    4 ns
+====================================================== ======= ======= ================================
+
+Each SDC counts its delays from the register clock pin nearest the mean clock arrival. It gets that
+pin from ``at_mean_arrival``, which it sources from the sign-off command's ``sdc.tcl``. A chip timer
+that reads the SDC needs that file, or the call replaced by such a pin (``-reference_pin``).
+
 Resets seen by the partners
 ---------------------------
 
@@ -107,11 +166,70 @@ L2           l2_active    clear its request credits and ids while it is low, and
                           arrive before the first credit are dropped without an error
 engine       eng_active   cancel every operation it holds when it falls, and send no lane access and
                           no ``eng_done`` for those operations after it rises
-AHB master   none         accept an ERROR response for any access while the clk domain is in reset
-                          and for an access cut short by ``hresetn``
+AHB master   none         accept an ERROR response for any access while the clk domain is in reset,
+                          and treat a write cut short by ``hresetn`` as not known to have landed
 ============ ============ ===========================================================================
 
-The exact cycles are in the interface specification (section "Resets").
+The exact cycles are in the interface specification (section "Resets"). The table below gives what
+the outputs do, read from the RTL. Edge 1 is the first ``clk`` edge after ``rst_n`` falls, and edge
+R the first after it rises. The top's clk-domain registers are in reset at edges 2 to R+1, and the
+slices, which retime the reset once more, at edges 3 to R+2.
+
+=============================== ========================================================================
+output                          while ``rst_n`` holds the clk domain in reset, and after it
+=============================== ========================================================================
+``cq_active``, ``l2_active``,   low from edge 2, high again from edge R+2
+``eng_active``
+``cq_cmd_credit``,              no pulses; from the cycle after ``cq_active`` rises, 16 pulses to
+``cq_scalar_credit``            every core on each bus, one a cycle
+``cq_sync_done``, ``cq_irq``    low; every error bit is cleared and the interrupt enable is set
+``l2_req_valid``                low; no request until the L2 returns a credit
+``eng_cmd_valid``               low; it rises only for an operation dispatched after the reset
+``eng_row_ready``               low from edge 2; after the release each bit is high unless the access
+                                side takes that bank in that cycle
+``eng_rdata_valid``             low from edge 3 (the slices)
+``l2_req_addr``, ``l2_req_id``, not reset; they hold their last values, which mean nothing while
+``l2_req_wdata``, ``eng_cmd_*`` the matching valid is low
+fields, ``eng_rdata``
+``ahb_hreadyout``,              a transfer in progress ends with the two-cycle ERROR response, and so
+``ahb_hresp``                   does every new one until the release has passed the hclk domain's
+                                synchronizer, two ``hclk`` edges after ``rst_n`` rises
+=============================== ========================================================================
+
+A reset of the hclk domain alone changes no clk-domain output. The AHB slave returns to idle, with
+``ahb_hreadyout`` high and ``ahb_hresp`` low from the second ``hclk`` edge after ``hresetn`` falls,
+so a transfer in progress ends without an ERROR response. The clk side drops a register request that
+has not been performed, and a write that was performed stays. The tile store keeps its contents
+through either reset, and the control and status registers and the counters are reset by ``rst_n``
+alone. With ``scan_mode`` high the internal resets follow the pins directly.
+
+Scan chains
+-----------
+
+The block has 21 scan chains, stitched by location after global placement, each in one clock domain.
+Reset and crossing synchronizer flops and the macros are off the chains. Shift runs with
+``scan_mode`` and ``scan_en`` high and both clocks at 100 MHz, as the ``shift`` SDC sets them, and
+``scan_en`` also opens every clock gate. Each scan flop drives the next from its inverting output,
+so a chain with an odd number of stages gives out the complement of what entered it.
+
+============================ ======== ============== ============ ==============================
+chain (``scan_in``,          clock    flops a chain  inverting     pins
+``scan_out`` bit)                                    stages
+============================ ======== ============== ============ ==============================
+0 to 15                      ``clk``  1,356          1,356        north edge, 4k to 4k+3 above
+                                                                  slice ``k``
+16 to 19                     ``clk``  2,557          2,557        west edge
+20                           ``hclk`` 80             80           west edge
+============================ ======== ============== ============ ==============================
+
+Chains 0 to 15 are the slices' own: bit ``4k + j`` of the block's scan ports is chain ``j`` of
+slice ``k`` (``scan_in[3:0]``, ``scan_out[3:0]`` at the slice, on its north edge). With an odd
+number of inverting stages, chains 16 to 19 return the complement of their input, and every other
+chain returns it unchanged, after as many ``clk`` or ``hclk`` edges as the chain holds flops. The flop counts are those that the
+stitching reports at placement (the slice's of mxq_slice-final-5, the top's of the placement of the
+present floorplan), and the inverting stages those that the scan shift check traced through the
+hand-off netlists of mxq_slice-final-5 and mxq-final-1. The same check shifted a pattern through
+the slice's four chains in the hand-off netlist and passed.
 
 Power
 -----
@@ -122,6 +240,25 @@ net. Over 540.0 x 195.48 um that is 11 columns and 4 rows per rail, VDD at x = 1
 x = 37.5 + 50i (i = 0 to 10), both at y = 25, 75, 125 and 175 um. A chip with a coarser or
 shifted bump array must tell us, because the IR margins rest on this.
 
+The block has one supply, ``VDD``, and its ground ``VSS``, with no power domains or switches. The
+Liberty views state the supply of each corner: 0.63 V at 100 C (SS), 0.70 V at 25 C (TT) and 0.77 V
+at 0 C (FF). The grid's M9 straps run north to south, 1.6 um wide at a pitch of 21.6 um with the two
+nets alternating, ``VSS`` centred at x = 4.0 + 21.6j um and ``VDD`` at x = 6.4 + 21.6j um. The M8
+straps below them run east to west at the same pitch. A bump lands on the nearest M9 strap of its
+net, which is where the sign-off configuration of the top feeds the grid:
+
+======= ==============================================================================
+rail    x of the feed points (um), each at y = 25, 75, 125 and 175 um
+======= ==============================================================================
+VDD     6.4, 71.2, 114.4, 157.6, 222.4, 265.6, 308.8, 352.0, 416.8, 460.0, 503.2
+VSS     47.2, 90.4, 133.6, 176.8, 241.6, 284.8, 328.0, 392.8, 436.0, 479.2, 522.4
+======= ==============================================================================
+
+The abstract LEF of the top obstructs every layer over the whole block, M9 included, and shows
+``VDD`` and ``VSS`` only where the M8 and lower straps end at the east and west edges. The M9
+straps that the bumps land on are in the GDS. Inside the block each slice brings ``VDD`` and ``VSS``
+out on M6 straps across its area, which the top's M7 straps meet, and its LEF shows them as pins.
+
 The static drop limit is 3% per rail at the typical corner (0.70 V), 21 mV from the bumps to the cells,
 of which the top takes 14 mV and each slice 7 mV. What the chip loses above M9 is outside this. The
 macros alone draw 16 x 2.0 + 3 x 1.0 = 35 mW, 50 mA at 0.70 V. The cells' power comes from the sustained
@@ -131,19 +268,51 @@ Hand-off
 --------
 
 The Makefile builds the hand-off views for both levels, ``mxq`` and ``mxq_slice``, once from the frozen
-design and once after the kit-update ECO.
+design and once after the kit-update ECO. ``make handoff-base`` writes the views before the ECO,
+from the flow's variant ``base`` on the installed kit, into ``build/handoff/before/<level>/``.
+``make handoff-kit`` writes those after it, from the variant ``kit`` on the updated kit
+(``build/kit/asap7``), into ``build/handoff/after/<level>/``. ``make handoff`` needs both and writes
+the manifest of the whole. None of them runs a flow stage, so each stops when a database or a
+slice view of its state is missing, and names every missing file and what makes it.
 
-================ ===================================================================================
-view             contents
-================ ===================================================================================
-GDS              layout, macros included
-LEF              abstract: outline, pins, obstructions
-Liberty          timing model, one file per corner
-netlist          Verilog, scan stitched
-SPEF             extracted parasitics, one file per corner
-SDC              constraints for ``func`` and ``shift``
-kit update       the script that writes the updated platform copy
-================ ===================================================================================
+================ ======================================= ===============================================
+view             file                                    made by
+================ ======================================= ===============================================
+GDS              ``<level>.gds``                         the final stage; at the top with the slices'
+                                                         GDS merged
+LEF              ``<level>.lef``                         ``run-abstract`` at SS, the slice's in
+                                                         ``make abstract-slice``, the top's in the
+                                                         hand-off
+Liberty          ``<level>_slow.lib``, ``_typical.lib``, ``run-abstract``, one session a corner, from
+                 ``_fast.lib``                           the SPEF below
+netlist          ``<level>.v``                           the final stage, from the final database
+SPEF             ``<level>.spef``                        the hand-off, with the state's extraction rules
+SDC              ``<level>.func.sdc``, ``.shift.sdc``    the constraints of the checkout
+kit update       ``kit_update.py``                       the checkout
+================ ======================================= ===============================================
+
+The GDS holds the layout of both levels' cells. The macros ``fakeram_256x64`` and
+``fakeregfile_64x64`` have no layout in the kit, so their cells in the GDS are empty. The LEF is an
+abstract with the outline, the pins and an obstruction over every layer. Each Liberty view is the
+extracted timing model of the routed level at one corner (SS 0.63 V 100 C, TT 0.70 V 25 C, FF
+0.77 V 0 C), with the tree's latency propagated, the SDC's derates and no driving cell. The top's
+views take the slice's views of the same state. The netlist is scan stitched and leaves out taps,
+fill and decap. The top's netlist has the slice as a cell, whose netlist is the slice's own. The kit
+has one set of extraction rules, so one SPEF a level serves all three corners. It comes from the
+same extraction as the flow's final stage, with the installed rules before the ECO and the updated
+kit's rules after it.
+
+The manifest (``manifest_before.txt``, ``manifest_after.txt`` and, for the whole, ``manifest.txt``)
+is a tab-separated text file. Its header names the commit of the checkout that ran the target and
+whether that checkout was clean, with every changed path, and each state's variant and platform.
+Then comes one line a file, with its path in the folder, its kind, level, state, corner or mode,
+size in bytes, SHA-256 and the database or file that it was made from. ``build/handoff/work`` holds
+the logs and the top's view sessions and is not part of the hand-off.
+
+The views before the ECO come from the slice of mxq_slice-final-5 and, once it is routed, the top
+on the present floorplan. The target was tested on the previous floorplan's top (mxq-final-1),
+outside the hand-off folder. The views after the ECO come from the kit-update ECO of each level,
+and ``make handoff-kit`` has not run on them yet.
 
 The macros ``fakeram_256x64`` and ``fakeregfile_64x64`` have a typical timing view only. They are
 derated by 10% instead of 5%, and figures that rest on them are estimates.

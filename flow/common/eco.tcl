@@ -236,6 +236,11 @@ foreach net $rerouted {
 }
 global_route -end_incremental
 set_propagated_clock [all_clocks]
+# The detailed router takes its layers from set_routing_layers. The top's global range ends at M8
+# with no capacity there (its fastroute.tcl), and its signals stay on M2 to M7, so the range is
+# set again to the level's own. In the slice it is the range that global routing had.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # Few nets change here, and markers that the full route left (a pin against a neighbour's
 # obstruction) do not go away with more passes, so the passes are capped.
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 10 -verbose 1

@@ -63,6 +63,73 @@ foreach inst $slices {
   lappend pin_x [lindex [centre_of [[$inst findITerm clk] getBBox]] 0]
 }
 
+# Clock gates split by place
+# A queue entry's registers lie along the datapath they feed, and the gate of one entry clocks 65
+# to 98 of them over up to 250 um (70 of the 99 gates span more than 100 um after placement). The
+# tree below such a gate then starts from one weak cell and crosses the whole span: the latest
+# gated registers were clocked 675.7 ps after clk at SS on the placement estimate, 180 ps after
+# the register taps, and balancing the other groups to them raised the insertion to 684.2 ps.
+# Each gate's registers are therefore grouped in squares of GATE_BIN um, and every square but
+# the one with the most registers gets a copy of the gate at the middle of its registers, with
+# the same enable, test enable and clock. The original moves to the middle of its own square.
+set ::gate_bin 45.0
+set gate_copies 0
+set gates_split 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} continue
+  set bins [dict create]
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    set key [list [expr {int(floor([ord::dbu_to_microns $x] / $::gate_bin))}] \
+      [expr {int(floor([ord::dbu_to_microns $y] / $::gate_bin))}]]
+    dict lappend bins $key $iterm
+  }
+  if {[dict size $bins] < 2} continue
+  set keys [lsort -command [list apply {{bins a b} {
+    expr {[llength [dict get $bins $b]] - [llength [dict get $bins $a]]}
+  }} $bins] [dict keys $bins]]
+  incr gates_split
+  set copy 0
+  foreach key $keys {
+    set pins [dict get $bins $key]
+    set sx 0.0
+    set sy 0.0
+    foreach iterm $pins {
+      lassign [[$iterm getInst] getLocation] x y
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+    }
+    set cx [expr {0.054 * round([ord::dbu_to_microns [expr {round($sx / [llength $pins])}]] / 0.054)}]
+    set cy [expr {0.27 * round([ord::dbu_to_microns [expr {round($sy / [llength $pins])}]] / 0.27)}]
+    if {$copy == 0} {
+      $inst setLocation [ord::microns_to_dbu $cx] [ord::microns_to_dbu $cy]
+      incr copy
+      continue
+    }
+    set gate [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_split$copy"]
+    incr copy
+    incr gate_copies
+    $gate setLocation [ord::microns_to_dbu $cx] [ord::microns_to_dbu $cy]
+    $gate setPlacementStatus PLACED
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$iterm isOutputSignal]} continue
+      [$gate findITerm [[$iterm getMTerm] getName]] connect $net
+    }
+    set output [odb::dbNet_create $block "[$gated getName]_split$copy"]
+    $output setSigType CLOCK
+    [$gate findITerm GCLK] connect $output
+    foreach iterm $pins {
+      $iterm disconnect
+      $iterm connect $output
+    }
+  }
+}
+utl::info FLW 965 "$gates_split clock gates split by place into $gate_copies further copies (squares of $::gate_bin um)"
+
 # the clock port's net keeps only the root buffer
 set clock_port [$block findBTerm clk]
 set clock_net [$clock_port getNet]

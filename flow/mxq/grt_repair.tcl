@@ -15,6 +15,9 @@ proc resistance_aware {} {
   return [expr {[info exists ::env(ENABLE_RESISTANCE_AWARE)] && $::env(ENABLE_RESISTANCE_AWARE) ? "-resistance_aware" : ""}]
 }
 
+# the clock groups balanced again on the global routes, before any repair (cts_rebalance.tcl)
+source $::env(MXQ_CTS_REBALANCE)
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1

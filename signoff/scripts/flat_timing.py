@@ -118,8 +118,10 @@ def read_session(out, mode, corner, check):
         figures[name] = (float(found.group(1)), float(found.group(2)), float(worst.group(1)))
     clock = re.search(r"^FLAT clock sinks (\d+) insertion (\S+) skew (\S+) largest_leaf_net (\d+)$", text, re.M)
     where = re.search(r"^FLAT clock latest (\S+) earliest (\S+) net (\S*)$", text, re.M)
-    if not clock or not where:
+    macros = re.search(r"^FLAT clock macro pins added (\d+)$", text, re.M)
+    if not clock or not where or not macros:
         fail(check, f"no clock line in {log}")
+    figures["macro_pins"] = int(macros.group(1))
     figures["clock"] = (int(clock.group(1)), float(clock.group(2)), float(clock.group(3)), int(clock.group(4)),
                         where.group(1), where.group(2), where.group(3))
     return figures
@@ -175,6 +177,7 @@ def judge_clock(args):
     for corner, figures in found.items():
         sinks, insertion, skew, loads, latest, earliest, net = figures["clock"]
         print(f"      {corner}: latest {latest}, earliest {earliest}, largest leaf net {net}")
+        print(f"      {corner}: {figures['macro_pins']} macro clock pins with no timed output among the sinks")
         if sinks == 0:
             failed += 1
             print(f"FAIL  {corner}: clk reaches no register or macro clock pin")

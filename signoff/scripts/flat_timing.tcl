@@ -57,7 +57,23 @@ set earliest 1e30
 set latest_pin ""
 set earliest_pin ""
 set sinks 0
-foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+# The timer counts a macro's clock pin as a register's only where an output is timed from it, so
+# the queue macros' write clocks are added from the macros' inputs that clk reaches.
+set clock_pins [all_registers -clock [get_clocks clk] -clock_pins]
+set counted [dict create]
+foreach pin $clock_pins { dict set counted [get_full_name $pin] 1 }
+set macro_pins 0
+foreach cell [get_cells -hierarchical *] {
+  if {![string match fake* [get_property $cell ref_name]]} continue
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    if {![sta::is_clock $pin] || [dict exists $counted [get_full_name $pin]]} continue
+    dict set counted [get_full_name $pin] 1
+    lappend clock_pins $pin
+    incr macro_pins
+  }
+}
+puts "FLAT clock macro pins added $macro_pins"
+foreach pin $clock_pins {
   incr sinks
   set arrival [get_property $pin arrival_max_rise]
   if {$arrival > $latest} { set latest $arrival; set latest_pin [get_full_name $pin] }
