@@ -95,7 +95,7 @@ cts-$(2): place-$(2)
 route-$(2): cts-$(2)
 	$$(STAGE) --stamp $(call stamps,$(1))/grt.sha \
 	  --inputs $(call stamps,$(1))/cts.sha $(COMMON)/route.mk $(COMMON)/grt_report.tcl $(COMMON)/vt_recover.tcl $(COMMON)/connect.tcl \
-	    $(wildcard $(PROJECT)/flow/$(1)/route.mk $(PROJECT)/flow/$(1)/fastroute.tcl $(PROJECT)/flow/$(1)/hold_scan.tcl \
+	    $(wildcard $(PROJECT)/flow/$(1)/route.mk $(PROJECT)/flow/$(1)/fastroute.tcl $(PROJECT)/flow/$(1)/grt_pre.tcl $(PROJECT)/flow/$(1)/hold_scan.tcl \
 	      $(PROJECT)/flow/$(1)/grt_repair.tcl $(PROJECT)/flow/$(1)/cts_rebalance.tcl $(PROJECT)/flow/$(1)/cts_groups.tcl) \
 	  --outputs $(call results,$(1))/5_1_grt.odb $(call reports,$(1))/grt_summary.txt \
 	  -- $(call orfs,$(1)) do-5_1_grt

@@ -247,6 +247,22 @@ the layout of the first full pass.
      - serious
      - As R15.
      - ``stores``
+   * - K11
+     - After placement on the lane strip, 70 of the top's 99 clock gates had registers more than
+       100 um apart, and the latest gated registers were clocked 180 ps after the register taps,
+       which set 684.2 ps of insertion on the placement estimate.
+     - serious
+     - Each gate's registers are sorted into squares of 45 um, and every square but the largest gets
+       a copy of the gate at the middle of its registers (427 copies): 610.8 ps on the same estimate.
+     - ``mxq-cts-11``, ``make check-clock-tree``
+   * - K12
+     - The global router held the slice tap nets to the clock layers, M6 and M7, above an M3 pin
+       under the slice's own M4 to M6, and the trunk's 0.160 um rule found no single layer with
+       three free tracks in some gcells: an overflow of 300 at a slice pin and 1,385 on the trunk.
+     - serious
+     - The slice tap nets (11 um) route as signals, and the trunk's rule is taken off for global
+       routing and put back before detailed routing.
+     - ``mxq-route-9``
 
 Noted, not faults
 -----------------

@@ -469,6 +469,18 @@ lengthening them, so the insertion does not grow. In mxq-cts-10 the groups spann
 on the global routes before it and 40.5 ps after, and flat timing of the whole block then read
 538.1 ps of insertion and 43.0 ps of skew at SS, and 326.5 and 34.5 ps at FF.
 
+Clock gates split by place. A queue entry's registers lie along the datapath that reads them, and
+after placement on the lane strip 70 of the top's 99 clock gates had registers more than 100 um
+apart, up to 248 um. The tree below such a gate starts from one ``ICGx2`` and crosses the whole
+span. On the placement estimate of the first tree on the lane strip the latest gated registers were
+clocked at 675.7 ps, 180 ps after the register taps, and balancing every other group to them raised
+the insertion to 684.2 ps. cts.tcl therefore sorts each gate's registers into squares of 45 um, and
+every square but the largest gets a copy of the gate, with the same enable, test enable and clock,
+at the middle of its registers. The original moves to the middle of its own square. In mxq-cts-11,
+91 gates gained 427 copies, the latest group came at 594.4 ps before balancing, and the insertion
+after it was 610.8 ps with 52.3 ps of skew at SS on the placement estimate, which prices the trunk
+on M5's resistance rather than on its own wide wire.
+
 Kit update. We estimate its cost, without a run. The wider capacitance acts mostly on the trunk's
 drivers, which are common to every sink: 5% of the trunk's 24 fF a stage at 0.35 ps/fF is under 1 ps a stage, 2 ps to every sink.
 The leaf nets on M1 to M3 gain 8%, about 0.5 ps a level over six levels, and the slice's own tree

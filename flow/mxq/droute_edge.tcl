@@ -84,6 +84,19 @@ foreach net [$block getNets] {
 utl::info FLW 982 "M5 straps trimmed at the slices' north edges: $trimmed, vias removed: $vias"
 if {$trimmed == 0} { utl::error FLW 983 "no M5 strap found beside a slice's north pin" }
 
+# The trunk's wide rule, taken off for global routing (grt_pre.tcl), goes back on its nets.
+set rule [$block findNonDefaultRule clock_trunk]
+if {$rule eq "NULL"} { utl::error FLW 947 "no clock_trunk rule in the database" }
+set trunk 0
+foreach net [$block getNets] {
+  if {[string match clock_trunk_*_out [$net getName]]} {
+    $net setNonDefaultRule $rule
+    incr trunk
+  }
+}
+if {$trunk == 0} { utl::error FLW 946 "no trunk net to put the wide rule back on" }
+utl::info FLW 945 "wide rule back on $trunk trunk nets"
+
 # Signals stay on M2 to M7. Global routing ranges up to M8 with no capacity there (fastroute.tcl),
 # and detailed routing, left to that range, put pieces of 556 nets on M8 (runs/mxq-final-1.rst).
 # The router takes its range from set_routing_layers (its own layer options are deprecated).

@@ -1,11 +1,11 @@
 # mxq: routing settings, read after flow/common/route.mk
 export FASTROUTE_TCL = $(MXQ_FLOW)/mxq/fastroute.tcl
 
-# Scan hold before global routing (hold_scan.tcl). The stock repair at global route is left out,
+# The slice tap nets as signals and scan hold before global routing (grt_pre.tcl, hold_scan.tcl). The stock repair at global route is left out,
 # because its hold repair stalls on the scan paths and spends the buffer budget (mxq-cts-6,
 # mxq-cts-7). The top's own repair on the global routes (grt_repair.tcl) takes its place and ends
 # with the shared report.
-export PRE_GLOBAL_ROUTE_TCL = $(MXQ_FLOW)/mxq/hold_scan.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(MXQ_FLOW)/mxq/grt_pre.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(MXQ_FLOW)/mxq/grt_repair.tcl
 
