@@ -50,8 +50,9 @@ trial_route_mxq_slice = KIT_FASTROUTE_TCL=$(INSTALLED_PLATFORM)/fastroute.tcl MI
 trial_route_mxq = KIT_FASTROUTE_TCL=$(PROJECT)/flow/mxq/fastroute.tcl MIN_ROUTING_LAYER=M2 \
 	MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M6
 
+# $(1) database, $(2) SPEF, $(3) rules, $(4) threads if not the trial's
 trial_extract = OWN_DB=$(1) OWN_SPEF=$(2) OWN_RCX_RULES=$(3) \
-	$(OPENROAD) -no_splash -exit -threads $(TRIAL_THREADS) $(PROJECT)/signoff/scripts/extract.tcl > $(2).log 2>&1 \
+	$(OPENROAD) -no_splash -exit -threads $(or $(4),$(TRIAL_THREADS)) $(PROJECT)/signoff/scripts/extract.tcl > $(2).log 2>&1 \
 	|| { tail -5 $(2).log; exit 1; }
 
 # The functional constraints of each level; another file can be named on the command line, such
@@ -62,9 +63,9 @@ TRIAL_SDC_mxq ?= $(PROJECT)/constraints/mxq.func.sdc
 # the slice's timing views for the top's sessions: those that the routed top was built with
 TRIAL_SLICE_VIEWS ?= $(call results,mxq_slice)
 
-# $(1) level, $(2) state, $(3) corner, $(4) database, $(5) SPEF, $(6) platform
+# $(1) level, $(2) state, $(3) corner, $(4) database, $(5) SPEF, $(6) platform, $(7) folder if not the trial's
 define trial_session
-$(TRIAL)/$(1)/$(2)_$(3)/session.log: $(4) $(5) $(TRIAL_SDC_$(1)) $(KIT_SCRIPTS)/trial_timing.tcl $(KIT_SCRIPTS)/trial.py
+$(or $(7),$(TRIAL)/$(1))/$(2)_$(3)/session.log: $(4) $(5) $(TRIAL_SDC_$(1)) $(KIT_SCRIPTS)/trial_timing.tcl $(KIT_SCRIPTS)/trial.py
 	mkdir -p $$(@D)
 	libs=$$$$($(PYTHON) $(KIT_SCRIPTS)/trial.py libs --platform $(6) --corner $(3) --level $(1) \
 	  --slice-views $(TRIAL_SLICE_VIEWS)) || exit 1; \
@@ -101,7 +102,7 @@ $(TRIAL)/$(1)/frozen_installed.spef: $(TRIAL)/$(1)/frozen.odb
 $(TRIAL)/$(1)/frozen_kit.spef: $(TRIAL)/$(1)/frozen.odb $(KIT)/kit.done
 	$(call trial_extract,$$<,$$@,$(KIT_PLATFORM)/rcx_patterns.rules)
 
-$(TRIAL)/$(1)/eco.odb: $(TRIAL)/$(1)/frozen.odb $(KIT)/kit.done $(KIT_SCRIPTS)/trial_replace.tcl
+$(TRIAL)/$(1)/eco.odb: $(TRIAL)/$(1)/frozen.odb $(KIT)/kit.done $(KIT_SCRIPTS)/trial_replace.tcl $(KIT_SCRIPTS)/replace.tcl
 	KIT_IN=$$< KIT_PLACED=$(TRIAL)/$(1)/placed.odb KIT_OUT=$$@ KIT_REPLACEMENTS=$(KIT)/replacements.txt KIT_FILL_CELLS="$(TRIAL_FILL)" \
 	  KIT_REPORT=$$(@D) $(trial_route_$(1)) \
 	  $(OPENROAD) -no_splash -exit $(KIT_SCRIPTS)/trial_replace.tcl > $(TRIAL)/$(1)/replace.log 2>&1 \
@@ -133,15 +134,86 @@ endef
 $(eval $(call trial_level,mxq_slice,slice))
 $(eval $(call trial_level,mxq,top))
 
+# Kit-update ECO of the slice on a copy of its frozen routed database (eco_kit.tcl), in the variant
+# kit of its own folders, read with the updated platform (config.mk). The frozen database stays as
+# the flow built it, so make still rebuilds it, and a new one makes the ECO run again.
+KIT_VARIANT := kit
+KIT_FROZEN_VARIANT := base
+KIT_THREADS := 4
+kit_results = $(BUILD)/$(1)/results/asap7/$(1)/$(KIT_VARIANT)
+kit_reports = $(BUILD)/$(1)/reports/asap7/$(1)/$(KIT_VARIANT)
+kit_frozen = $(BUILD)/$(1)/results/asap7/$(1)/$(KIT_FROZEN_VARIANT)
+kit_orfs = $(call orfs,$(1)) FLOW_VARIANT=$(KIT_VARIANT) NUM_CORES=$(KIT_THREADS) \
+	DESIGN_CONFIG=$(KIT_SCRIPTS)/config.mk KIT_LEVEL=$(1) PLATFORM_DIR=$(KIT_PLATFORM) \
+	DONT_USE_CELLS="$(DONT_USE) $(KIT_DONT_USE)"
+
+KIT_SLICE := $(call kit_results,mxq_slice)
+KIT_SLICE_REPORTS := $(call kit_reports,mxq_slice)
+
+.PHONY: eco-kit-slice abstract-kit-slice signoff-eco-slice
+
+# From a clean checkout the frozen database is built by the flow first.
+$(call kit_frozen,mxq_slice)/6_final.odb $(call kit_frozen,mxq_slice)/6_final.sdc:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) final-slice FLOW_VARIANT=$(KIT_FROZEN_VARIANT)
+
+$(KIT_SLICE)/frozen.odb: $(call kit_frozen,mxq_slice)/6_final.odb
+	mkdir -p $(@D)
+	cp $< $@
+
+# the SDC that the frozen database was built with, as the final stage reads it
+$(KIT_SLICE)/5_route.sdc: $(call kit_frozen,mxq_slice)/6_final.sdc
+	mkdir -p $(@D)
+	cp $< $@
+
+$(KIT_SLICE)/frozen_kit.spef: $(KIT_SLICE)/frozen.odb $(KIT)/kit.done
+	$(call trial_extract,$<,$@,$(KIT_PLATFORM)/rcx_patterns.rules,$(KIT_THREADS))
+
+$(KIT_SLICE)/5_route.odb: $(KIT_SLICE)/frozen.odb $(KIT_SLICE)/frozen_kit.spef $(KIT_SLICE)/5_route.sdc \
+  $(KIT)/kit.done $(KIT_SCRIPTS)/eco_kit.tcl $(KIT_SCRIPTS)/eco_kit_route.tcl $(KIT_SCRIPTS)/replace.tcl \
+  $(KIT_SCRIPTS)/config.mk
+	rm -f $@
+	KIT_SPEF=$(KIT_SLICE)/frozen_kit.spef KIT_REPLACEMENTS=$(KIT)/replacements.txt \
+	  $(call kit_orfs,mxq_slice) run-kit-eco
+	test -f $@
+
+# the final stage as the flow runs it: extraction with the updated rules, netlist, SPEF and GDS
+$(KIT_SLICE)/6_final.odb: $(KIT_SLICE)/5_route.odb
+	$(call kit_orfs,mxq_slice) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	$(call kit_orfs,mxq_slice) run-report-stage MXQ_STAGE=final
+
+$(KIT_SLICE)/6_final.gds: $(KIT_SLICE)/6_final.odb
+
+# setup, hold, slew and the clock at SS and FF, before and after the ECO, with the updated kit
+$(foreach corner,slow fast,$(eval $(call trial_session,mxq_slice,kit,$(corner),$(KIT_SLICE)/frozen.odb,$(KIT_SLICE)/frozen_kit.spef,$(KIT_PLATFORM),$(KIT_SLICE_REPORTS)/timing)))
+$(foreach corner,slow fast,$(eval $(call trial_session,mxq_slice,final,$(corner),$(KIT_SLICE)/6_final.odb,$(KIT_SLICE)/6_final.spef,$(KIT_PLATFORM),$(KIT_SLICE_REPORTS)/timing)))
+
+$(KIT_SLICE)/6_final.spef: $(KIT_SLICE)/6_final.odb
+
+eco-kit-slice: $(KIT_SLICE)/6_final.gds $(foreach state,kit final,$(foreach corner,slow fast,$(KIT_SLICE_REPORTS)/timing/$(state)_$(corner)/session.log))
+	$(PYTHON) $(KIT_SCRIPTS)/trial.py table --out $(KIT_SLICE_REPORTS)/timing --states kit,final \
+	  | tee $(KIT_SLICE_REPORTS)/timing/table.txt
+	grep -q "^kit trial: table written" $(KIT_SLICE_REPORTS)/timing/table.txt
+
+# the slice's views for the top's ECO, one corner a session, with the updated kit's Liberty
+# (the typical view is written last)
+abstract-kit-slice: $(KIT_SLICE)/mxq_slice_typical.lib
+
+$(KIT_SLICE)/mxq_slice_typical.lib: $(KIT_SLICE)/6_final.odb $(COMMON)/abstract.tcl
+	rm -f $@
+	$(call kit_orfs,mxq_slice) run-abstract
+
+signoff-eco-slice: eco-kit-slice abstract-kit-slice
+	$(SIGNOFF) run signoff/mxq_slice_eco.toml -j $(THREADS) --out $(SIGNOFF_OUT)/mxq_slice_eco
+
 # ECO checks (signoff/scripts/eco_check.py): the trial's replaced database of each level against
-# its copy of the level's routed database, and four bad inputs made from the slice's replaced
-# database, each of which must fail its own item and no other.
+# its copy of the level's routed database, and four bad inputs made from the slice's ECO'd
+# database (eco-kit-slice), each of which must fail its own item and no other.
 ECO_CHECK := $(PROJECT)/signoff/scripts/eco_check.py
 ECO_OUT := $(KIT)/eco_check
 ECO_BAD := banned_cell many_changes moved_macro cut_grid
 eco_check = $(PYTHON) $(ECO_CHECK) --frozen $(1) --eco $(2) --ban-list $(KIT)/dont_use.txt --level $(3) --out $(4)
 
-.PHONY: eco-check-slice eco-check-top eco-check-bad
+.PHONY: eco-check-slice eco-check-top eco-check-slice-kit eco-check-bad
 
 eco-check-slice: $(TRIAL)/mxq_slice/eco.odb
 	$(call eco_check,$(TRIAL)/mxq_slice/frozen.odb,$<,mxq_slice,$(ECO_OUT)/mxq_slice)
@@ -149,18 +221,22 @@ eco-check-slice: $(TRIAL)/mxq_slice/eco.odb
 eco-check-top: $(TRIAL)/mxq/eco.odb
 	$(call eco_check,$(TRIAL)/mxq/frozen.odb,$<,mxq,$(ECO_OUT)/mxq)
 
-eco-check-bad: $(TRIAL)/mxq_slice/eco.odb
+# the slice's ECO against its frozen copy
+eco-check-slice-kit: $(KIT_SLICE)/6_final.odb
+	$(call eco_check,$(KIT_SLICE)/frozen.odb,$<,mxq_slice,$(ECO_OUT)/mxq_slice_kit)
+
+eco-check-bad: $(KIT_SLICE)/6_final.odb
 	mkdir -p $(ECO_OUT)/bad
 	for case in $(ECO_BAD); do \
 	  OWN_IN=$< OWN_OUT=$(ECO_OUT)/bad/$$case.odb $(OPENROAD) -no_splash -exit -threads 1 \
 	    $(PROJECT)/tests/cases/eco_$$case/modify.tcl > $(ECO_OUT)/bad/$$case.modify.log 2>&1 \
 	    || { tail -5 $(ECO_OUT)/bad/$$case.modify.log; exit 1; }; \
-	  $(call eco_check,$(TRIAL)/mxq_slice/frozen.odb,$(ECO_OUT)/bad/$$case.odb,mxq_slice,$(ECO_OUT)/bad/$$case) \
+	  $(call eco_check,$(KIT_SLICE)/frozen.odb,$(ECO_OUT)/bad/$$case.odb,mxq_slice,$(ECO_OUT)/bad/$$case) \
 	    > $(ECO_OUT)/bad/$$case.log; test $$? -eq 1 || exit 1; \
 	  grep "^FAIL" $(ECO_OUT)/bad/$$case.log; test $$(grep -c "^FAIL" $(ECO_OUT)/bad/$$case.log) -eq 1 || exit 1; \
 	done
 	grep -q "^FAIL  mxq_slice: 1 banned instances after the ECO (INVxp67_ASAP7_75t_R 1)" $(ECO_OUT)/bad/banned_cell.log
-	grep -q "^FAIL  mxq_slice: .* instances changed beyond the replacements (.*): added 0, removed 0, resized" \
+	grep -q "^FAIL  mxq_slice: .* instances changed beyond the replacements (.*): added [0-9]*, removed 0, resized" \
 	  $(ECO_OUT)/bad/many_changes.log
 	grep -q "^FAIL  mxq_slice: 4 macros, changed or gone" $(ECO_OUT)/bad/moved_macro.log
 	grep -q "^FAIL  mxq_slice: VDD special wires and vias, .*: 1 missing, 0 new" $(ECO_OUT)/bad/cut_grid.log

@@ -13,7 +13,8 @@ MACROS = {"mxq_slice": ["fakeram_256x64.lib"], "mxq": ["fakeregfile_64x64.lib"]}
 # the sessions in the order of the table: database and rules, as the make file names them
 STATES = [("installed", "frozen database, installed kit"),
           ("kit", "frozen database, updated kit"),
-          ("eco", "replacements, updated kit")]
+          ("eco", "replacements, updated kit"),
+          ("final", "after the ECO, updated kit")]
 
 
 def libraries(args):
@@ -40,6 +41,8 @@ LINE = {
 
 
 BLOCK = re.compile(r"^TRIAL block_clock (\S+) (\S+) (\S+)")
+# written by the sessions since the ECO's slew target, so a row only where every session has it
+TARGET = re.compile(r"^TRIAL slew_target (\S+) count (\d+)")
 
 
 def read_session(log):
@@ -51,6 +54,9 @@ def read_session(log):
         return None, f"{log}: no TRIAL done line ({errors[0] if errors else 'no error line'})"
     found = {"blocks": {}}
     for line in text.splitlines():
+        target = TARGET.match(line)
+        if target:
+            found["target"] = [float(value) for value in target.groups()]
         block = BLOCK.match(line)
         if block:
             found["blocks"].setdefault(block.group(1), []).append(float(block.group(3)))
@@ -90,9 +96,12 @@ def table(args):
                                         ("hold failing endpoints", "hold", 2, ""),
                                         ("worst slew", "slew", 0, "ps"),
                                         ("pins over the slew limit", "slew", 2, ""),
+                                        ("pins over the 296 ps slew target", "target", 1, ""),
                                         ("clock insertion, latest", "clock", 1, "ps"),
                                         ("clock insertion, earliest", "clock", 2, "ps"),
                                         ("clock skew", "clock", 3, "ps")):
+            if any(key not in figures[(state, corner)] for state, _ in states):
+                continue
             values = [figures[(state, corner)][key][index] for state, _ in states]
             text = [f"{value:.0f}" if not unit else f"{value:+.1f}" if "slack" in label else f"{value:.1f}"
                     for value in values]

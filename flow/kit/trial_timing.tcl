@@ -30,6 +30,18 @@ puts [format "TRIAL slew worst %.1f limit %.1f count %d" [expr {$limit - $slack}
   [sta::max_slew_violation_count]]
 report_check_types -max_slew -violators > $::env(KIT_OUT)/slew.txt
 
+# pins over the ECO's slew target, 7.5% under the limit, macro pins aside
+set target 296.0
+set over 0
+foreach pin [get_pins -hierarchical *] {
+  set slew [get_property $pin slew_max]
+  if {$slew eq "" || $slew <= $target} continue
+  if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} continue
+  incr over
+  puts [format "TRIAL over_target %.1f %s" $slew [get_full_name $pin]]
+}
+puts [format "TRIAL slew_target %.1f count %d" $target $over]
+
 # clock insertion and skew of clk at every register and macro clock pin
 set latest -1e30
 set earliest 1e30

@@ -80,8 +80,8 @@ FLAT_THREADS ?= 3
 # The same checks on the ECO'd levels, extracted and timed with the updated kit (make kit).
 FLAT_ECO := $(OWN)/flat_eco
 FLAT_ECO_SPEF := $(OWN)/flat_eco/spef
-FLAT_ECO_TOP_DB ?= $(BUILD)/mxq_eco/results/asap7/mxq/$(FLOW_VARIANT)/6_final.odb
-FLAT_ECO_SLICE_DB ?= $(BUILD)/mxq_slice_eco/results/asap7/mxq_slice/$(FLOW_VARIANT)/6_final.odb
+FLAT_ECO_TOP_DB ?= $(BUILD)/mxq/results/asap7/mxq/kit/6_final.odb
+FLAT_ECO_SLICE_DB ?= $(BUILD)/mxq_slice/results/asap7/mxq_slice/kit/6_final.odb
 FLAT_ECO_RCX_RULES ?= $(BUILD)/kit/asap7/rcx_patterns.rules
 FLAT_ECO_LIBERTY ?= $(BUILD)/kit/asap7/lib/NLDM
 

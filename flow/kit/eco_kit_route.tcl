@@ -1,0 +1,12 @@
+# Detailed route of the kit-update ECO (after eco_kit.tcl, which left the changed nets with guides
+# and no wires), then fill and supplies. Writes 5_route.odb of the variant.
+source $::env(MXQ_FLOW)/kit/replace.tcl
+read_db $::env(RESULTS_DIR)/5_4_kit_placed.odb
+source $::env(FASTROUTE_TCL)
+kit_detailed_route $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+
+# fill and supplies
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+source $::env(MXQ_FLOW)/common/connect.tcl
+write_db $::env(RESULTS_DIR)/5_route.odb

@@ -1,0 +1,169 @@
+# Replacement of the banned instances, legalization of changed cells and their incremental route,
+# shared by the trial and the ECO of the kit update. Sourced into a session with the database open.
+
+# banned cell -> {replacement, inverter or -, pin map}, from kit_update.py's replacements.txt
+proc kit_read_replacements {path} {
+  set replacements [dict create]
+  set file [open $path]
+  foreach line [split [string trim [read $file]] "\n"] {
+    lassign $line banned gate inverter pins
+    set map [dict create]
+    foreach pair [split $pins ,] { dict set map {*}[split $pair :] }
+    dict set replacements $banned [list $gate $inverter $map]
+  }
+  close $file
+  return $replacements
+}
+
+# Every banned instance takes its cell from replacements.txt, and a four-input AOI or OAI becomes
+# its AO or OA cell with an inverter after it. Returns the instances placed anew.
+proc kit_replace_banned {path} {
+  set replacements [kit_read_replacements $path]
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set changed {}
+  set count [dict create]
+  foreach inst [$block getInsts] {
+    set old [[$inst getMaster] getName]
+    if {![dict exists $replacements $old]} continue
+    lassign [dict get $replacements $old] gate inverter map
+    set master [$db findMaster $gate]
+    if {$master eq "NULL"} { utl::error FLW 801 "no master $gate" }
+    set name [$inst getName]
+    dict incr count "$old -> $gate[expr {$inverter eq "-" ? "" : " + $inverter"}]"
+
+    # same pins: the master alone changes
+    set same 1
+    dict for {from to} $map { if {$from ne $to} { set same 0 } }
+    if {$same && $inverter eq "-"} {
+      if {![$inst swapMaster $master]} { utl::error FLW 802 "$name: $old to $gate refused" }
+      lappend changed $inst
+      continue
+    }
+
+    # otherwise a new instance of the same name, its pins connected by the map
+    set connections {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} continue
+      lappend connections [[$iterm getMTerm] getName] [$iterm getNet]
+    }
+    lassign [$inst getLocation] x y
+    odb::dbInst_destroy $inst
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    lappend changed $inst
+    set output ""
+    foreach {pin net} $connections {
+      set iterm [$inst findITerm [dict get $map $pin]]
+      if {[$iterm getIoType] eq "OUTPUT"} { set output $net; continue }
+      $iterm connect $net
+    }
+    if {$inverter eq "-"} {
+      [$inst findITerm [dict get $map Y]] connect $output
+      continue
+    }
+
+    # the inverter after the AO or OA cell drives the old output net
+    set inner [odb::dbNet_create $block "${name}_kit_inner"]
+    [$inst findITerm [dict get $map Y]] connect $inner
+    set second [odb::dbInst_create $block [$db findMaster $inverter] "${name}_kit_inverter"]
+    $second setLocation [expr {$x + [$master getWidth]}] $y
+    $second setPlacementStatus PLACED
+    [$second findITerm A] connect $inner
+    [$second findITerm Y] connect $output
+    lappend changed $second
+  }
+  dict for {key value} $count { utl::info FLW 803 "$key: $value" }
+  utl::info FLW 804 "[llength $changed] instances placed anew"
+  return $changed
+}
+
+# name -> {master x y} of every instance, to find later what was added, resized or moved
+proc kit_snapshot {} {
+  set cells [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $cells
+}
+
+# Instances added, resized or moved since the snapshot. Another threshold voltage of the same cell
+# in the same place keeps its footprint and its wires, so it is left out.
+proc kit_changed_since {cells} {
+  set changed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells $name]} {
+      lassign [dict get $cells $name] master x y
+      set stem [regsub {_(L|R|SL)$} [[$inst getMaster] getName] {}]
+      if {[list $x $y] eq [$inst getLocation] && [regsub {_(L|R|SL)$} $master {}] eq $stem} continue
+    }
+    lappend changed $inst
+  }
+  return $changed
+}
+
+# signal nets on the pins of the given instances
+proc kit_signal_nets {insts} {
+  set nets {}
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { lappend nets $net }
+    }
+  }
+  return [lsort -unique $nets]
+}
+
+# Legalizes the given instances alone: every other placed instance is locked meanwhile.
+proc kit_legalize {changed} {
+  set moving [dict create]
+  foreach inst $changed { dict set moving [$inst getName] 1 }
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moving [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+}
+
+# After global_route -start_incremental, the given nets are marked as changed for the global router
+# (each pin connected again) and lose their wires, and the global router gives them guides, which
+# the database keeps for the detailed route.
+proc kit_global_route {nets} {
+  kit_unroute $nets
+  utl::info FLW 805 "[llength $nets] nets rerouted"
+  global_route -end_incremental
+}
+
+proc kit_unroute {nets} {
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+}
+
+# Detailed route of the nets that have guides and no wires.
+# An ECO's detailed route can stop with DRT-1231 on a pin that has lost its access point to a wire
+# of a net that was not touched. That pin's instance then has the wires of all its nets taken out,
+# and the route runs again.
+proc kit_detailed_route {drc_report} {
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $drc_report -droute_end_iter 10 -verbose 1} message]} break
+    if {$attempt == 3 || ![regexp {No access point for (\S+)/([^/\s]+) } $message -> name pin]} {
+      error $message
+    }
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} { error $message }
+    utl::warn FLW 806 "detailed route stopped at $name/$pin; the wires of its nets go and the route runs again"
+    global_route -start_incremental
+    kit_global_route [kit_signal_nets [list $inst]]
+  }
+}
