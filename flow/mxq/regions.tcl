@@ -30,32 +30,17 @@ for {set k 0} {$k < [llength $slices]} {incr k} {
   set group [odb::dbGroup_create $region merge_$k]
   # the netlist keeps the escaped brackets of the generate block in the names
   set prefix "g_merge\\\[$k\\\].u_store_merge/"
-  # The placer left a merge's cells over as little as 28 um of its 125 um band (slice 3's at the
-  # band's west end in mxq-place-14), where they filled the band's rows and the global route
-  # overflowed around them (mxq-route-9). Their span is stretched to the band's width, in the
-  # placer's order.
-  set members {}
-  set low ""
-  set high ""
+  set count 0
   foreach inst [$block getInsts] {
     if {[string first $prefix [$inst getName]] == 0} {
-      lappend members $inst
-      set x [lindex [$inst getLocation] 0]
-      if {$low eq "" || $x < $low} { set low $x }
-      if {$high eq "" || $x > $high} { set high $x }
+      $group addInst $inst
+      lassign [$inst getLocation] x y
+      set master [$inst getMaster]
+      set x [expr {min(max($x, $left), $right - [$master getWidth])}]
+      set y [expr {min(max($y, [$box yMax]), [$box yMax] + $band_height - [$master getHeight])}]
+      $inst setLocation $x $y
+      incr count
     }
   }
-  set widest 0
-  foreach inst $members { set widest [expr {max($widest, [[$inst getMaster] getWidth])}] }
-  set span [expr {max(1, $high - $low)}]
-  foreach inst $members {
-    $group addInst $inst
-    lassign [$inst getLocation] x y
-    set master [$inst getMaster]
-    set x [expr {$left + round(double($x - $low) / $span * ($right - $left - $widest))}]
-    set y [expr {min(max($y, [$box yMax]), [$box yMax] + $band_height - [$master getHeight])}]
-    $inst setLocation $x $y
-  }
-  utl::info FLW 944 [format "merge_band_%d: %d cells of g_merge\[%d\].u_store_merge, from %.1f um wide to the band's %.1f" \
-    $k [llength $members] $k [ord::dbu_to_microns $span] [ord::dbu_to_microns [expr {$right - $left}]]]
+  utl::info FLW 944 "merge_band_$k: $count cells of g_merge\[$k\].u_store_merge"
 }
