@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes the [power] sources of signoff/mxq.toml: one feed point per bump of the chip's array.
+"""Writes the [power] sources of signoff/mxq.design.toml: one feed point per bump of the chip's array.
 
 The bumps of each rail stand 50 um apart over the block (doc/integration.rst, Power), VSS offset by
 half a pitch from VDD. Each point is moved onto the nearest M9 strap of its net. With the grid of
