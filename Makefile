@@ -154,9 +154,9 @@ clean-flow:
 	rm -rf $(BUILD)/mxq_slice $(BUILD)/mxq
 
 # Sign-off of both levels from the RTL: each level to GDS, the slice's views, the signoff command on
-# the slice and then on the top (which reads the slice's report), and our own checks; then the
-# slice's kit-update ECO, its sign-off and the ECO's own checks (flow/kit/kit.mk). The top's ECO is
-# not written yet. Every part runs whatever an earlier one gave, and the target fails if any of
+# the slice and then on the top (which reads the slice's report), and our own checks; then each
+# level's kit-update ECO, the slice's first, with its sign-off and the ECO's own checks
+# (flow/kit/kit.mk). Every part runs whatever an earlier one gave, and the target fails if any of
 # them failed. It runs outside CI.
 SIGNOFF_OUT := $(BUILD)/signoff
 
@@ -169,7 +169,8 @@ signoff-top: final-top picture-top
 
 signoff:
 	@failed=""; \
-	for part in signoff-slice signoff-top own-checks own-checks-bad signoff-eco-slice eco-check-slice-kit eco-check-bad; do \
+	for part in signoff-slice signoff-top own-checks own-checks-bad signoff-eco-slice eco-check-slice-kit eco-check-bad \
+	    signoff-eco-top eco-check-top-kit; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$part || failed="$$failed $$part"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \

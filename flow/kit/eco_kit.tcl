@@ -4,11 +4,31 @@
 # routed globally. Writes 5_4_kit_placed.odb of the variant, which eco_kit_route.tcl routes.
 #   KIT_SPEF           the frozen database extracted with the updated kit's rules
 #   KIT_REPLACEMENTS   kit_update.py's replacements.txt
+#   KIT_FROZEN_LAYERS  layers that the level's ECO sign-off holds, which must carry the grid alone
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(MXQ_FLOW)/kit/replace.tcl
 load_design frozen.odb 5_route.sdc
 source $::env(FASTROUTE_TCL)
 set block [ord::get_db_block]
+
+# A signal wire on a held layer would fail the sign-off as soon as its net is routed again.
+if {$::env(KIT_FROZEN_LAYERS) ne ""} {
+  set found [kit_nets_on_layers $::env(KIT_FROZEN_LAYERS)]
+  if {[llength $found] > 0} {
+    utl::error FLW 813 "[llength $found] signal nets have wires on $::env(KIT_FROZEN_LAYERS), which the ECO's\
+      sign-off holds, such as [lrange $found 0 4]"
+  }
+  utl::info FLW 814 "no signal wire on $::env(KIT_FROZEN_LAYERS)"
+}
+
+# the top's clock trunk keeps its wide rule
+foreach net [$block getNets] {
+  if {![string match clock_trunk_*_out [$net getName]]} continue
+  set rule [$net getNonDefaultRule]
+  if {$rule eq "NULL" || [$rule getName] ne "clock_trunk"} {
+    utl::error FLW 815 "[$net getName] has lost the clock_trunk rule"
+  }
+}
 
 # The ECO's targets: setup at least 15 ps and hold at least 6 ps at both corners (flat timing takes
 # 4 to 6 ps of hold inside the slice), slew at most 296 ps on every pin that is not a macro's, 7.5%
@@ -38,7 +58,24 @@ proc kit_timing {step} {
 remove_fillers
 global_route -start_incremental
 set cells [kit_snapshot]
+set held [kit_held_nets]
 set replaced [kit_replace_banned $::env(KIT_REPLACEMENTS)]
+
+# The cells on held nets are held too while the repairs run, since a new size would move their pins
+# off the held wires.
+set held_cells {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held_cells $inst
+      break
+    }
+  }
+}
+utl::info FLW 816 "[dict size $held] held nets, [llength $held_cells] cells on them held for the repairs"
 
 # Extracted parasitics of the frozen database, the same for both corners, since ASAP7 has one set
 # of rules. The estimate comes first, so that a net that the repairs change is estimated from its
@@ -68,6 +105,7 @@ kit_timing "setup repair"
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 kit_timing "hold repair"
 
+foreach inst $held_cells { $inst setDoNotTouch 0 }
 set changed [kit_changed_since $cells]
 kit_legalize $changed
 
@@ -90,4 +128,5 @@ utl::info FLW 811 "instances against the frozen database: $added added, $resized
 # The detailed route runs in a session of its own (eco_kit_route.tcl): with the timing data of this
 # session loaded, it took 17.4 GB.
 kit_global_route [kit_signal_nets $changed]
+kit_check_held $held "repairs and global route"
 write_db $::env(RESULTS_DIR)/5_4_kit_placed.odb

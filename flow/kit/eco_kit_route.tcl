@@ -2,8 +2,9 @@
 # and no wires), then fill and supplies. Writes 5_route.odb of the variant.
 source $::env(MXQ_FLOW)/kit/replace.tcl
 read_db $::env(RESULTS_DIR)/5_4_kit_placed.odb
-source $::env(FASTROUTE_TCL)
-kit_detailed_route $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+set held [kit_held_nets]
+kit_detailed_route $::env(REPORTS_DIR)/5_4_eco_drc.rpt $::env(FASTROUTE_TCL)
+kit_check_held $held "detailed route"
 
 # fill and supplies
 filler_placement $::env(FILL_CELLS)

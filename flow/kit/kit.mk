@@ -63,12 +63,14 @@ TRIAL_SDC_mxq ?= $(PROJECT)/constraints/mxq.func.sdc
 # the slice's timing views for the top's sessions: those that the routed top was built with
 TRIAL_SLICE_VIEWS ?= $(call results,mxq_slice)
 
-# $(1) level, $(2) state, $(3) corner, $(4) database, $(5) SPEF, $(6) platform, $(7) folder if not the trial's
+# $(1) level, $(2) state, $(3) corner, $(4) database, $(5) SPEF, $(6) platform, $(7) folder if not the trial's,
+# $(8) the slice's views if not the trial's
 define trial_session
-$(or $(7),$(TRIAL)/$(1))/$(2)_$(3)/session.log: $(4) $(5) $(TRIAL_SDC_$(1)) $(KIT_SCRIPTS)/trial_timing.tcl $(KIT_SCRIPTS)/trial.py
+$(or $(7),$(TRIAL)/$(1))/$(2)_$(3)/session.log: $(4) $(5) $(TRIAL_SDC_$(1)) $(KIT_SCRIPTS)/trial_timing.tcl $(KIT_SCRIPTS)/trial.py \
+  $(if $(8),$(8)/mxq_slice_typical.lib)
 	mkdir -p $$(@D)
 	libs=$$$$($(PYTHON) $(KIT_SCRIPTS)/trial.py libs --platform $(6) --corner $(3) --level $(1) \
-	  --slice-views $(TRIAL_SLICE_VIEWS)) || exit 1; \
+	  --slice-views $(or $(8),$(TRIAL_SLICE_VIEWS))) || exit 1; \
 	KIT_LIBS="$$$$libs" KIT_DB=$(4) KIT_SPEF=$(5) KIT_SDC=$(TRIAL_SDC_$(1)) KIT_OUT=$$(@D) \
 	  $(OPENROAD) -no_splash -exit -threads $(TRIAL_THREADS) $(KIT_SCRIPTS)/trial_timing.tcl > $$@ 2>&1; \
 	grep "^TRIAL" $$@; grep -q "^TRIAL done" $$@ || { mv $$@ $$@.failed; exit 1; }
@@ -134,96 +136,122 @@ endef
 $(eval $(call trial_level,mxq_slice,slice))
 $(eval $(call trial_level,mxq,top))
 
-# Kit-update ECO of the slice on a copy of its frozen routed database (eco_kit.tcl), in the variant
+# ECO checks (signoff/scripts/eco_check.py): the ECO'd database of each level against its frozen copy,
+# the trial's replaced database of each level against its copy of the level's routed database, and
+# four bad inputs made from the slice's ECO'd database (eco-kit-slice), each of which must fail its
+# own item and no other.
+ECO_CHECK := $(PROJECT)/signoff/scripts/eco_check.py
+ECO_OUT := $(KIT)/eco_check
+ECO_BAD := banned_cell many_changes moved_macro cut_grid
+eco_check = $(PYTHON) $(ECO_CHECK) --frozen $(1) --eco $(2) --ban-list $(KIT)/dont_use.txt --level $(3) --out $(4)
+
+# Kit-update ECO of each level on a copy of its frozen routed database (eco_kit.tcl), in the variant
 # kit of its own folders, read with the updated platform (config.mk). The frozen database stays as
-# the flow built it, so make still rebuilds it, and a new one makes the ECO run again.
+# the flow built it, so make still rebuilds it, and a new one makes the ECO run again. The slice goes
+# first: the top's ECO reads the slice's views after its ECO, and its GDS takes in the slice's.
 KIT_VARIANT := kit
 KIT_FROZEN_VARIANT := base
 KIT_THREADS := 4
 kit_results = $(BUILD)/$(1)/results/asap7/$(1)/$(KIT_VARIANT)
 kit_reports = $(BUILD)/$(1)/reports/asap7/$(1)/$(KIT_VARIANT)
 kit_frozen = $(BUILD)/$(1)/results/asap7/$(1)/$(KIT_FROZEN_VARIANT)
+KIT_SLICE := $(call kit_results,mxq_slice)
 kit_orfs = $(call orfs,$(1)) FLOW_VARIANT=$(KIT_VARIANT) NUM_CORES=$(KIT_THREADS) \
 	DESIGN_CONFIG=$(KIT_SCRIPTS)/config.mk KIT_LEVEL=$(1) PLATFORM_DIR=$(KIT_PLATFORM) \
-	DONT_USE_CELLS="$(DONT_USE) $(KIT_DONT_USE)"
+	DONT_USE_CELLS="$(DONT_USE) $(KIT_DONT_USE)" $(if $(filter mxq,$(1)),SLICE_RESULTS=$(KIT_SLICE))
 
-KIT_SLICE := $(call kit_results,mxq_slice)
-KIT_SLICE_REPORTS := $(call kit_reports,mxq_slice)
+# the slice's views (the typical one is written last) and GDS after its ECO, which the top's ECO reads
+kit_reads_mxq_slice :=
+kit_reads_mxq := $(KIT_SLICE)/mxq_slice_typical.lib $(KIT_SLICE)/6_final.gds
+kit_views_mxq_slice :=
+kit_views_mxq := $(KIT_SLICE)
 
-.PHONY: eco-kit-slice abstract-kit-slice signoff-eco-slice
+# $(1) level, $(2) state, $(3) database, $(4) SPEF: timing of a level with the updated kit, one corner a session
+kit_timing = $(foreach corner,slow fast,$(eval $(call trial_session,$(1),$(2),$(corner),$(3),$(4),$(KIT_PLATFORM),$(call kit_reports,$(1))/timing,$(kit_views_$(1)))))
+
+# Layers that the level's ECO sign-off holds ([frozen] layers), on which the frozen database must have
+# no signal wire: at the top M8 and M9 and the vias up from M7, which carry only the grid once
+# detailed routing keeps signals to M7 (mxq/droute_edge.tcl). The slice's grid shares its layers with
+# signals, so it holds none.
+kit_frozen_layers_mxq_slice :=
+kit_frozen_layers_mxq := V7 M8 V8 M9
+
+# what the sign-off of each level's ECO needs besides its database: the slice's, its views for the top
+kit_signoff_needs_mxq_slice := abstract-kit-slice
+kit_signoff_needs_mxq :=
+
+# $(1) level, $(2) name in the targets
+define kit_eco
+.PHONY: eco-kit-$(2) signoff-eco-$(2) eco-check-$(2)-kit
 
 # From a clean checkout the frozen database is built by the flow first.
-$(call kit_frozen,mxq_slice)/6_final.odb $(call kit_frozen,mxq_slice)/6_final.sdc:
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) final-slice FLOW_VARIANT=$(KIT_FROZEN_VARIANT)
+$(call kit_frozen,$(1))/6_final.odb $(call kit_frozen,$(1))/6_final.sdc:
+	$$(MAKE) --no-print-directory -f $$(firstword $$(MAKEFILE_LIST)) final-$(2) FLOW_VARIANT=$(KIT_FROZEN_VARIANT)
 
-$(KIT_SLICE)/frozen.odb: $(call kit_frozen,mxq_slice)/6_final.odb
-	mkdir -p $(@D)
-	cp $< $@
+$(call kit_results,$(1))/frozen.odb: $(call kit_frozen,$(1))/6_final.odb
+	mkdir -p $$(@D)
+	cp $$< $$@
 
 # the SDC that the frozen database was built with, as the final stage reads it
-$(KIT_SLICE)/5_route.sdc: $(call kit_frozen,mxq_slice)/6_final.sdc
-	mkdir -p $(@D)
-	cp $< $@
+$(call kit_results,$(1))/5_route.sdc: $(call kit_frozen,$(1))/6_final.sdc
+	mkdir -p $$(@D)
+	cp $$< $$@
 
-$(KIT_SLICE)/frozen_kit.spef: $(KIT_SLICE)/frozen.odb $(KIT)/kit.done
-	$(call trial_extract,$<,$@,$(KIT_PLATFORM)/rcx_patterns.rules,$(KIT_THREADS))
+$(call kit_results,$(1))/frozen_kit.spef: $(call kit_results,$(1))/frozen.odb $(KIT)/kit.done
+	$(call trial_extract,$$<,$$@,$(KIT_PLATFORM)/rcx_patterns.rules,$(KIT_THREADS))
 
-$(KIT_SLICE)/5_route.odb: $(KIT_SLICE)/frozen.odb $(KIT_SLICE)/frozen_kit.spef $(KIT_SLICE)/5_route.sdc \
-  $(KIT)/kit.done $(KIT_SCRIPTS)/eco_kit.tcl $(KIT_SCRIPTS)/eco_kit_route.tcl $(KIT_SCRIPTS)/replace.tcl \
-  $(KIT_SCRIPTS)/config.mk
-	rm -f $@
-	KIT_SPEF=$(KIT_SLICE)/frozen_kit.spef KIT_REPLACEMENTS=$(KIT)/replacements.txt \
-	  $(call kit_orfs,mxq_slice) run-kit-eco
-	test -f $@
+$(call kit_results,$(1))/5_route.odb: $(call kit_results,$(1))/frozen.odb $(call kit_results,$(1))/frozen_kit.spef \
+  $(call kit_results,$(1))/5_route.sdc $(KIT)/kit.done $(KIT_SCRIPTS)/eco_kit.tcl $(KIT_SCRIPTS)/eco_kit_route.tcl \
+  $(KIT_SCRIPTS)/replace.tcl $(KIT_SCRIPTS)/config.mk $(kit_reads_$(1))
+	rm -f $$@
+	KIT_SPEF=$(call kit_results,$(1))/frozen_kit.spef KIT_REPLACEMENTS=$(KIT)/replacements.txt \
+	  KIT_FROZEN_LAYERS="$(kit_frozen_layers_$(1))" $$(call kit_orfs,$(1)) run-kit-eco
+	test -f $$@
 
 # the final stage as the flow runs it: extraction with the updated rules, netlist, SPEF and GDS
-$(KIT_SLICE)/6_final.odb: $(KIT_SLICE)/5_route.odb
-	$(call kit_orfs,mxq_slice) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
-	$(call kit_orfs,mxq_slice) run-report-stage MXQ_STAGE=final
+$(call kit_results,$(1))/6_final.odb: $(call kit_results,$(1))/5_route.odb
+	$$(call kit_orfs,$(1)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	$$(call kit_orfs,$(1)) run-report-stage MXQ_STAGE=final
 
-$(KIT_SLICE)/6_final.gds: $(KIT_SLICE)/6_final.odb
+$(call kit_results,$(1))/6_final.gds $(call kit_results,$(1))/6_final.spef: $(call kit_results,$(1))/6_final.odb
 
 # setup, hold, slew and the clock at SS and FF, before and after the ECO, with the updated kit
-$(foreach corner,slow fast,$(eval $(call trial_session,mxq_slice,kit,$(corner),$(KIT_SLICE)/frozen.odb,$(KIT_SLICE)/frozen_kit.spef,$(KIT_PLATFORM),$(KIT_SLICE_REPORTS)/timing)))
-$(foreach corner,slow fast,$(eval $(call trial_session,mxq_slice,final,$(corner),$(KIT_SLICE)/6_final.odb,$(KIT_SLICE)/6_final.spef,$(KIT_PLATFORM),$(KIT_SLICE_REPORTS)/timing)))
+$(call kit_timing,$(1),kit,$(call kit_results,$(1))/frozen.odb,$(call kit_results,$(1))/frozen_kit.spef)
+$(call kit_timing,$(1),final,$(call kit_results,$(1))/6_final.odb,$(call kit_results,$(1))/6_final.spef)
 
-$(KIT_SLICE)/6_final.spef: $(KIT_SLICE)/6_final.odb
+eco-kit-$(2): $(call kit_results,$(1))/6_final.gds \
+  $(foreach state,kit final,$(foreach corner,slow fast,$(call kit_reports,$(1))/timing/$(state)_$(corner)/session.log))
+	$(PYTHON) $(KIT_SCRIPTS)/trial.py table --out $(call kit_reports,$(1))/timing --states kit,final \
+	  | tee $(call kit_reports,$(1))/timing/table.txt
+	grep -q "^kit trial: table written" $(call kit_reports,$(1))/timing/table.txt
 
-eco-kit-slice: $(KIT_SLICE)/6_final.gds $(foreach state,kit final,$(foreach corner,slow fast,$(KIT_SLICE_REPORTS)/timing/$(state)_$(corner)/session.log))
-	$(PYTHON) $(KIT_SCRIPTS)/trial.py table --out $(KIT_SLICE_REPORTS)/timing --states kit,final \
-	  | tee $(KIT_SLICE_REPORTS)/timing/table.txt
-	grep -q "^kit trial: table written" $(KIT_SLICE_REPORTS)/timing/table.txt
+signoff-eco-$(2): eco-kit-$(2) $(kit_signoff_needs_$(1))
+	$$(SIGNOFF) run signoff/$(1)_eco.toml -j $$(THREADS) --out $$(SIGNOFF_OUT)/$(1)_eco
+
+# the ECO against its frozen copy
+eco-check-$(2)-kit: $(call kit_results,$(1))/6_final.odb
+	$$(call eco_check,$(call kit_results,$(1))/frozen.odb,$$<,$(1),$(ECO_OUT)/$(1)_kit)
+endef
+
+$(eval $(call kit_eco,mxq_slice,slice))
+$(eval $(call kit_eco,mxq,top))
 
 # the slice's views for the top's ECO, one corner a session, with the updated kit's Liberty
-# (the typical view is written last)
+# (the typical view is written last); the hand-off writes the top's own (flow/handoff.mk)
+.PHONY: abstract-kit-slice
 abstract-kit-slice: $(KIT_SLICE)/mxq_slice_typical.lib
 
 $(KIT_SLICE)/mxq_slice_typical.lib: $(KIT_SLICE)/6_final.odb $(COMMON)/abstract.tcl
 	rm -f $@
 	$(call kit_orfs,mxq_slice) run-abstract
 
-signoff-eco-slice: eco-kit-slice abstract-kit-slice
-	$(SIGNOFF) run signoff/mxq_slice_eco.toml -j $(THREADS) --out $(SIGNOFF_OUT)/mxq_slice_eco
-
-# ECO checks (signoff/scripts/eco_check.py): the trial's replaced database of each level against
-# its copy of the level's routed database, and four bad inputs made from the slice's ECO'd
-# database (eco-kit-slice), each of which must fail its own item and no other.
-ECO_CHECK := $(PROJECT)/signoff/scripts/eco_check.py
-ECO_OUT := $(KIT)/eco_check
-ECO_BAD := banned_cell many_changes moved_macro cut_grid
-eco_check = $(PYTHON) $(ECO_CHECK) --frozen $(1) --eco $(2) --ban-list $(KIT)/dont_use.txt --level $(3) --out $(4)
-
-.PHONY: eco-check-slice eco-check-top eco-check-slice-kit eco-check-bad
+.PHONY: eco-check-slice eco-check-top eco-check-bad
 
 eco-check-slice: $(TRIAL)/mxq_slice/eco.odb
 	$(call eco_check,$(TRIAL)/mxq_slice/frozen.odb,$<,mxq_slice,$(ECO_OUT)/mxq_slice)
 
 eco-check-top: $(TRIAL)/mxq/eco.odb
 	$(call eco_check,$(TRIAL)/mxq/frozen.odb,$<,mxq,$(ECO_OUT)/mxq)
-
-# the slice's ECO against its frozen copy
-eco-check-slice-kit: $(KIT_SLICE)/6_final.odb
-	$(call eco_check,$(KIT_SLICE)/frozen.odb,$<,mxq_slice,$(ECO_OUT)/mxq_slice_kit)
 
 eco-check-bad: $(KIT_SLICE)/6_final.odb
 	mkdir -p $(ECO_OUT)/bad

@@ -142,6 +142,7 @@ proc kit_global_route {nets} {
 
 proc kit_unroute {nets} {
   foreach net $nets {
+    if {[$net isDoNotTouch]} { utl::error FLW 807 "[$net getName] is held, but a cell on it changed" }
     foreach iterm [$net getITerms] {
       $iterm disconnect
       $iterm connect $net
@@ -150,12 +151,15 @@ proc kit_unroute {nets} {
   }
 }
 
-# Detailed route of the nets that have guides and no wires.
+# Detailed route of the nets that have guides and no wires, on the level's own layers. The top's global
+# range ends at M8 with no capacity there (its fastroute.tcl), and its signals stay on M2 to M7.
 # An ECO's detailed route can stop with DRT-1231 on a pin that has lost its access point to a wire
 # of a net that was not touched. That pin's instance then has the wires of all its nets taken out,
-# and the route runs again.
-proc kit_detailed_route {drc_report} {
+# they are routed globally again on the level's global range (fastroute), and the route runs again.
+proc kit_detailed_route {drc_report fastroute} {
   for {set attempt 1} {1} {incr attempt} {
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+      -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
     if {![catch {detailed_route -output_drc $drc_report -droute_end_iter 10 -verbose 1} message]} break
     if {$attempt == 3 || ![regexp {No access point for (\S+)/([^/\s]+) } $message -> name pin]} {
       error $message
@@ -163,7 +167,70 @@ proc kit_detailed_route {drc_report} {
     set inst [[ord::get_db_block] findInst $name]
     if {$inst eq "NULL"} { error $message }
     utl::warn FLW 806 "detailed route stopped at $name/$pin; the wires of its nets go and the route runs again"
+    source $fastroute
     global_route -start_incremental
     kit_global_route [kit_signal_nets [list $inst]]
   }
+}
+
+# Nets that the level holds (dont_touch in the database), each with its pins, rule and wire. At the top
+# these are the clock trunk, the slice tap nets, the clock delay nets and the nets between a
+# south-edge port and its buffer; the slice has none.
+proc kit_held_nets {} {
+  set held [dict create]
+  set decoder [odb::dbWireDecoder]
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isDoNotTouch]} continue
+    set pins {}
+    foreach iterm [$net getITerms] { lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
+    foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
+    set rule [$net getNonDefaultRule]
+    set wire [$net getWire]
+    set shapes {}
+    if {$wire ne "NULL"} {
+      $decoder begin $wire
+      while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} { lappend shapes $op {*}[$decoder getPoint] }
+    }
+    dict set held [$net getName] [list [lsort $pins] [expr {$rule eq "NULL" ? "-" : [$rule getName]}] $shapes]
+  }
+  return $held
+}
+
+proc kit_check_held {before step} {
+  set after [kit_held_nets]
+  set changed {}
+  dict for {name value} $before {
+    if {![dict exists $after $name] || [dict get $after $name] ne $value} { lappend changed $name }
+  }
+  if {[llength $changed] > 0} {
+    utl::error FLW 808 "$step: [llength $changed] of [dict size $before] held nets changed, such as [lrange $changed 0 4]"
+  }
+  utl::info FLW 809 "$step: [dict size $before] held nets as frozen"
+}
+
+# Signal nets with a wire or via on any of the given layers (a via by its cut layer)
+proc kit_nets_on_layers {layers} {
+  set found {}
+  set decoder [odb::dbWireDecoder]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    $decoder begin [$net getWire]
+    while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+      if {$op == $::odb::dbWireDecoder_TECH_VIA} {
+        set layer [[[$decoder getTechVia] getTopLayer] getLowerLayer]
+      } elseif {$op == $::odb::dbWireDecoder_VIA} {
+        set layer [[[$decoder getVia] getTopLayer] getLowerLayer]
+      } elseif {$op in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT \
+          $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_RECT]} {
+        set layer [$decoder getLayer]
+      } else {
+        continue
+      }
+      if {[$layer getName] in $layers} {
+        lappend found [$net getName]
+        break
+      }
+    }
+  }
+  return $found
 }

@@ -20,7 +20,7 @@ kit_legalize $changed
 write_db $::env(KIT_PLACED)
 
 kit_global_route [kit_signal_nets $changed]
-kit_detailed_route $::env(KIT_REPORT)/trial_drc.rpt
+kit_detailed_route $::env(KIT_REPORT)/trial_drc.rpt $::env(KIT_FASTROUTE_TCL)
 
 # fill and supplies
 filler_placement $::env(KIT_FILL_CELLS)

@@ -150,6 +150,10 @@ that ends in SIGNOFF PASS is signed off.
 | `make own-checks` | the project's own sign-off scripts |
 | `make kit`, `make kit-check` | the updated kit under build/kit (bans and wire capacitance), and the check of each change against the installed kit |
 | `make kit-trial-slice`, `make kit-trial-top` | a dry run of the kit-update ECO on a copy of a level's routed database, priced at SS and FF (runs/kit-trial-1.rst) |
-| `make eco-check-slice`, `make eco-check-top` | the ECO's own checks on a level: no banned cell, changes within 5%, grid and macros as frozen |
+| `make eco-check-slice`, `make eco-check-top` | the ECO's own checks on a trial's database: no banned cell, changes within 5%, grid and macros as frozen |
+| `make eco-kit-slice`, `make eco-kit-top` | the kit-update ECO of a level on a copy of its frozen routed database, with its timing before and after on the updated kit (the top's reads the slice's views after its ECO) |
+| `make eco-check-slice-kit`, `make eco-check-top-kit`, `make eco-check-bad` | the ECO's own checks on each level's ECO, and on four bad inputs made from the slice's |
+| `make signoff-eco-slice`, `make signoff-eco-top` | `signoff run signoff/mxq_slice_eco.toml` or `signoff/mxq_eco.toml`: sign-off of each level after the ECO, on the updated kit |
 | `signoff run signoff/mxq_slice.toml`, `signoff run signoff/mxq.toml` | sign-off of each level |
-| `make signoff` | both levels from the RTL to GDS, the signoff command on each and our own checks (outside CI; its parts have run stage by stage, not yet as one command from a clean checkout) |
+| `make handoff` | the hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) of both levels before and after the kit-update ECO, with a manifest, under build/handoff (doc/integration.rst) |
+| `make signoff` | both levels from the RTL to GDS, the signoff command on each, our own checks, then each level's kit-update ECO, its sign-off and the ECO's checks (outside CI; its parts have run stage by stage, not yet as one command from a clean checkout) |
