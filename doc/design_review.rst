@@ -263,6 +263,16 @@ the layout of the first full pass.
      - The slice tap nets (11 um) route as signals, and the trunk's rule is taken off for global
        routing and put back before detailed routing.
      - ``mxq-route-9``
+   * - K13
+     - The placer left each store merge at the end of its band nearest its neighbour merge (merge 3
+       over 30 of its 125 um, at the channel to slice 2), away from its slice's read data pins, so
+       the 512 store beat wires ran along the band into the 512 chain wires at the channel's mouth:
+       115 left over capacity after 15 rounds of global routing, all there.
+     - serious
+     - A merge is a slice of bits, so each of its cells moves over the read data pin of the beat bit
+       that it carries, and the cells between take the mean of their neighbours; the chains then
+       cross the channels above the band, spread in height.
+     - ``mxq-route-11``
 
 Noted, not faults
 -----------------
