@@ -59,3 +59,13 @@ transposed bytes per cycle     30.06        34.93 (stream; 30.06 mixed)
 The worst slew now leaves the kit update's 24 ps. Hold inside the slice keeps 13.5 ps, above the
 6 ps that flat timing may take from it. Not checked here: flat timing with the top, which needs the
 top routed on the new floorplan.
+
+Rebuilt from an empty build folder
+----------------------------------
+
+The whole slice was built again from the RTL in an empty build folder (``make final-slice``, then
+``make abstract-slice``, 8 threads), on the commit that adds this section. The flow's final report
+gave the same figures to the last digit (setup +95.9 ps, hold +13.5 ps, 48,628 cells, 5,855.2
+um\ :sup:`2`, 29 cells that the kit update bans, no router marker), and ``signoff run
+signoff/mxq_slice.toml`` ended again in SIGNOFF PASS (29 passed; frozen, antenna, rebuilt, levels
+and faults not applicable) with the same figures as runs/signoff.csv.
