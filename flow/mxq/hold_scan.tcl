@@ -18,8 +18,8 @@ set prefix [expr {[grt::have_routes] ? "scan_hold_grt" : "scan_hold"}]
 set_propagated_clock [all_clocks]
 estimate_parasitics $parasitics
 
-set setup_step_ps 18.0
-set setup_keep_ps 20.0
+set ::setup_step_ps 18.0
+set ::setup_keep_ps 20.0
 
 # SI pins and queue macro inputs below 0 ps of hold, each with its slack and the number of buffers
 # that its setup allows (none for an SI pin, whose setup is not at stake)
