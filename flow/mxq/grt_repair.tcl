@@ -15,8 +15,11 @@ proc resistance_aware {} {
   return [expr {[info exists ::env(ENABLE_RESISTANCE_AWARE)] && $::env(ENABLE_RESISTANCE_AWARE) ? "-resistance_aware" : ""}]
 }
 
-# the clock groups balanced again on the global routes, before any repair (cts_rebalance.tcl)
-source $::env(MXQ_CTS_REBALANCE)
+# The clock groups are not balanced again here. cts_rebalance.tcl, which does that, ran once at this
+# point: the tree read 524.9 to 574.8 ps at SS on the global routes (49.9 ps of skew) before it and
+# 524.9 to 572.0 ps (47.2 ps) after it, but repair_design then stopped at once on an inconsistent
+# parasitics state (EST-0104) after its edits, and the global route stage failed (mxq-route-12).
+# The flat clock check judges the tree again on the extracted wires.
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
