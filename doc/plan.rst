@@ -463,11 +463,15 @@ the queue macros' read and write clock pins among them. The slice's insertion is
 shortest and longest clock path with the SDC's 5% late derate, which flat timing applies inside the
 slice too. Each group's range of late SS arrivals is moved by a run of ``BUFx4`` ahead of its root
 until its midpoint meets the latest group's, 27 ps a buffer, and the last buffer of each run is
-then sized for the remainder. cts_rebalance.tcl repeats the same steps first thing in the global
-route stage, where every clock net below the trunk takes its own layers and length. It shortens runs as well as
+then sized for the remainder. cts_rebalance.tcl repeats the same steps on the global routes, where
+every clock net below the trunk takes its own layers and length; it shortens runs as well as
 lengthening them, so the insertion does not grow. In mxq-cts-10 the groups spanned 63.8 ps at SS
 on the global routes before it and 40.5 ps after, and flat timing of the whole block then read
-538.1 ps of insertion and 43.0 ps of skew at SS, and 326.5 and 34.5 ps at FF.
+538.1 ps of insertion and 43.0 ps of skew at SS, and 326.5 and 34.5 ps at FF. On the new floorplan
+(mxq-route-12) the groups spanned 49.9 ps on the global routes before it and 47.2 ps after, and
+the resizer refused the global route stage's repairs after its edits (EST-0104), so the route
+stage no longer calls it: the tree stage's balance stands, and the flat clock check judges it on
+the extracted wires.
 
 Clock gates split by place. A queue entry's registers lie along the datapath that reads them, and
 after placement on the lane strip 70 of the top's 99 clock gates had registers more than 100 um
