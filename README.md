@@ -16,9 +16,9 @@ The specification is in doc/: the plan (doc/plan.rst), the interface specificati
 
 ## Status
 
-The block is **not signed off**. The slice has been laid out again for the closure of both levels,
-and the top is being laid out again on a new floorplan. The top's last routed database and sign-off
-(mxq-final-1, mxq-signoff-1) are from the previous floorplan and stand as its last routed figures.
+The block is **not signed off**. The slice is signed off before and after the kit-update ECO. The
+top is being laid out again on a new floorplan; its last routed database and sign-off (mxq-final-1,
+mxq-signoff-1) are from the previous floorplan and stand as its last routed figures.
 
 What changed for closure, in the flow of the commit that carries this file:
 - The slices stand on a lane strip of 12 top rows above the die's south edge, 135.0 um apart. Each
@@ -32,26 +32,50 @@ What changed for closure, in the flow of the commit that carries this file:
 - `clk` enters on the west edge again, and the top's tree is designed from there: a balanced trunk
   of BUFx16f on a 0.160 um M6 and M7 rule (a width the deck allows) to three taps a slice, with
   every register, queue macro clock pin and slice pin (counting the slice's own tree) balanced at
-  the tree and again on global routes. A trial on a copy of the earlier placement (mxq-cts-10)
+  the tree stage. Each clock gate's registers are split into 45 um squares,
+  each with a copy of the gate (mxq-cts-11). A trial on a copy of an earlier placement (mxq-cts-10)
   read flat insertion 538.1 ps and skew 43.0 ps at SS, 326.5 and 34.5 ps at FF, on global routes.
-- Detailed routing is held to M2 to M7.
+- Each store merge stands in an 8.1 um band above its slice, each cell over the slice pin of the
+  beat bit that it carries. On a placement of the top against the placed slice's views, global
+  routing then cleared its overflow (0 after 6 rounds, against 115 left after 15 with the merges
+  where the placer had left them; mxq-route-11).
+- The slice tap nets route as signals and the trunk's wide rule is off during global routing
+  (mxq-route-9); detailed routing, and the ECO's, are held to M2 to M7.
+- Scan inputs and the queue macros' write pins that miss hold get buffer chains before and on the
+  global routes, a macro pin's chain within its setup.
 - The ECO stage repairs slew to 296 ps and setup on the extracted wires, before its hold step.
 - A row-major or transposed TSTORE that waits for write credits or tags under a read stream is now
   bounded (113 and 130 cycles) and tested (`stores`, which fails on the earlier RTL).
 - The transposed goal is measured on a stream of transposed loads and stores, as the
   specification now defines it (34.93 against at least 32).
-- The own flat checks judge setup, hold, insertion and skew at SS and FF, and take the kit's
-  extraction rules and Liberty as parameters.
+- The own flat checks judge setup, hold, insertion and skew at SS and FF, take the kit's
+  extraction rules and Liberty as parameters, and count the queue macros' write clocks.
 
-`mxq_slice` was routed again on these changes (mxq_slice-final-5, runs/mxq_slice-final-5.rst):
-setup +95.9 ps at SS and hold +13.5 ps at FF in the flow's final report, no router or DRC marker.
-Its full run, `signoff run signoff/mxq_slice.toml`, ended in **SIGNOFF PASS** (28 checks passed,
-6 not applicable), with setup +95.9 ps at SS and hold +13.5 ps at FF in both modes, worst slew
-293.2 ps (under the 296 ps that leaves the kit update its margin), IR drop 0.28% and 35.0 mW on the
-workload. Its figures are in runs/signoff.csv.
+`mxq_slice` (mxq_slice-final-5, runs/mxq_slice-final-5.rst), rebuilt from an empty build folder on
+this commit with the same figures: setup +95.9 ps at SS and hold +13.5 ps at FF in the flow's final
+report, no router or DRC marker. `signoff run signoff/mxq_slice.toml` ended in **SIGNOFF PASS**
+(29 checks passed, 5 not applicable), with setup +95.9 ps at SS and hold +13.5 ps at FF in both
+modes, worst slew 293.2 ps (under the 296 ps that leaves the kit update its margin), IR drop 0.28%
+and 35.0 mW on the workload. Its figures are in runs/signoff.csv.
 
-The top on the new floorplan has been synthesized and placed (mxq-place-13,
-runs/mxq-place-13.rst). Its clock tree, routing, ECO and sign-off have not run on it yet.
+The slice's kit-update ECO (`make eco-kit-slice`, runs/mxq_slice-kit-eco-1.rst) ran on a copy of
+that frozen database and was run again on this commit with the same result: the 29 banned
+instances replaced, 10 slew buffers, 0.02% of the instances changed beyond the replacements, setup
++70.1 ps and hold +14.5 ps on the updated kit. `signoff run signoff/mxq_slice_eco.toml` (frozen
+ports, pins, pin order and outline; the updated kit's Liberty and extraction rules) ended in
+**SIGNOFF PASS** (30 passed, 4 not applicable), and the ECO's own checks pass and fail each of
+their four bad inputs (`make eco-check-slice-kit eco-check-bad`).
+
+The top on the new floorplan (runs/mxq-cts-12.rst, runs/mxq-route-12.rst) has been placed
+(setup -63.3 ps on ideal clocks), its tree built (setup +21.4 ps and hold -16.1 ps on the placement
+estimate, with 6,931 hold buffers at the repair's limit) and routed globally with no overflow on
+any layer. On the global routes the tree's 532 clock groups read 524.9 to 574.8 ps at SS (49.9 ps
+of skew) and 342.5 to 374.2 ps at FF. The global route stage's repairs stopped twice: on an
+inconsistent parasitics state after the clock re-balance (EST-0104), which the stage no longer
+calls, and on three long-wire buffers over the slices that detailed placement could not legalize
+within its default reach (DPL-0036), which now takes the top's own limit. The third attempt had not
+ended when this file was written. Detailed routing, the ECO stage, the final stage, sign-off, the
+own flat checks, the top's kit-update ECO and the hand-off views have not run on the new floorplan.
 
 The figures below come from the runs named (records in runs/). The slice's are from the flow of
 this commit; the top's routed figures are from mxq-final-1 and mxq-signoff-1, on the previous
@@ -72,7 +96,7 @@ floorplan (commit 984f091).
 | row bytes per cycle at least 56 | 53.39 (53.86 before the store-wait bound) | bench `workload` | **missed** after four attempts, runs/bench-workload.rst |
 | engine bytes per cycle at least 56 | 56.42 | bench `workload` | met |
 | transposed bytes per cycle at least 32 | 34.93 on the stream of transposed moves (30.06 in the mixed workload, no goal) | bench `workload` | met |
-| kit-update ECO and hand-off | the kit-update script, the ECO's own checks and a trial on the current databases are written; the ECO itself has not run | none | open |
+| kit-update ECO and hand-off | slice: ECO on its frozen database, SIGNOFF PASS on the updated kit (setup +70.1 ps, hold +14.5 ps); top: the ECO and `signoff/mxq_eco.toml` are written, not run (no routed top on the new floorplan); hand-off views: `make handoff` written, not run | mxq_slice-kit-eco-1 | slice met, top and hand-off **open** |
 
 Function and logic, from `signoff run --only lock,design,bench,coverage,mutants` on the working
 RTL: design and bench pass (16 runs at the top), coverage is 100% of lines (1,063) and branches
@@ -94,29 +118,32 @@ Known weaknesses, besides the open rows above:
 - The engine figure meets its goal narrowly (56.42); with other workload seeds it falls to 55.5.
 - The store-wait test's limit adds 12 cycles for the push-to-first-row gap, which the
   specification does not give.
-- The top on the new floorplan reads setup -89.1 ps at placement (ideal clocks, placement
-  estimate) on `l2_rsp_id` into the sequencer, against -62.3 ps on the previous floorplan and RTL.
+- The top on the new floorplan reads setup -63.3 ps at placement (ideal clocks, placement
+  estimate), against -62.3 ps on the previous floorplan, and -71.6 ps on the global routes before
+  their repairs (mxq-route-12).
 - Four-input AOI and OAI cells, fractional clock inverters and SLVT scan flops, which the kit
-  update bans, are still used (29 in the slice); the ECO replaces them.
+  update bans, are still used (29 in the slice, 781 in the top after its tree stage); the ECO
+  replaces them.
 - The flat checks refuse sessions extracted with other rules or Liberty than they were given; that
   refusal was seen by hand but has no bad-input target, since it needs the routed sessions.
-- The kit trial on the slice priced setup at -25.6 ps and slew at +12.6 ps at SS, nearly all from
-  the wire capacitance (runs/kit-trial-1.rst, on the previous slice). On the previous top the
+- The kit trial on the slice priced setup at -26.1 ps and slew at +13.7 ps at SS, nearly all from
+  the wire capacitance (runs/kit-trial-2.rst, on mxq_slice-final-5). On the previous top the
   capacitance alone took setup from -57.9 to -86.6 ps and the slew misses from 159 to 325 at SS;
   the top's replaced and routed trial did not finish.
-- In the tree trial the tree stage's hold repair stopped at its buffer limit (6,586 buffers, hold
-  -31.3 ps on the estimate), mostly on scan hops between registers of different clock gates.
-- The flat clock check lists register clock pins as the timer gives them, which leaves out the
-  queue macros' write clocks; the tree trial measured those separately (517.0 to 518.7 ps at SS).
-- The global-route re-balance of the tree (`cts_rebalance.tcl`) is written but not yet called from
-  the global route stage.
-- The top's detailed routing now takes its M2 to M7 range from `set_routing_layers` in its
-  pre-route hook; that has not run on the top yet, nor has the ECO stage's route, which still
-  takes the global router's range.
+- The tree stage's hold repair stops at its buffer limit (6,931 buffers in mxq-cts-12, hold
+  -15.8 ps on a scan input); the global route stage's chains then took the 257 scan inputs and
+  queue macro write pins left below 0 ps with 610 buffers, on the placement estimate.
+- The flat clock check now counts the queue macros' write clocks beside the register clock pins,
+  but has not run on a routed pair since.
+- The global-route re-balance of the tree (`cts_rebalance.tcl`) is not called: after its edits the
+  resizer refused the global route stage's repairs (EST-0104, mxq-route-12), and the tree stage's
+  balance read 49.9 ps of skew at SS on the global routes without it.
+- The top's detailed routing and the ECO stage's route take their M2 to M7 range from
+  `set_routing_layers`; neither has run on the top yet.
 
-What is open, in order: the top's clock tree from the west edge, its route, ECO and sign-off on the
-new floorplan; flat timing and the flat clock tree on that pair; the row throughput goal; the
-kit-update ECO, the hand-off views and the release.
+What is open, in order: the top's global route repairs, detailed route, ECO, final stage and
+sign-off on the new floorplan; flat timing and the flat clock tree on that pair; the row throughput
+goal; the top's kit-update ECO, the hand-off views and the release.
 
 ## Layout of the repository
 
