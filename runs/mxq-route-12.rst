@@ -37,4 +37,10 @@ wires over a slice, whose nearest rows lie farther than the default 500 sites an
 Change. The route stage's detailed placement takes the top's own limit (``DETAIL_PLACEMENT_ARGS``,
 500 rows, as the placement stage), so that such buffers go to the strip, the band or a channel.
 
-Third attempt: running when this record was written; its figures are not in this record.
+Third attempt. The same global route and ``repair_design``, and the same failure on the same three
+buffers: the stage's detailed placement still read the default reach, since the flow passes
+``DETAIL_PLACEMENT_ARGS`` only to the placement stage. The limit (500 um, the placement stage's) is
+now written into ``grt_repair.tcl`` itself.
+
+Fourth attempt: started on the commit that adds this paragraph, and not ended when this record was
+written; its figures are not in this record.

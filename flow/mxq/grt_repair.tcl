@@ -4,12 +4,13 @@
 # routes -124.0 ps and -76.2 ps with 858 slew misses (runs/mxq-route-3.rst). The top therefore
 # repairs here, and the cells of each step are legalized and routed incrementally, as in the stock
 # repair that this flow leaves out (route.mk).
-# Detailed placement takes the top's displacement limit (DETAIL_PLACEMENT_ARGS, 135 um): repair_design
-# put buffers of long wires over the slices, whose nearest rows lie farther than the default 27 um
+# Detailed placement takes the top's displacement limit of its placement stage (500 um, layout.mk's
+# DETAIL_PLACEMENT_ARGS, which the flow does not pass to this stage): repair_design put buffers of
+# long wires over the slices, whose nearest rows lie farther than the default 500 sites and 100 rows
 # (DPL-0036 on three such buffers in mxq-route-12).
 proc route_changes {} {
   global_route -start_incremental
-  detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+  detailed_placement -max_displacement {500 500}
   global_route -end_incremental {*}[resistance_aware]
   estimate_parasitics -global_routing
 }
