@@ -70,11 +70,11 @@ The top on the new floorplan (runs/mxq-cts-12.rst, runs/mxq-route-12.rst) has be
 (setup -63.3 ps on ideal clocks), its tree built (setup +21.4 ps and hold -16.1 ps on the placement
 estimate, with 6,931 hold buffers at the repair's limit) and routed globally with no overflow on
 any layer. On the global routes the tree's 532 clock groups read 524.9 to 574.8 ps at SS (49.9 ps
-of skew) and 342.5 to 374.2 ps at FF. The global route stage's repairs stopped twice: on an
+of skew) and 342.5 to 374.2 ps at FF. The global route stage's repairs stopped three times: on an
 inconsistent parasitics state after the clock re-balance (EST-0104), which the stage no longer
-calls, and on three long-wire buffers over the slices that detailed placement could not legalize
-within its default reach (DPL-0036), which now takes the top's own limit. The third attempt had not
-ended when this file was written. Detailed routing, the ECO stage, the final stage, sign-off, the
+calls, and twice on three long-wire buffers over the slices that detailed placement could not
+legalize within its default reach (DPL-0036); the stage's detailed placement now has the placement
+stage's reach written in. The fourth attempt had not ended when this file was written. Detailed routing, the ECO stage, the final stage, sign-off, the
 own flat checks, the top's kit-update ECO and the hand-off views have not run on the new floorplan.
 
 The figures below come from the runs named (records in runs/). The slice's are from the flow of
