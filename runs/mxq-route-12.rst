@@ -42,5 +42,10 @@ buffers: the stage's detailed placement still read the default reach, since the 
 ``DETAIL_PLACEMENT_ARGS`` only to the placement stage. The limit (500 um, the placement stage's) is
 now written into ``grt_repair.tcl`` itself.
 
-Fourth attempt: started on the commit that adds this paragraph, and not ended when this record was
-written; its figures are not in this record.
+Fourth attempt (``make final-top`` on commit 0a84854). The same global route (0 overflow), and
+``repair_design`` as before (623 s). The detailed placement after it passed with the placement
+stage's reach (500 um), and setup repair on the global routes then found 74 endpoints below the
+20 ps margin, the worst at -49.7 ps (TNS -318.5 ps), and had them at +4.5 ps after 148 passes when
+this record was last written. The rest of the stage (scan and macro hold chains on the global
+routes, hold repair and the decision on detailed routing) had not run then, and its figures are not
+in this record.

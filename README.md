@@ -74,7 +74,9 @@ of skew) and 342.5 to 374.2 ps at FF. The global route stage's repairs stopped t
 inconsistent parasitics state after the clock re-balance (EST-0104), which the stage no longer
 calls, and twice on three long-wire buffers over the slices that detailed placement could not
 legalize within its default reach (DPL-0036); the stage's detailed placement now has the placement
-stage's reach written in. The fourth attempt had not ended when this file was written. Detailed routing, the ECO stage, the final stage, sign-off, the
+stage's reach written in. In the fourth attempt that placement passed and setup repair on the
+global routes had taken the worst endpoint from -49.7 to +4.5 ps when this file was written; the
+rest of the stage had not run. Detailed routing, the ECO stage, the final stage, sign-off, the
 own flat checks, the top's kit-update ECO and the hand-off views have not run on the new floorplan.
 
 The figures below come from the runs named (records in runs/). The slice's are from the flow of
