@@ -45,7 +45,13 @@ now written into ``grt_repair.tcl`` itself.
 Fourth attempt (``make final-top`` on commit 0a84854). The same global route (0 overflow), and
 ``repair_design`` as before (623 s). The detailed placement after it passed with the placement
 stage's reach (500 um), and setup repair on the global routes then found 74 endpoints below the
-20 ps margin, the worst at -49.7 ps (TNS -318.5 ps), and had them at +4.5 ps after 148 passes when
-this record was last written. The rest of the stage (scan and macro hold chains on the global
-routes, hold repair and the decision on detailed routing) had not run then, and its figures are not
-in this record.
+20 ps margin, the worst at -49.7 ps (TNS -318.5 ps), and repaired them. The stage ended with its
+decision to route in detail (``grt_summary.txt``)::
+
+    setup WNS 19.2 ps  TNS 0.0 ps  (slow corner, global routes)
+    hold WNS -2.9 ps  (fast corner)
+    limit violations: slew 211, capacitance 0
+    detailed routing: go (floors -10 ps setup, -15 ps hold)
+
+The 211 slew misses are left to the ECO stage's repair on the extracted wires. Detailed routing
+started after it; it had not ended when this record was written, and its figures are not here.

@@ -74,10 +74,11 @@ of skew) and 342.5 to 374.2 ps at FF. The global route stage's repairs stopped t
 inconsistent parasitics state after the clock re-balance (EST-0104), which the stage no longer
 calls, and twice on three long-wire buffers over the slices that detailed placement could not
 legalize within its default reach (DPL-0036); the stage's detailed placement now has the placement
-stage's reach written in. In the fourth attempt that placement passed and setup repair on the
-global routes had taken the worst endpoint from -49.7 to +4.5 ps when this file was written; the
-rest of the stage had not run. Detailed routing, the ECO stage, the final stage, sign-off, the
-own flat checks, the top's kit-update ECO and the hand-off views have not run on the new floorplan.
+stage's reach written in. The fourth attempt passed: setup +19.2 ps and hold -2.9 ps on the
+global routes, 211 slew misses left to the ECO stage, and the stage's decision to route in detail.
+Detailed routing had started and not ended when this file was written. Detailed routing, the ECO
+stage, the final stage, sign-off, the own flat checks, the top's kit-update ECO and the hand-off
+views have not completed on the new floorplan.
 
 The figures below come from the runs named (records in runs/). The slice's are from the flow of
 this commit; the top's routed figures are from mxq-final-1 and mxq-signoff-1, on the previous
@@ -143,7 +144,7 @@ Known weaknesses, besides the open rows above:
 - The top's detailed routing and the ECO stage's route take their M2 to M7 range from
   `set_routing_layers`; neither has run on the top yet.
 
-What is open, in order: the top's global route repairs, detailed route, ECO, final stage and
+What is open, in order: the top's detailed route, ECO, final stage and
 sign-off on the new floorplan; flat timing and the flat clock tree on that pair; the row throughput
 goal; the top's kit-update ECO, the hand-off views and the release.
 
