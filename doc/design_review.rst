@@ -273,6 +273,16 @@ the layout of the first full pass.
        that it carries, and the cells between take the mean of their neighbours; the chains then
        cross the channels above the band, spread in height.
      - ``mxq-route-11``
+   * - K14
+     - The slice's timing view carries no slew limit on its inputs, so no repair of the top saw the
+       nets into slice pins: on the routed top, 1,568 slice pins stood over the kit's 320 ps at SS,
+       up to 1.96 ns (``scan_mode`` at slice 3) and 1.10 ns on the fill beat (``beat[183]``, one
+       INVx8 for four slices over 405 um). Each such pin meets a kit buffer inside the slice.
+     - serious
+     - The top's ECO stage takes the kit's 320 ps as the design's limit where slices stand, so its
+       slew repair buffers those nets. The view itself does not carry the limit yet, so the top's
+       earlier stages still leave them to the ECO.
+     - ``mxq-route-13``
 
 Noted, not faults
 -----------------

@@ -146,4 +146,9 @@ mxq_slice-kit-eco-1   kit ECO,     +70.1     0.0      +14.5     n/a       0     
                       sign-off
 mxq-route-11          global       n/a       n/a      n/a       0         n/a    n/a
                       route trial
+mxq-cts-12            clock tree   +21.4     0.0      -16.1     n/a       n/a    9,227
+mxq-route-12          global       +19.2     0.0      -2.9      0         n/a    n/a
+                      route
+mxq-route-13          detailed     -68.8     -2268    -14.0     n/a       0      9,495
+                      route, ECO
 ====================  ===========  ========  =======  ========  ========  =====  ==========

@@ -6,6 +6,8 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 source $::env(FASTROUTE_TCL)
 set block [ord::get_db_block]
+# the hardened slices, where this stage runs at the top
+set partitions [get_cells -quiet -filter "ref_name == mxq_slice"]
 set core [$block getCoreArea]
 
 proc timing_line {step} {
@@ -109,7 +111,14 @@ foreach bterm [$block getBTerms] {
 utl::info FLW 960 "[llength $bare] input ports without a buffer"
 
 remove_fillers
-global_route -start_incremental
+# At the top the incremental global route of the repairs' nets did not end: after 63 minutes it
+# was still in the maze router's overflow rounds (mxq-route-13). There it keeps what overflow is
+# left, and the detailed router resolves it.
+if {[llength $partitions]} {
+  global_route -start_incremental -allow_congestion
+} else {
+  global_route -start_incremental
+}
 
 # cells before the repairs, to find the ones that they add, resize or move
 set cells [dict create]
@@ -130,9 +139,23 @@ timing_line "extracted"
 # Slew to 296 ps at both corners, 7.5% under the Liberty limit of 320 ps, which leaves the kit
 # update's rise in wire capacitance some room: buffers on long nets and nets with many loads,
 # larger drivers for the rest.
+# The slice's timing view carries no slew limit on its inputs, so at the top the nets into slice
+# pins went unrepaired, up to 1.96 ns at SS on the routed database (runs/mxq-route-13.rst). Each
+# slice input meets a port buffer of the kit inside the slice, whose limit is 320 ps, so the top
+# takes the kit's limit as the design's own wherever slices stand.
+if {[llength $partitions]} {
+  set_max_transition 320 [current_design]
+  timing_line "slice inputs limited"
+}
 repair_design -slew_margin 7.5
 upsize_drivers 296.0
 timing_line "slew repair"
+# At the top one net of long wires (the clock gates' scan enable) kept 16 pins over the limit after
+# the first pass, so a second pass takes the nets that the first one left.
+if {[llength $partitions] && [sta::max_slew_violation_count] > 0} {
+  repair_design -slew_margin 7.5
+  timing_line "second slew repair"
+}
 
 # setup, with the platform's wire estimate again
 source $::env(LAYER_PARASITICS_FILE)
@@ -228,7 +251,14 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 987 "$added cells added, $resized resized"
-detailed_placement
+# The top's buffers of long wires may stand over a slice, whose nearest rows lie beyond the default
+# reach (DPL-0036 in mxq-route-13), so there the top's placement limit (500 um, its layout.mk)
+# applies, which the flow passes only to its placement stage.
+if {[llength $partitions]} {
+  detailed_placement -max_displacement {500 500}
+} else {
+  detailed_placement
+}
 foreach inst $locked { $inst setPlacementStatus PLACED }
 set rerouted [lsort -unique $rerouted]
 foreach net $rerouted {

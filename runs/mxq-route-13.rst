@@ -1,0 +1,80 @@
+mxq, thirteenth route: detailed route and the ECO stage
+=======================================================
+
+Detailed routing of the global route of ``mxq-route-12`` (``make final-top`` on commit e353bdc,
+which found every earlier stage up to date), then the ECO stage on the routed database.
+
+Detailed route. 43.5 minutes on 8 threads, 14.0 GB at its peak. The router's markers fell from
+30,758 after the first pass to 5,249, 3,722, 168 and 13, and to 0 in the sixth pass. Wire
+1,182,346 um with 966,334 vias, nothing on M8 or M9 (M2 197,403 um, M3 249,156, M4 299,898, M5
+124,436, M6 224,274, M7 87,176).
+
+The route stage's report on the extracted wires (``route_summary.txt``)::
+
+    setup WNS -68.8 ps  TNS -2268.4 ps  (slow corner)
+    hold WNS -14.0 ps  TNS -134.3 ps  (fast corner, propagated clocks)
+    limit violations: slew 837, capacitance 0
+    cells 67311  cell area 9494.8 um2
+    Vt mix: LVT 24138  RVT 36904  SLVT 6269 (9.3% SLVT)
+    detailed route: 0 violations in 5_route_drc.rpt
+
+Setup lost 88 ps against the global routes (+19.2 ps). The worst paths end at the enables of the
+clock gate copies (``u_cell_split*/ENA`` in ``u_execute.u_offer_gate`` and the dispatch queues'
+entry gates), whose clock arrives at the gate ahead of its registers, from head and valid flops
+that fan out to copies 45 um apart; then a store merge's ``take_q`` into another slice's merge
+(-41.9 ps) and the sequencer's credits into the read address (-27.7 ps).
+
+The report's clock line (skew 250.5 ps at SS) counts the four slice clock pins at the top's own
+arrival (342.0 to 370.4 ps), without the slice's tree behind them, beside the registers and the
+three queue macros (559.8 to 564.5 ps); it is no skew figure. The flat clock check judges the tree.
+
+First ECO attempt. The hold step listed 112 hold misses at FF. The ECO's slew repair found 935
+slew misses on the extracted wires (the limit less 7.5%) and took them with 1,076 buffers on 689
+nets and 267 resized cells; 16 pins stayed over 320 ps at SS, all on one net of long wires
+(``net24563``, driven by the repair's own ``wire24573``, BUFx16f), the clock gate copies' scan
+enable in the dispatch queues (370 to 393 ps). Setup repair then took 171 endpoints from -84.7 ps
+to the +20.0 ps margin (81 buffers, 111 cells resized), and 230 hold buffers and 3 more from the
+resizer took hold to 0.0 ps. The stage then stopped in its detailed placement (DPL-0036): the new
+buffers of long wires over the slices lie farther from a row than the default reach, as in the
+global route stage of ``mxq-route-12``.
+
+A reading of the same extracted state, on a copy of the session (not a flow stage), found that the
+top's nets into the slice pins were not repaired at all: the slice's timing view has no slew
+limit on its inputs, so neither the flow's repairs nor the stage's report count them. With the
+kit's 320 ps set as the design's limit, 2,413 pins miss it at SS, 1,568 of them slice pins: the
+fill beat ``acc_wdata`` (for example ``beat[183]``, one INVx8 for four slices over 405 um, 141.8
+fF, 1,097 ps at slice 0's pin), the accumulation controls and ``scan_mode`` (1,958 ps at slice 3).
+Each of these pins meets a kit buffer inside the slice, whose limit is 320 ps. The top's setup on
+such a path still reads +348.5 ps (``beat[183]`` into slice 0), since the view prices the slew.
+
+Changes (``flow/common/eco.tcl``, which the slice runs unchanged):
+
+- where slices stand, the kit's 320 ps is the design's own slew limit before the slew repair, so
+  the repair buffers the nets into slice pins;
+- a second slew repair pass where slices stand and misses are left after the first;
+- where slices stand, the stage's detailed placement takes the top's reach of 500 um.
+
+The cause, the slice's view without a slew limit on its inputs, is not mended in this run: a view
+with the limit would re-run every stage of the top, so the ECO stage carries the limit instead.
+
+Second attempt, with those changes. The design's limit raised the count to 2,413 slew misses; the
+repair found 1,144 nets over it and took them with 2,578 buffers and 270 resized cells. The same
+16 pins on ``net24563`` stayed over 320 ps, and the second pass found 2 nets and changed nothing
+there. Setup repair again reached the +20.0 ps margin from -84.7 ps, the 230 hold buffers and the
+resizer took hold to 0.0 ps, and the stage had 2,874 cells added and 357 resized. The detailed
+placement passed (the largest move 47.4 um, HPWL +3%). The incremental global route of the changed
+nets then ran on one thread in the maze router's overflow rounds for 63 minutes without an end,
+and the stage was stopped.
+
+Change. Where slices stand, the stage starts the incremental global route with
+``-allow_congestion``, so that what overflow is left goes to the detailed router, which resolves
+it, instead of rounds that widen the rerouted region.
+
+Third attempt (the flow of the commit that carries this record). The same repairs, to the same
+figures, and the same placement; its incremental global route was still in the maze router's
+overflow rounds 40 minutes in when this record was written, so the option did not shorten that
+step, and its end is not recorded here.
+
+The slice's ECO stage ran again on each change to ``eco.tcl``, which it shares: its routed
+database and its views came out byte for byte as before, so the top's earlier stages stayed up to
+date.

@@ -43,7 +43,11 @@ What changed for closure, in the flow of the commit that carries this file:
   (mxq-route-9); detailed routing, and the ECO's, are held to M2 to M7.
 - Scan inputs and the queue macros' write pins that miss hold get buffer chains before and on the
   global routes, a macro pin's chain within its setup.
-- The ECO stage repairs slew to 296 ps and setup on the extracted wires, before its hold step.
+- The ECO stage repairs slew to 296 ps and setup on the extracted wires, before its hold step. At
+  the top it takes the kit's 320 ps as the design's slew limit, since the slice's timing view has
+  none on its inputs and the top's nets into slice pins were otherwise left at up to 1.96 ns
+  (design review K14); its detailed placement there has the top's reach of 500 um, and its
+  incremental global route keeps what overflow is left for the detailed router (mxq-route-13).
 - A row-major or transposed TSTORE that waits for write credits or tags under a read stream is now
   bounded (113 and 130 cycles) and tested (`stores`, which fails on the earlier RTL).
 - The transposed goal is measured on a stream of transposed loads and stores, as the
@@ -76,9 +80,19 @@ calls, and twice on three long-wire buffers over the slices that detailed placem
 legalize within its default reach (DPL-0036); the stage's detailed placement now has the placement
 stage's reach written in. The fourth attempt passed: setup +19.2 ps and hold -2.9 ps on the
 global routes, 211 slew misses left to the ECO stage, and the stage's decision to route in detail.
-Detailed routing had started and not ended when this file was written. Detailed routing, the ECO
-stage, the final stage, sign-off, the own flat checks, the top's kit-update ECO and the hand-off
-views have not completed on the new floorplan.
+
+Detailed routing (runs/mxq-route-13.rst) ended with 0 markers in 43.5 minutes: 1,182,346 um of
+wire, nothing on M8 or M9. On the extracted wires the route stage's report reads setup -68.8 ps at
+SS (TNS -2,268 ps; the worst at the enables of the clock gate copies), hold -14.0 ps at FF and 837
+slew misses. The ECO stage's first attempt repaired slew, setup (to its +20.0 ps margin) and hold
+(to 0.0 ps) on the extracted wires and stopped in its detailed placement (DPL-0036, buffers over
+the slices). A reading of the same state found the slice pins' slew (K14). The second attempt,
+with the limit and the placement reach, buffered 1,144 nets with 2,578 buffers and again reached
+setup +20.0 ps and hold 0.0 ps, with 16 pins left over 320 ps on one net; its incremental global
+route was still in the maze router's overflow rounds after 63 minutes, and it was stopped. The
+third attempt keeps the overflow for the detailed router; it was in the same incremental global
+route when this file was written. The ECO stage, the final stage, sign-off, the own flat checks,
+the top's kit-update ECO and the hand-off views have not completed on the new floorplan.
 
 The figures below come from the runs named (records in runs/). The slice's are from the flow of
 this commit; the top's routed figures are from mxq-final-1 and mxq-signoff-1, on the previous
@@ -141,10 +155,19 @@ Known weaknesses, besides the open rows above:
 - The global-route re-balance of the tree (`cts_rebalance.tcl`) is not called: after its edits the
   resizer refused the global route stage's repairs (EST-0104, mxq-route-12), and the tree stage's
   balance read 49.9 ps of skew at SS on the global routes without it.
-- The top's detailed routing and the ECO stage's route take their M2 to M7 range from
-  `set_routing_layers`; neither has run on the top yet.
+- The top's detailed routing took its M2 to M7 range from `set_routing_layers` and left nothing
+  on M8 or M9 (mxq-route-13); the ECO stage's route has not ended on the top yet.
+- The slice's timing view has no slew limit on its inputs (K14). The top's ECO stage supplies the
+  limit, but its earlier stages still leave those nets to the ECO, and neither the top's reports
+  nor the signoff command's timing (which reads the view) would show a miss there; only a flat
+  reading does, and the flat checks do not judge slew.
+- After the ECO stage's slew repairs, 16 pins stay over 320 ps at SS (370 to 393 ps), all on the
+  scan enable of the dispatch queues' clock gate copies, a net of long wires that neither the
+  repair nor a larger driver brings under the limit.
+- The ECO stage's incremental global route at the top did not end within an hour on 2,874 new
+  cells (mxq-route-13), against minutes in the slice.
 
-What is open, in order: the top's detailed route, ECO, final stage and
+What is open, in order: the top's ECO stage (running), final stage and
 sign-off on the new floorplan; flat timing and the flat clock tree on that pair; the row throughput
 goal; the top's kit-update ECO, the hand-off views and the release.
 
