@@ -70,11 +70,34 @@ Change. Where slices stand, the stage starts the incremental global route with
 ``-allow_congestion``, so that what overflow is left goes to the detailed router, which resolves
 it, instead of rounds that widen the rerouted region.
 
-Third attempt (the flow of the commit that carries this record). The same repairs, to the same
-figures, and the same placement; its incremental global route was still in the maze router's
-overflow rounds 40 minutes in when this record was written, so the option did not shorten that
-step, and its end is not recorded here.
+Third attempt. The same repairs, to the same figures, and the same placement; its incremental
+global route was still in the maze router's overflow rounds after 77 minutes, so the option did
+not shorten that step, and the stage was stopped.
+
+A copy of the stage (not a flow stage) then ran the same repairs without the incremental mode: the
+changed nets lost their wires as before, and one global route after the repairs routed the 4,545
+nets that had none, with 0 overflow on every layer after 12 extra rounds, in 6 minutes (the nets
+with wires stay as they are).
+
+The copy's detailed route then stopped in its first pass with DRT-1231: the scan enable pin of
+``u_dispatch.g_head[3].head_q[45]$_DFF_P_`` had no access point among the wires kept around it.
+The error reaches Tcl as its code alone; the pin is named only in the log.
+
+Changes. Where slices stand, the stage routes so: no incremental mode, and one global route of the
+nets without wires after the repairs (``-congestion_iterations 30 -allow_congestion``). Its
+detailed route reads its own output back through a tee, and on DRT-1231 takes the wires off the
+nets of the named cell and of every cell within 1 um of it, routes the nets without wires
+globally again and runs again, five times at the most. The slice keeps its incremental route and
+its single detailed route.
 
 The slice's ECO stage ran again on each change to ``eco.tcl``, which it shares: its routed
 database and its views came out byte for byte as before, so the top's earlier stages stayed up to
 date.
+
+Fourth attempt, with those changes. The same repairs, to the same figures (2,874 cells added, 357
+resized), and the global route of the 4,545 nets without wires. The detailed route stopped on the
+same pin, and the retry stopped at once (FLW-0989): the log names the cell as the database does,
+with its brackets escaped, and the stage had taken the escapes out before looking it up. It now
+looks the name up as given first.
+
+Fifth attempt: running when this record was written; its figures are not here.

@@ -111,12 +111,11 @@ foreach bterm [$block getBTerms] {
 utl::info FLW 960 "[llength $bare] input ports without a buffer"
 
 remove_fillers
-# At the top the incremental global route of the repairs' nets did not end: after 63 minutes it
-# was still in the maze router's overflow rounds (mxq-route-13). There it keeps what overflow is
-# left, and the detailed router resolves it.
-if {[llength $partitions]} {
-  global_route -start_incremental -allow_congestion
-} else {
+# At the top the incremental global route of the repairs' nets did not end: it was still in the
+# maze router's overflow rounds after 63 minutes, and after 77 with -allow_congestion
+# (mxq-route-13). There the changed nets lose their wires and a global route of its own, after the
+# repairs, routes the nets that have none (4,545 nets in 6 minutes on a copy of the stage).
+if {![llength $partitions]} {
   global_route -start_incremental
 }
 
@@ -264,16 +263,65 @@ set rerouted [lsort -unique $rerouted]
 foreach net $rerouted {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
-global_route -end_incremental
+if {[llength $partitions]} {
+  global_route -congestion_iterations 30 -allow_congestion -verbose
+} else {
+  global_route -end_incremental
+}
 set_propagated_clock [all_clocks]
 # The detailed router takes its layers from set_routing_layers. The top's global range ends at M8
 # with no capacity there (its fastroute.tcl), and its signals stay on M2 to M7, so the range is
 # set again to the level's own. In the slice it is the range that global routing had.
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+proc routing_layers {} {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+}
+routing_layers
 # Few nets change here, and markers that the full route left (a pin against a neighbour's
 # obstruction) do not go away with more passes, so the passes are capped.
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 10 -verbose 1
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 10 -verbose 1]
+if {[llength $partitions]} {
+  # At the top the route stopped on a copy of this stage with DRT-1231, a scan enable pin without
+  # an access point among the wires kept around it (mxq-route-13). The wires of the nets of that
+  # cell and of the cells within 1 um of it then go, the nets without wires are routed globally
+  # again, and the route runs again, five times at the most. The error names the pin only in the
+  # log, which the stage reads back through a tee.
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$route_args}]
+    set output [utl::teeStringEnd]
+    if {!$failed} break
+    if {$attempt == 5 || ![regexp {Pin (\S+)/([^/\s]+) does not have access point} $output -> name pin]} {
+      utl::error FLW 988 "detailed route stopped in attempt $attempt"
+    }
+    # the log gives the database's name, with its brackets escaped
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $name]] }
+    if {$inst eq "NULL"} { utl::error FLW 989 "no instance $name, whose pin $pin has no access point" }
+    set box [$inst getBBox]
+    set margin [$block getDbUnitsPerMicron]
+    set cleared 0
+    foreach other [$block getInsts] {
+      set obox [$other getBBox]
+      if {[$obox xMax] < [$box xMin] - $margin || [$obox xMin] > [$box xMax] + $margin} continue
+      if {[$obox yMax] < [$box yMin] - $margin || [$obox yMin] > [$box yMax] + $margin} continue
+      if {[[$other getMaster] isBlock]} continue
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr cleared
+        }
+      }
+    }
+    utl::warn FLW 990 "detailed route stopped at $name/$pin: $cleared nets around it lose their wires, and the route runs again"
+    global_route -congestion_iterations 30 -allow_congestion
+    routing_layers
+  }
+} else {
+  detailed_route {*}$route_args
+}
 
 # fill and supplies
 filler_placement $::env(FILL_CELLS)

@@ -46,8 +46,11 @@ What changed for closure, in the flow of the commit that carries this file:
 - The ECO stage repairs slew to 296 ps and setup on the extracted wires, before its hold step. At
   the top it takes the kit's 320 ps as the design's slew limit, since the slice's timing view has
   none on its inputs and the top's nets into slice pins were otherwise left at up to 1.96 ns
-  (design review K14); its detailed placement there has the top's reach of 500 um, and its
-  incremental global route keeps what overflow is left for the detailed router (mxq-route-13).
+  (design review K14). There its detailed placement has the top's reach of 500 um; the nets that
+  the repairs change lose their wires and one global route after the repairs routes them, in
+  place of the incremental mode, which did not end within an hour at the top; and its detailed
+  route, on DRT-1231 (a pin without an access point), takes the wires off the nets around that
+  pin and runs again (mxq-route-13).
 - A row-major or transposed TSTORE that waits for write credits or tags under a read stream is now
   bounded (113 and 130 cycles) and tested (`stores`, which fails on the earlier RTL).
 - The transposed goal is measured on a stream of transposed loads and stores, as the
@@ -90,8 +93,13 @@ the slices). A reading of the same state found the slice pins' slew (K14). The s
 with the limit and the placement reach, buffered 1,144 nets with 2,578 buffers and again reached
 setup +20.0 ps and hold 0.0 ps, with 16 pins left over 320 ps on one net; its incremental global
 route was still in the maze router's overflow rounds after 63 minutes, and it was stopped. The
-third attempt keeps the overflow for the detailed router; it was in the same incremental global
-route when this file was written. The ECO stage, the final stage, sign-off, the own flat checks,
+third attempt, with the incremental route allowed to keep overflow, was in the same step after 77
+minutes and was stopped. A copy of the stage with one global route after the repairs routed the
+4,545 nets without wires in 6 minutes with no overflow, and its detailed route stopped on DRT-1231
+at a scan enable pin; the fourth attempt (in the flow of this commit) routes so and takes the wires
+off the nets around such a pin before it routes again; in its first run the stage stopped on the
+same pin, since the log names the cell with its brackets escaped, and the fifth attempt, which
+reads that name, was running when this file was written. The ECO stage, the final stage, sign-off, the own flat checks,
 the top's kit-update ECO and the hand-off views have not completed on the new floorplan.
 
 The figures below come from the runs named (records in runs/). The slice's are from the flow of
@@ -165,7 +173,12 @@ Known weaknesses, besides the open rows above:
   scan enable of the dispatch queues' clock gate copies, a net of long wires that neither the
   repair nor a larger driver brings under the limit.
 - The ECO stage's incremental global route at the top did not end within an hour on 2,874 new
-  cells (mxq-route-13), against minutes in the slice.
+  cells (mxq-route-13), against minutes in the slice; the stage now routes the top's changed nets
+  in one global route after the repairs.
+- The kit-update ECO's retry on DRT-1231 (`flow/kit/replace.tcl`) looks for the pin in the
+  error's message, which carries only the code, so it would stop where it should retry; the flow's
+  ECO stage reads the pin from its log instead. The kit ECO's retry is not mended yet, since
+  the slice's kit ECO, which never met the error, would then run again.
 
 What is open, in order: the top's ECO stage (running), final stage and
 sign-off on the new floorplan; flat timing and the flat clock tree on that pair; the row throughput
