@@ -100,4 +100,18 @@ same pin, and the retry stopped at once (FLW-0989): the log names the cell as th
 with its brackets escaped, and the stage had taken the escapes out before looking it up. It now
 looks the name up as given first.
 
-Fifth attempt: running when this record was written; its figures are not here.
+Fifth attempt (commit 1aa2fae). The same repairs and global route. The detailed route stopped on
+the same pin; the retry took the wires off the 47 nets around it, routed them globally and ran
+again. That route read 63,609 markers after its first pass (more than the full route's 30,758,
+since the rerouted nets meet the kept wires everywhere along the slices) and 1,900 after its
+second, and then stopped on DRT-1231 at another pin (the scan input of
+``u_dispatch.load_entry_valid_q[8]$_SDFF_PP0_``); the retry took the wires off 52 nets and began
+a third route. It was still running, 1 hour 50 minutes into the stage, when this record was
+written; its end is not recorded here.
+
+Reading. Each retry costs a whole detailed route, and a pin that loses its access point among
+kept wires can turn up in any pass, so the stage may need many of them. The number of changed
+nets comes mostly from K14: the 2,578 buffers on the nets into slice pins, which the top's earlier
+stages would place and route with everything else if the slice's view carried the kit's slew limit
+on its inputs. That, rather than more retries, is the next change: the view with the limit, and
+the top's stages run again from synthesis.

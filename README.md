@@ -99,7 +99,10 @@ minutes and was stopped. A copy of the stage with one global route after the rep
 at a scan enable pin; the fourth attempt (in the flow of this commit) routes so and takes the wires
 off the nets around such a pin before it routes again; in its first run the stage stopped on the
 same pin, since the log names the cell with its brackets escaped, and the fifth attempt, which
-reads that name, was running when this file was written. The ECO stage, the final stage, sign-off, the own flat checks,
+reads that name, took the wires off the nets around two such pins in turn and was still in its
+third detailed route, 1 hour 50 minutes into the stage, when this file was written. The next step
+is K14's cause: the slice's view with the kit's slew limit on its inputs, so that the top's
+earlier stages buffer those nets and the ECO stage has few changes left. The ECO stage, the final stage, sign-off, the own flat checks,
 the top's kit-update ECO and the hand-off views have not completed on the new floorplan.
 
 The figures below come from the runs named (records in runs/). The slice's are from the flow of
