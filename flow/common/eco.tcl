@@ -220,7 +220,13 @@ timing_line "hold buffers"
 
 # The chains are sized from a fixed delay a buffer, so the resizer takes the endpoints that they
 # leave below zero. With the flow's hold margin it added 965 buffers on the top, against 4 at zero.
-repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN)
+# At the top every signal net is routed again after this (below), and a full route can move slack
+# by a few ps against the estimate before it, so there hold is repaired to 5 ps.
+if {[llength $partitions]} {
+  repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin 5
+} else {
+  repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN)
+}
 timing_line "hold repair"
 
 # legalize the new and resized cells only, then route what changed
@@ -264,7 +270,21 @@ foreach net $rerouted {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 if {[llength $partitions]} {
-  global_route -congestion_iterations 30 -allow_congestion -verbose
+  # At the top the detailed route of the changed nets among the kept wires stopped with DRT-1231
+  # (a pin without an access point), each time at another pin (two stops in the fifth attempt of
+  # mxq-route-13), and its first full pass left 63,609 markers, against 30,758 in the full route
+  # of that run. Every signal net therefore loses its
+  # wires and is routed again, globally and in detail; the clock nets keep theirs, so the tree
+  # and the trunk's wide rule stay as routed and timed.
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+  utl::info FLW 993 "$cleared signal nets lose their wires for a full route"
+  global_route -congestion_iterations 30 -allow_congestion -verbose \
+    {*}[expr {[info exists ::env(ENABLE_RESISTANCE_AWARE)] && $::env(ENABLE_RESISTANCE_AWARE) ? "-resistance_aware" : ""}]
 } else {
   global_route -end_incremental
 }

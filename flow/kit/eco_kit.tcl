@@ -1,7 +1,8 @@
 # Kit-update ECO on the frozen routed database of a level (frozen.odb of the kit variant), on the
 # updated kit: every banned instance replaced, then slew, setup and hold repaired at SS and FF on the
 # wires extracted with the raised capacitance, the changed cells legalized alone and their nets
-# routed globally. Writes 5_4_kit_placed.odb of the variant, which eco_kit_route.tcl routes.
+# routed globally (at the top every signal net that the level does not hold). Writes
+# 5_4_kit_placed.odb of the variant, which eco_kit_route.tcl routes.
 #   KIT_SPEF           the frozen database extracted with the updated kit's rules
 #   KIT_REPLACEMENTS   kit_update.py's replacements.txt
 #   KIT_FROZEN_LAYERS  layers that the level's ECO sign-off holds, which must carry the grid alone
@@ -56,7 +57,8 @@ proc kit_timing {step} {
 }
 
 remove_fillers
-global_route -start_incremental
+set top [kit_is_top]
+if {!$top} { global_route -start_incremental }
 set cells [kit_snapshot]
 set held [kit_held_nets]
 set replaced [kit_replace_banned $::env(KIT_REPLACEMENTS)]
@@ -98,6 +100,9 @@ foreach net [kit_signal_nets $replaced] {
 kit_timing "replacements, updated kit"
 
 # slew, then setup and hold where they fall below their targets with a few ps to spare
+# The slice's timing view carries no slew limit on its inputs, so at the top the kit's 320 ps is
+# set as the design's own, as in the flow's ECO stage (eco.tcl, design review K14).
+if {$top} { set_max_transition 320 [current_design] }
 repair_design -slew_margin [expr {100.0 * (1.0 - $slew_target / 320.0)}]
 kit_timing "slew repair"
 repair_timing -setup -setup_margin $setup_margin
@@ -127,6 +132,10 @@ utl::info FLW 811 "instances against the frozen database: $added added, $resized
 
 # The detailed route runs in a session of its own (eco_kit_route.tcl): with the timing data of this
 # session loaded, it took 17.4 GB.
-kit_global_route [kit_signal_nets $changed]
+if {$top} {
+  kit_global_route_all
+} else {
+  kit_global_route [kit_signal_nets $changed]
+}
 kit_check_held $held "repairs and global route"
 write_db $::env(RESULTS_DIR)/5_4_kit_placed.odb

@@ -152,11 +152,15 @@ eco_check = $(PYTHON) $(ECO_CHECK) --frozen $(1) --eco $(2) --ban-list $(KIT)/do
 KIT_VARIANT := kit
 KIT_FROZEN_VARIANT := base
 KIT_THREADS := 4
+# The top's ECO routes every signal net again (replace.tcl), which took 43.5 minutes on 8 threads
+# in the flow's route stage (mxq-route-13).
+kit_threads_mxq_slice := $(KIT_THREADS)
+kit_threads_mxq := 8
 kit_results = $(BUILD)/$(1)/results/asap7/$(1)/$(KIT_VARIANT)
 kit_reports = $(BUILD)/$(1)/reports/asap7/$(1)/$(KIT_VARIANT)
 kit_frozen = $(BUILD)/$(1)/results/asap7/$(1)/$(KIT_FROZEN_VARIANT)
 KIT_SLICE := $(call kit_results,mxq_slice)
-kit_orfs = $(call orfs,$(1)) FLOW_VARIANT=$(KIT_VARIANT) NUM_CORES=$(KIT_THREADS) \
+kit_orfs = $(call orfs,$(1)) FLOW_VARIANT=$(KIT_VARIANT) NUM_CORES=$(kit_threads_$(1)) \
 	DESIGN_CONFIG=$(KIT_SCRIPTS)/config.mk KIT_LEVEL=$(1) PLATFORM_DIR=$(KIT_PLATFORM) \
 	DONT_USE_CELLS="$(DONT_USE) $(KIT_DONT_USE)" $(if $(filter mxq,$(1)),SLICE_RESULTS=$(KIT_SLICE))
 
@@ -198,7 +202,7 @@ $(call kit_results,$(1))/5_route.sdc: $(call kit_frozen,$(1))/6_final.sdc
 	cp $$< $$@
 
 $(call kit_results,$(1))/frozen_kit.spef: $(call kit_results,$(1))/frozen.odb $(KIT)/kit.done
-	$(call trial_extract,$$<,$$@,$(KIT_PLATFORM)/rcx_patterns.rules,$(KIT_THREADS))
+	$(call trial_extract,$$<,$$@,$(KIT_PLATFORM)/rcx_patterns.rules,$(kit_threads_$(1)))
 
 $(call kit_results,$(1))/5_route.odb: $(call kit_results,$(1))/frozen.odb $(call kit_results,$(1))/frozen_kit.spef \
   $(call kit_results,$(1))/5_route.sdc $(KIT)/kit.done $(KIT_SCRIPTS)/eco_kit.tcl $(KIT_SCRIPTS)/eco_kit_route.tcl \

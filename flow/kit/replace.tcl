@@ -127,7 +127,12 @@ proc kit_legalize {changed} {
       lappend locked $inst
     }
   }
-  detailed_placement
+  # the top's placement reach, as in the flow's ECO stage (eco.tcl, DPL-0036 in mxq-route-13)
+  if {[kit_is_top]} {
+    detailed_placement -max_displacement {500 500}
+  } else {
+    detailed_placement
+  }
   foreach inst $locked { $inst setPlacementStatus PLACED }
 }
 
@@ -153,24 +158,80 @@ proc kit_unroute {nets} {
 
 # Detailed route of the nets that have guides and no wires, on the level's own layers. The top's global
 # range ends at M8 with no capacity there (its fastroute.tcl), and its signals stay on M2 to M7.
-# An ECO's detailed route can stop with DRT-1231 on a pin that has lost its access point to a wire
-# of a net that was not touched. That pin's instance then has the wires of all its nets taken out,
-# they are routed globally again on the level's global range (fastroute), and the route runs again.
+# An ECO's detailed route can stop with DRT-1231 on a pin without an access point among the kept
+# wires. The error carries only its code, so the pin is read from the log through a tee. In the
+# slice, that pin's instance has the wires of all its nets taken out and they are routed
+# incrementally again. At the top, where every signal net was routed again (eco_kit.tcl), the
+# wires of the nets of that cell and of the cells within 1 um of it go, held nets aside, and the
+# nets without wires are routed globally again, as in the flow's ECO stage (eco.tcl).
 proc kit_detailed_route {drc_report fastroute} {
+  set block [ord::get_db_block]
+  set top [kit_is_top]
   for {set attempt 1} {1} {incr attempt} {
     set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
       -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-    if {![catch {detailed_route -output_drc $drc_report -droute_end_iter 10 -verbose 1} message]} break
-    if {$attempt == 3 || ![regexp {No access point for (\S+)/([^/\s]+) } $message -> name pin]} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter 10 -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} break
+    if {$attempt == 5 || ![regexp {Pin (\S+)/([^/\s]+) does not have access point} $output -> name pin]} {
       error $message
     }
-    set inst [[ord::get_db_block] findInst $name]
+    # the log gives the database's name, with its brackets escaped
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $name]] }
     if {$inst eq "NULL"} { error $message }
     utl::warn FLW 806 "detailed route stopped at $name/$pin; the wires of its nets go and the route runs again"
     source $fastroute
-    global_route -start_incremental
-    kit_global_route [kit_signal_nets [list $inst]]
+    if {!$top} {
+      global_route -start_incremental
+      kit_global_route [kit_signal_nets [list $inst]]
+      continue
+    }
+    set box [$inst getBBox]
+    set margin [$block getDbUnitsPerMicron]
+    set near {}
+    foreach other [$block getInsts] {
+      set obox [$other getBBox]
+      if {[$obox xMax] < [$box xMin] - $margin || [$obox xMin] > [$box xMax] + $margin} continue
+      if {[$obox yMax] < [$box yMin] - $margin || [$obox yMin] > [$box yMax] + $margin} continue
+      if {[[$other getMaster] isBlock]} continue
+      lappend near $other
+    }
+    set cleared 0
+    foreach net [kit_signal_nets $near] {
+      if {[$net isDoNotTouch] || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+    utl::info FLW 817 "$cleared nets around $name lose their wires"
+    global_route -congestion_iterations 30 -allow_congestion
   }
+}
+
+# The top holds the hardened slices.
+proc kit_is_top {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] eq "mxq_slice"} { return 1 }
+  }
+  return 0
+}
+
+# At the top every signal net that the level does not hold loses its wires and is routed globally
+# again, since the flow's ECO stage met DRT-1231 among kept wires at each attempt of an
+# incremental route there, and the incremental global route did not end within 77 minutes
+# (runs/mxq-route-13.rst). The held nets and the clock nets keep theirs.
+proc kit_global_route_all {} {
+  set cleared 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+    if {[$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+  utl::info FLW 818 "$cleared signal nets lose their wires for a full route"
+  global_route -congestion_iterations 30 -allow_congestion -verbose \
+    {*}[expr {[info exists ::env(ENABLE_RESISTANCE_AWARE)] && $::env(ENABLE_RESISTANCE_AWARE) ? "-resistance_aware" : ""}]
 }
 
 # Nets that the level holds (dont_touch in the database), each with its pins, rule and wire. At the top
