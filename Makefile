@@ -119,16 +119,36 @@ eco-$(2): route-$(2)
 	  -- $(call orfs,$(1)) run-eco
 	$(call report,$(1),eco)
 
-final-$(2): eco-$(2)
+final-$(2): $(or $(5),eco)-$(2)
 	$$(STAGE) --stamp $(call stamps,$(1))/final.sha \
-	  --inputs $(call stamps,$(1))/eco.sha $(COMMON)/route.mk \
+	  --inputs $(call stamps,$(1))/$(or $(5),eco).sha $(COMMON)/route.mk \
 	  --outputs $(call results,$(1))/6_final.odb $(call results,$(1))/6_final.gds \
 	  -- $(call orfs,$(1)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	$(call report,$(1),final)
 endef
 
 $(eval $(call block_flow,mxq_slice,slice))
-$(eval $(call block_flow,mxq,top,abstract-slice,$(slice_views)))
+$(eval $(call block_flow,mxq,top,abstract-slice,$(slice_views),eco2))
+
+# Second ECO round of the top (flow/mxq/eco2.tcl): repairs on the extracted wires of the first
+# round's route (5_4_eco1.odb, a copy of the ECO stage's 5_route.odb taken whenever that stage has
+# run again), and a route of what they change. Its sessions run through the flow's own run target,
+# whose log pipe hides a failure, so each one is judged by the file that it writes.
+top_results := $(call results,mxq)
+top_stamps := $(call stamps,mxq)
+top_objects := $(BUILD)/mxq/objects/asap7/mxq/$(FLOW_VARIANT)
+.PHONY: eco2-top
+eco2-top: eco-top
+	if [ ! -f $(top_results)/5_4_eco1.odb ] || [ $(top_stamps)/eco.sha -nt $(top_results)/5_4_eco1.odb ]; then \
+	  cp $(top_results)/5_route.odb $(top_results)/5_4_eco1.odb && rm -f $(top_stamps)/eco2.sha; fi
+	$(STAGE) --stamp $(top_stamps)/eco2.sha \
+	  --inputs $(top_stamps)/eco.sha $(PROJECT)/flow/mxq/eco2.tcl $(PROJECT)/flow/mxq/eco2_extract.tcl $(COMMON)/connect.tcl \
+	  --outputs $(top_results)/5_route.odb \
+	  -- sh -c 'rm -f $(top_objects)/eco2_timing.spef $(top_results)/5_5_eco2.odb \
+	    && $(call orfs,mxq) run RUN_SCRIPT=$(PROJECT)/flow/mxq/eco2_extract.tcl RUN_LOG_NAME_STEM=5_5_eco2_extract \
+	    && test -s $(top_objects)/eco2_timing.spef \
+	    && $(call orfs,mxq) run RUN_SCRIPT=$(PROJECT)/flow/mxq/eco2.tcl RUN_LOG_NAME_STEM=5_5_eco2 \
+	    && mv $(top_results)/5_5_eco2.odb $(top_results)/5_route.odb'
 
 # The slice's timing and layout views for the top, from its routed database
 .PHONY: abstract-slice
