@@ -1,7 +1,7 @@
 # Kit-update ECO on the frozen routed database of a level (frozen.odb of the kit variant), on the
 # updated kit: every banned instance replaced, then slew, setup and hold repaired at SS and FF on the
 # wires extracted with the raised capacitance, the changed cells legalized alone and their nets
-# routed globally (at the top every signal net that the level does not hold). Writes
+# routed globally (at the top by one global route of the nets without wires). Writes
 # 5_4_kit_placed.odb of the variant, which eco_kit_route.tcl routes.
 #   KIT_SPEF           the frozen database extracted with the updated kit's rules
 #   KIT_REPLACEMENTS   kit_update.py's replacements.txt
@@ -133,7 +133,7 @@ utl::info FLW 811 "instances against the frozen database: $added added, $resized
 # The detailed route runs in a session of its own (eco_kit_route.tcl): with the timing data of this
 # session loaded, it took 17.4 GB.
 if {$top} {
-  kit_global_route_all
+  kit_global_route_wireless [kit_signal_nets $changed]
 } else {
   kit_global_route [kit_signal_nets $changed]
 }

@@ -152,8 +152,8 @@ eco_check = $(PYTHON) $(ECO_CHECK) --frozen $(1) --eco $(2) --ban-list $(KIT)/do
 KIT_VARIANT := kit
 KIT_FROZEN_VARIANT := base
 KIT_THREADS := 4
-# The top's ECO routes every signal net again (replace.tcl), which took 43.5 minutes on 8 threads
-# in the flow's route stage (mxq-route-13).
+# The top's detailed route takes most of its ECO: 43.5 minutes on 8 threads for the whole top in
+# the flow's route stage (mxq-route-13).
 kit_threads_mxq_slice := $(KIT_THREADS)
 kit_threads_mxq := 8
 kit_results = $(BUILD)/$(1)/results/asap7/$(1)/$(KIT_VARIANT)

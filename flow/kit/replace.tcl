@@ -161,9 +161,9 @@ proc kit_unroute {nets} {
 # An ECO's detailed route can stop with DRT-1231 on a pin without an access point among the kept
 # wires. The error carries only its code, so the pin is read from the log through a tee. In the
 # slice, that pin's instance has the wires of all its nets taken out and they are routed
-# incrementally again. At the top, where every signal net was routed again (eco_kit.tcl), the
-# wires of the nets of that cell and of the cells within 1 um of it go, held nets aside, and the
-# nets without wires are routed globally again, as in the flow's ECO stage (eco.tcl).
+# incrementally again. At the top the wires of the nets of that cell and of the cells within 1 um
+# of it go, held nets aside, and the nets without wires are routed globally again, as in the
+# flow's ECO stages (eco.tcl, mxq/eco2.tcl).
 proc kit_detailed_route {drc_report fastroute} {
   set block [ord::get_db_block]
   set top [kit_is_top]
@@ -217,21 +217,17 @@ proc kit_is_top {} {
   return 0
 }
 
-# At the top every signal net that the level does not hold loses its wires and is routed globally
-# again, since the flow's ECO stage met DRT-1231 among kept wires at each attempt of an
-# incremental route there, and the incremental global route did not end within 77 minutes
-# (runs/mxq-route-13.rst). The held nets and the clock nets keep theirs.
-proc kit_global_route_all {} {
-  set cleared 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
-    if {[$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    incr cleared
+# At the top the incremental mode of the global router did not end within 77 minutes on the flow's
+# ECO stage (runs/mxq-route-13.rst). There the changed nets lose their wires and one global route
+# routes the nets that have none, the other wires staying as they are, as in the top's second ECO
+# round (mxq/eco2.tcl).
+proc kit_global_route_wireless {nets} {
+  foreach net $nets {
+    if {[$net isDoNotTouch]} { utl::error FLW 807 "[$net getName] is held, but a cell on it changed" }
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
-  utl::info FLW 818 "$cleared signal nets lose their wires for a full route"
-  global_route -congestion_iterations 30 -allow_congestion -verbose \
-    {*}[expr {[info exists ::env(ENABLE_RESISTANCE_AWARE)] && $::env(ENABLE_RESISTANCE_AWARE) ? "-resistance_aware" : ""}]
+  utl::info FLW 818 "[llength $nets] nets lose their wires and are routed again"
+  global_route -congestion_iterations 30 -allow_congestion -verbose
 }
 
 # Nets that the level holds (dont_touch in the database), each with its pins, rule and wire. At the top
