@@ -3,6 +3,10 @@
 source $::env(MXQ_FLOW)/kit/replace.tcl
 read_db $::env(RESULTS_DIR)/5_4_kit_placed.odb
 set held [kit_held_nets]
+# At the top every signal net that the level does not hold is routed in detail again along the
+# guides that the database keeps, as in the top's second ECO round (mxq/eco2.tcl), since a detailed
+# route around kept wires stopped there with DRT-1231.
+if {[kit_is_top]} { kit_unroute_guided }
 kit_detailed_route $::env(REPORTS_DIR)/5_4_eco_drc.rpt $::env(FASTROUTE_TCL)
 kit_check_held $held "detailed route"
 

@@ -230,6 +230,25 @@ proc kit_global_route_wireless {nets} {
   global_route -congestion_iterations 30 -allow_congestion -verbose
 }
 
+# Every signal net that the level does not hold loses its wires, and must have a guide.
+proc kit_unroute_guided {} {
+  set cleared 0
+  set unguided {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[llength [$net getGuides]] == 0} { lappend unguided [$net getName] }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  if {[llength $unguided]} {
+    utl::error FLW 819 "[llength $unguided] signal nets have no guide, such as [lrange $unguided 0 4]"
+  }
+  utl::info FLW 820 "$cleared signal nets lose their wires and are routed in detail along their guides"
+}
+
 # Nets that the level holds (dont_touch in the database), each with its pins, rule and wire. At the top
 # these are the clock trunk, the slice tap nets, the clock delay nets and the nets between a
 # south-edge port and its buffer; the slice has none.

@@ -6,8 +6,9 @@
 # routes every signal net again, so its repairs are judged on wires that it did not see: after it,
 # the top read setup -49.6 ps at SS, hold +0.1 ps at FF and 192 slew misses, with 16 markers of
 # the detailed route left at the clock trunk's buffers and at a slice's edge (mxq-final-2). This
-# round repairs on the wires that the first one routed, and routes only what it changes, with the
-# nets that carry those markers, so that the other nets keep the wires that it timed.
+# round repairs on the wires that the first one routed, routes globally only what it changes and
+# the nets that carry those markers, and routes every signal net in detail along its guide, so that
+# the nets that did not change follow the routes that it timed.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_eco1.odb 5_route.sdc
 source $::env(FASTROUTE_TCL)
@@ -184,11 +185,12 @@ if {$split} {
 }
 timing_line "slew buffers ($split)"
 
-# setup, then hold to 5 ps, as the first round
+# setup, then hold to the flow's margin (10 ps), since every signal net is routed in detail again
+# below: the first round's full route took hold from +5.0 ps on its estimate to -2.9 ps extracted
 source $::env(LAYER_PARASITICS_FILE)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
 timing_line "setup repair"
-repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin 5
+repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
 timing_line "hold repair"
 # the pins still over the slew limit, for the record
 report_check_types -max_slew -violators -verbose > $::env(REPORTS_DIR)/5_5_eco2_slew.rpt
@@ -240,44 +242,32 @@ utl::info FLW 925 "[llength $rerouted] nets routed again, [llength $trunk] of th
 global_route -congestion_iterations 30 -allow_congestion -verbose
 foreach net $trunk { $net setNonDefaultRule $rule }
 
-# Detailed route on M2 to M7, with the first round's retry on DRT-1231 (eco.tcl).
-proc routing_layers {} {
-  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-}
-routing_layers
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_5_eco2_drc.rpt -droute_end_iter 10 -verbose 1]
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route {*}$route_args}]
-  set output [utl::teeStringEnd]
-  if {!$failed} break
-  if {$attempt == 5 || ![regexp {Pin (\S+)/([^/\s]+) does not have access point} $output -> name pin]} {
-    utl::error FLW 926 "detailed route stopped in attempt $attempt"
+# A detailed route of the changed nets around the kept wires stopped with DRT-1231 (a pin without
+# an access point, here the scan input of a store merge flop) at the start of its third pass, as it
+# did in the first round's fifth attempt (mxq-route-13), while the first round's route of every
+# signal net never met it. So every signal net loses its wires and is routed in detail again, each
+# along the guides that the database keeps: the first round's global routes for the nets that did
+# not change, the new ones for those that did. The clock nets keep their wires.
+set cleared 0
+set unguided {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[llength [$net getGuides]] == 0} { lappend unguided [$net getName] }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
   }
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $name]] }
-  if {$inst eq "NULL"} { utl::error FLW 927 "no instance $name, whose pin $pin has no access point" }
-  set box [$inst getBBox]
-  set cleared 0
-  foreach other [$block getInsts] {
-    set obox [$other getBBox]
-    if {[$obox xMax] < [$box xMin] - $dbu || [$obox xMin] > [$box xMax] + $dbu} continue
-    if {[$obox yMax] < [$box yMin] - $dbu || [$obox yMin] > [$box yMax] + $dbu} continue
-    if {[[$other getMaster] isBlock]} continue
-    foreach iterm [$other getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
-      }
-    }
-  }
-  utl::warn FLW 928 "detailed route stopped at $name/$pin: $cleared nets around it lose their wires, and the route runs again"
-  global_route -congestion_iterations 30 -allow_congestion
-  routing_layers
 }
+if {[llength $unguided]} {
+  utl::error FLW 935 "[llength $unguided] signal nets have no guide, such as [lrange $unguided 0 4]"
+}
+utl::info FLW 936 "$cleared signal nets lose their wires and are routed in detail along their guides"
+
+# Detailed route on M2 to M7
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+detailed_route -output_drc $::env(REPORTS_DIR)/5_5_eco2_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 
 # fill and supplies
 filler_placement $::env(FILL_CELLS)
