@@ -283,6 +283,18 @@ the layout of the first full pass.
        slew repair buffers those nets. The view itself does not carry the limit yet, so the top's
        earlier stages still leave them to the ECO.
      - ``mxq-route-13``
+   * - K15
+     - The route stage's trim of the M5 straps beside the slices' north pins took out every via of
+       the strap's special wire inside the band above each slice, which included the M1-M2 via
+       arrays that run the whole length of the band's four rails (two VDD, two VSS). Those rails,
+       and the cells on them, had no supply connection, and only the final stage's supply check
+       (PSM-0069) showed it; the cut stacks also left 256 loose M3 pieces.
+     - serious
+     - The top's second ECO round gives each rail without an M1-M2 via the array that the other
+       rails of its length carry, and removes the loose pieces, before its repairs. The trim itself
+       (``flow/mxq/droute_edge.tcl``) still takes the arrays out, so a route stage run again
+       depends on that round until the trim keeps to the strap's own vias.
+     - ``mxq-final-2``, the final stage's supply check
 
 Noted, not faults
 -----------------

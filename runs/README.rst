@@ -151,4 +151,7 @@ mxq-route-12          global       +19.2     0.0      -2.9      0         n/a   
                       route
 mxq-route-13          detailed     -68.8     -2268    -14.0     n/a       0      9,495
                       route, ECO
+mxq-final-2           ECO (two     -55.5     -1322    -13.3     0         2      10,642
+                      rounds),
+                      final
 ====================  ===========  ========  =======  ========  ========  =====  ==========

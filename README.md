@@ -8,7 +8,7 @@ and lets it read and write tile rows over four lanes. A scoreboard on the 32 til
 two sides, so loads run ahead of compute. The block is a top level `mxq` with four hardened
 `mxq_slice` partitions and 19 SRAM macros, on ASAP7 at 900 MHz.
 
-![routed mxq with its four slices, previous floorplan (run mxq-final-1)](runs/mxq.png)
+![routed mxq with its four slices on the new floorplan, before its kit-update ECO and not signed off (run mxq-final-2)](runs/mxq.png)
 
 The specification is in doc/: the plan (doc/plan.rst), the interface specification
 (doc/interface.rst), the design review (doc/design_review.rst) and the integration notes
@@ -17,8 +17,10 @@ The specification is in doc/: the plan (doc/plan.rst), the interface specificati
 ## Status
 
 The block is **not signed off**. The slice is signed off before and after the kit-update ECO. The
-top is being laid out again on a new floorplan; its last routed database and sign-off (mxq-final-1,
-mxq-signoff-1) are from the previous floorplan and stand as its last routed figures.
+top on the new floorplan is routed, through both rounds of its ECO and its final stage, and
+`signoff run signoff/mxq.toml` on it ended in **SIGNOFF FAIL** (mxq-signoff-2): setup, hold, slew
+and one short, all traced below to the second ECO round's reroute of the clock trunk and to one
+spot at a slice's edge. The top's kit-update ECO, the hand-off views and the release have not run.
 
 What changed for closure, in the flow of the commit that carries this file:
 - The slices stand on a lane strip of 12 top rows above the die's south edge, 135.0 um apart. Each
@@ -46,11 +48,16 @@ What changed for closure, in the flow of the commit that carries this file:
 - The ECO stage repairs slew to 296 ps and setup on the extracted wires, before its hold step. At
   the top it takes the kit's 320 ps as the design's slew limit, since the slice's timing view has
   none on its inputs and the top's nets into slice pins were otherwise left at up to 1.96 ns
-  (design review K14). There its detailed placement has the top's reach of 500 um; the nets that
-  the repairs change lose their wires and one global route after the repairs routes them, in
-  place of the incremental mode, which did not end within an hour at the top; and its detailed
-  route, on DRT-1231 (a pin without an access point), takes the wires off the nets around that
-  pin and runs again (mxq-route-13).
+  (design review K14); its detailed placement has the top's reach of 500 um; hold is repaired to
+  5 ps, and every signal net is routed again, since each detailed route around kept wires stopped
+  with DRT-1231 (a pin without an access point) (mxq-route-13, mxq-final-2).
+- A second ECO round of the top (`eco2-top`, `flow/mxq/eco2.tcl`) repairs on the first round's
+  routed and extracted wires: slew, a buffer halfway along each net whose routed wire stays over
+  the target, setup to +20 ps and hold to 10 ps, a global route of the changed nets, then a
+  detailed route of every signal net along the guides that the database keeps. It also gives back
+  the M1-M2 via arrays of the four rails above each slice, which the route stage's strap trim
+  takes out, and removes the loose M3 pieces of the cut stacks (design review K15); without them
+  the final stage's supply check stops (PSM-0069).
 - A row-major or transposed TSTORE that waits for write credits or tags under a read stream is now
   bounded (113 and 130 cycles) and tested (`stores`, which fails on the earlier RTL).
 - The transposed goal is measured on a stream of transposed loads and stores, as the
@@ -58,73 +65,61 @@ What changed for closure, in the flow of the commit that carries this file:
 - The own flat checks judge setup, hold, insertion and skew at SS and FF, take the kit's
   extraction rules and Liberty as parameters, and count the queue macros' write clocks.
 
-`mxq_slice` (mxq_slice-final-5, runs/mxq_slice-final-5.rst), rebuilt from an empty build folder on
-this commit with the same figures: setup +95.9 ps at SS and hold +13.5 ps at FF in the flow's final
+`mxq_slice` (mxq_slice-final-5, runs/mxq_slice-final-5.rst), rebuilt from an empty build folder
+in an earlier session with the same figures, and its ECO stage run again on each later change to
+the shared ECO script with a byte-identical database and views: setup +95.9 ps at SS and hold +13.5 ps at FF in the flow's final
 report, no router or DRC marker. `signoff run signoff/mxq_slice.toml` ended in **SIGNOFF PASS**
 (29 checks passed, 5 not applicable), with setup +95.9 ps at SS and hold +13.5 ps at FF in both
 modes, worst slew 293.2 ps (under the 296 ps that leaves the kit update its margin), IR drop 0.28%
 and 35.0 mW on the workload. Its figures are in runs/signoff.csv.
 
 The slice's kit-update ECO (`make eco-kit-slice`, runs/mxq_slice-kit-eco-1.rst) ran on a copy of
-that frozen database and was run again on this commit with the same result: the 29 banned
+that frozen database and was run again with the kit scripts of commit 3a24a55 with the same figures
+(commit eaca569 then added a step that runs at the top alone): the 29 banned
 instances replaced, 10 slew buffers, 0.02% of the instances changed beyond the replacements, setup
 +70.1 ps and hold +14.5 ps on the updated kit. `signoff run signoff/mxq_slice_eco.toml` (frozen
 ports, pins, pin order and outline; the updated kit's Liberty and extraction rules) ended in
-**SIGNOFF PASS** (30 passed, 4 not applicable), and the ECO's own checks pass and fail each of
+**SIGNOFF PASS** (30 passed, 4 not applicable) in an earlier session and was not run again on the
+rerun's database, and the ECO's own checks pass and fail each of
 their four bad inputs (`make eco-check-slice-kit eco-check-bad`).
 
-The top on the new floorplan (runs/mxq-cts-12.rst, runs/mxq-route-12.rst) has been placed
-(setup -63.3 ps on ideal clocks), its tree built (setup +21.4 ps and hold -16.1 ps on the placement
-estimate, with 6,931 hold buffers at the repair's limit) and routed globally with no overflow on
-any layer. On the global routes the tree's 532 clock groups read 524.9 to 574.8 ps at SS (49.9 ps
-of skew) and 342.5 to 374.2 ps at FF. The global route stage's repairs stopped three times: on an
-inconsistent parasitics state after the clock re-balance (EST-0104), which the stage no longer
-calls, and twice on three long-wire buffers over the slices that detailed placement could not
-legalize within its default reach (DPL-0036); the stage's detailed placement now has the placement
-stage's reach written in. The fourth attempt passed: setup +19.2 ps and hold -2.9 ps on the
-global routes, 211 slew misses left to the ECO stage, and the stage's decision to route in detail.
+The top on the new floorplan, from the runs' records: placed (setup -63.3 ps on ideal clocks),
+its tree built (mxq-cts-12) and routed globally with no overflow (mxq-route-12: setup +19.2 ps,
+hold -2.9 ps on the global routes), then in detail with 0 markers in 43.5 minutes (mxq-route-13:
+setup -68.8 ps, hold -14.0 ps and 837 slew misses extracted).
 
-Detailed routing (runs/mxq-route-13.rst) ended with 0 markers in 43.5 minutes: 1,182,346 um of
-wire, nothing on M8 or M9. On the extracted wires the route stage's report reads setup -68.8 ps at
-SS (TNS -2,268 ps; the worst at the enables of the clock gate copies), hold -14.0 ps at FF and 837
-slew misses. The ECO stage's first attempt repaired slew, setup (to its +20.0 ps margin) and hold
-(to 0.0 ps) on the extracted wires and stopped in its detailed placement (DPL-0036, buffers over
-the slices). A reading of the same state found the slice pins' slew (K14). The second attempt,
-with the limit and the placement reach, buffered 1,144 nets with 2,578 buffers and again reached
-setup +20.0 ps and hold 0.0 ps, with 16 pins left over 320 ps on one net; its incremental global
-route was still in the maze router's overflow rounds after 63 minutes, and it was stopped. The
-third attempt, with the incremental route allowed to keep overflow, was in the same step after 77
-minutes and was stopped. A copy of the stage with one global route after the repairs routed the
-4,545 nets without wires in 6 minutes with no overflow, and its detailed route stopped on DRT-1231
-at a scan enable pin; the fourth attempt (in the flow of this commit) routes so and takes the wires
-off the nets around such a pin before it routes again; in its first run the stage stopped on the
-same pin, since the log names the cell with its brackets escaped, and the fifth attempt, which
-reads that name, took the wires off the nets around two such pins in turn and was still in its
-third detailed route, 1 hour 50 minutes into the stage, when this file was written. The next step
-is K14's cause: the slice's view with the kit's slew limit on its inputs, so that the top's
-earlier stages buffer those nets and the ECO stage has few changes left. The ECO stage, the final stage, sign-off, the own flat checks,
-the top's kit-update ECO and the hand-off views have not completed on the new floorplan.
+The ECO stage's first round (mxq-final-2, flow of commit b4a4a48) repaired to +20.0 ps of setup and
++5.0 ps of hold on its estimate (3,298 cells added, 357 resized) and routed every signal net again:
+setup -49.6 ps, hold +0.1 ps, 192 slew misses and 16 markers on the extracted wires, 15 of them
+where the kept clock trunk met new wires. Its final stage stopped on the supply check, which found
+K15. The second round (flow of commit eaca569) reached +20.8 ps, +10.0 ps and no slew miss on its
+estimate (2,309 cells added, 57 resized), and its detailed route along the kept guides ended with
+2 markers in 39.6 minutes. It also took the trunk's wires off, since the trunk carried markers,
+and routed it again: the trunk's stages from the middle buffers west now take 66 to 185 ps at SS
+against 50 to 69 ps before, and every sink's clock arrives about 200 ps later (registers 774.3 ps
+on average at SS, from 570.5). The final stage's report: setup -55.5 ps at SS, hold -13.3 ps at
+FF, 8 slew misses, 72,918 cells, 8.7% SLVT, and the supply check passes.
 
-The figures below come from the runs named (records in runs/). The slice's are from the flow of
-this commit; the top's routed figures are from mxq-final-1 and mxq-signoff-1, on the previous
-floorplan (commit 984f091).
+The figures below come from the runs named (records in runs/). The slice's are from
+mxq_slice-final-5; the top's routed figures are from mxq-final-2 and mxq-signoff-2, on the new
+floorplan, made with the flow of commit eaca569 (later commits change records and documents only).
 
 | target (the specification's) | measured | run | state |
 |---|---|---|---|
 | 900 MHz, SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty: slice | setup +95.9 ps (sign-off, both modes) | mxq_slice-final-5 | **met** |
 | hold at FF, 10 ps uncertainty: slice | +13.5 ps (sign-off) | mxq_slice-final-5 | **met** |
-| the same: top | setup -57.9 ps at SS on 65 endpoints; hold met (sign-off, both modes) | mxq-signoff-1 | setup **missed** |
-| routed without router markers | slice 0 markers; top 0 markers but 556 nets on M8 | mxq_slice-final-5, mxq-signoff-1 | slice met, top **missed** |
-| clock insertion at most 595 ps, skew 100 ps, flat, at SS and FF | 559.2 ps; skew 156.0 ps at SS and 111.5 ps at FF | mxq-final-1 | skew **missed** |
-| SLVT at most 25% of cells | slice 18.9%, top 8.6% (routed) | mxq_slice-final-5, mxq-final-1 | met |
+| the same: top | setup -55.5 ps at SS on 63 endpoints; hold -17.9 ps at FF on 483 endpoints (sign-off, both modes) | mxq-signoff-2 | **missed** |
+| routed without router markers | slice 0 markers; top 2 markers, one M6 short to VDD at slice 2's west edge (LVS finds it too); nothing on M8 or M9 | mxq_slice-final-5, mxq-signoff-2 | slice met, top **missed** |
+| clock insertion at most 595 ps, skew 100 ps, flat, at SS and FF | 804.6 ps at SS, 578.2 ps at FF; skew 76.5 ps at SS and 67.3 ps at FF (`make check-clock-tree`) | mxq-signoff-2 | skew met, insertion **missed** |
+| SLVT at most 25% of cells | slice 18.9%, top 8.7% (routed) | mxq_slice-final-5, mxq-final-2 | met |
 | slices start at 53% utilization | 53.0% | mxq_slice-final-5 | met |
 | channels between slices at most 12 um | 10.33, 10.19 and 10.33 um | mxq-place-13 | met |
 | die area (goal): slice 15,561 um2, top 105,560 um2 | 15,560 and 105,559 um2 (the outlines fixed at RTL freeze) | both levels | met |
-| static IR drop 3% per rail (1% slice, 2% top) | slice 0.28%; top 1.38% (previous floorplan) | mxq_slice-final-5, mxq-signoff-1 | met |
+| static IR drop 3% per rail (1% slice, 2% top) | slice 0.28%; top 1.47% on VDD, 1.24% on VSS | mxq_slice-final-5, mxq-signoff-2 | met |
 | row bytes per cycle at least 56 | 53.39 (53.86 before the store-wait bound) | bench `workload` | **missed** after four attempts, runs/bench-workload.rst |
 | engine bytes per cycle at least 56 | 56.42 | bench `workload` | met |
 | transposed bytes per cycle at least 32 | 34.93 on the stream of transposed moves (30.06 in the mixed workload, no goal) | bench `workload` | met |
-| kit-update ECO and hand-off | slice: ECO on its frozen database, SIGNOFF PASS on the updated kit (setup +70.1 ps, hold +14.5 ps); top: the ECO and `signoff/mxq_eco.toml` are written, not run (no routed top on the new floorplan); hand-off views: `make handoff` written, not run | mxq_slice-kit-eco-1 | slice met, top and hand-off **open** |
+| kit-update ECO and hand-off | slice: ECO on its frozen database, SIGNOFF PASS on the updated kit (setup +70.1 ps, hold +14.5 ps); top: the ECO and `signoff/mxq_eco.toml` are written, not run (the top is not signed off); hand-off views: `make handoff` written, not run | mxq_slice-kit-eco-1 | slice met, top and hand-off **open** |
 
 Function and logic, from `signoff run --only lock,design,bench,coverage,mutants` on the working
 RTL: design and bench pass (16 runs at the top), coverage is 100% of lines (1,063) and branches
@@ -135,9 +130,13 @@ million states). The pipeline model holds the accumulation chains, the aging of 
 fills at a scaled-down limit and the credits that the model's own loads keep, but not the aging of
 drains or TZERO rows, nor a read stream that keeps the last credit.
 
-The project's own checks on the last routed pair (mxq-final-1 with the previous slice, both at SS
-and FF): flat setup -218.7 ps at SS, flat skew 156.0 ps at SS and 111.5 ps at FF; both fail. They
-have not run on the new slice with a routed top. Each check fails on its bad input.
+The project's own checks on the routed pair of mxq-signoff-2 (the new floorplan, both at SS and
+FF): the floorplan rules, the Vt mix, the four-state check and the scan shift through all 21
+chains of the top and the slice's four pass; flat
+timing fails (func setup -55.53 ps at SS, hold -26.18 ps at FF and -13.25 ps at SS, shift hold
+-25.50 ps at FF), and the flat clock tree fails on insertion (804.6 ps at SS) while its skew passes
+(76.5 ps at SS, 67.3 ps at FF). Each check fails on its bad input (seen in earlier sessions; not
+run again in this one).
 
 Known weaknesses, besides the open rows above:
 - The accumulation-chain test checks order only. In its chain the engine holds an operation 94.1%
@@ -161,31 +160,33 @@ Known weaknesses, besides the open rows above:
 - The tree stage's hold repair stops at its buffer limit (6,931 buffers in mxq-cts-12, hold
   -15.8 ps on a scan input); the global route stage's chains then took the 257 scan inputs and
   queue macro write pins left below 0 ps with 610 buffers, on the placement estimate.
-- The flat clock check now counts the queue macros' write clocks beside the register clock pins,
-  but has not run on a routed pair since.
 - The global-route re-balance of the tree (`cts_rebalance.tcl`) is not called: after its edits the
   resizer refused the global route stage's repairs (EST-0104, mxq-route-12), and the tree stage's
   balance read 49.9 ps of skew at SS on the global routes without it.
-- The top's detailed routing took its M2 to M7 range from `set_routing_layers` and left nothing
-  on M8 or M9 (mxq-route-13); the ECO stage's route has not ended on the top yet.
 - The slice's timing view has no slew limit on its inputs (K14). The top's ECO stage supplies the
   limit, but its earlier stages still leave those nets to the ECO, and neither the top's reports
   nor the signoff command's timing (which reads the view) would show a miss there; only a flat
   reading does, and the flat checks do not judge slew.
-- After the ECO stage's slew repairs, 16 pins stay over 320 ps at SS (370 to 393 ps), all on the
-  scan enable of the dispatch queues' clock gate copies, a net of long wires that neither the
-  repair nor a larger driver brings under the limit.
-- The ECO stage's incremental global route at the top did not end within an hour on 2,874 new
-  cells (mxq-route-13), against minutes in the slice; the stage now routes the top's changed nets
-  in one global route after the repairs.
-- The kit-update ECO's retry on DRT-1231 (`flow/kit/replace.tcl`) looks for the pin in the
-  error's message, which carries only the code, so it would stop where it should retry; the flow's
-  ECO stage reads the pin from its log instead. The kit ECO's retry is not mended yet, since
-  the slice's kit ECO, which never met the error, would then run again.
+- The second ECO round routes the clock trunk again when the trunk carries markers of the first
+  round's route, and so made it slower (mxq-final-2); the trunk should keep its
+  wires there, or be routed on the route stage's layers. Not mended yet.
+- The router twice put an M6 wire on slice 2's VDD pin end, 1.08 um inside the slice's outline
+  (a short that LVS and the routing check find); the slice's abstract leaves M6 open there.
+- The route stage's strap trim (`flow/mxq/droute_edge.tcl`) still takes out the band rails' M1-M2
+  via arrays (K15); the second ECO round puts them back, so the final stage depends on that round.
+- The top's ECO stage repairs on one set of wires and routes every signal net again, which moved
+  setup by about 70 ps (mxq-final-2); the second round exists for that reason.
+- The guide-following detailed route of every signal net is written twice, in
+  `flow/mxq/eco2.tcl` and in `flow/kit/replace.tcl` (the kit ECO's, not run at the top yet).
+- The stage report of the final stage reads the first ECO round's marker file
+  (`5_4_eco_drc.rpt`), not the second round's (`5_5_eco2_drc.rpt`).
+- The slice's ECO'd database was rebuilt with the kit scripts of commit 3a24a55 with the same
+  figures, but its sign-off on the updated kit is from the run before that rebuild.
 
-What is open, in order: the top's ECO stage (running), final stage and
-sign-off on the new floorplan; flat timing and the flat clock tree on that pair; the row throughput
-goal; the top's kit-update ECO, the hand-off views and the release.
+What is open, in order: the trunk and the M6 spot in the top's second ECO round, then its final
+stage, sign-off and own flat checks (setup, hold, slew, insertion and one short fail in
+mxq-signoff-2); the slice view's input slew limit (K14); the row throughput goal; the top's
+kit-update ECO, the hand-off views, a `make signoff` from a clean checkout and the release.
 
 ## Layout of the repository
 
