@@ -135,5 +135,7 @@ see 561.6 ps (-13.3 ps); the worst setup paths end at the enables of the dispatc
 gate copies (-55.5 ps) and run from one store merge to another over branches of the trunk that
 slowed by different amounts (-54.1 ps). The trunk is to keep its wires in this round (its markers
 to be taken by a route of the signal wires around it), or to be routed on the route stage's
-layers; and the M6 spot at slice 2's west edge needs a blockage in the slice's abstract or a rule
-of the route, since both rounds' routers used it.
+layers; and the M6 spot at slice 2's west edge needs a blockage, since both rounds' routers used it: the
+slice's abstract LEF obstructs M6 only from x 1.08 to 123.66 um of its 124.74 um, where its own
+M6 supply straps begin and end, so the top's router may run M6 in the two 1.08 um strips at the
+slice's sides and there meets the ends of the slice's VDD and VSS pins.

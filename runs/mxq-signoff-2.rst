@@ -3,7 +3,10 @@ mxq, second full sign-off run: the new floorplan
 
 ``signoff run signoff/mxq.toml -j 8 --out build/signoff/mxq`` on the routed top of
 ``mxq-final-2`` (flow of commit eaca569, both ECO rounds), with the slice of ``mxq_slice-final-5``
-as its hardened partition. It ended in SIGNOFF FAIL. The project's own checks ran on the same
+as its hardened partition. The checks below had reported when this record was written; the
+timing audits at SS (``timing``) and the checks after them were still running, so the run's last
+line is not recorded here, but the failed checks already make its verdict SIGNOFF FAIL. The
+project's own checks ran on the same
 pair (``make check-xprop check-flat-timing check-clock-tree check-vt check-floorplan-final``, and
 ``check-scan``).
 

@@ -18,7 +18,8 @@ The specification is in doc/: the plan (doc/plan.rst), the interface specificati
 
 The block is **not signed off**. The slice is signed off before and after the kit-update ECO. The
 top on the new floorplan is routed, through both rounds of its ECO and its final stage, and
-`signoff run signoff/mxq.toml` on it ended in **SIGNOFF FAIL** (mxq-signoff-2): setup, hold, slew
+`signoff run signoff/mxq.toml` on it fails (mxq-signoff-2; its timing audits were still running
+when this file was written, and the checks already failed make the verdict SIGNOFF FAIL): setup, hold, slew
 and one short, all traced below to the second ECO round's reroute of the clock trunk and to one
 spot at a slice's edge. The top's kit-update ECO, the hand-off views and the release have not run.
 
