@@ -3,10 +3,8 @@ mxq, second full sign-off run: the new floorplan
 
 ``signoff run signoff/mxq.toml -j 8 --out build/signoff/mxq`` on the routed top of
 ``mxq-final-2`` (flow of commit eaca569, both ECO rounds), with the slice of ``mxq_slice-final-5``
-as its hardened partition. The checks below had reported when this record was written; the
-timing audits at SS (``timing``) and the checks after them were still running, so the run's last
-line is not recorded here, but the failed checks already make its verdict SIGNOFF FAIL. The
-project's own checks ran on the same
+as its hardened partition. It ended in SIGNOFF FAIL (21 checks passed; failed: routing, drc, lvs,
+parasitics, slack, electrical, levels; open: goals, record). The project's own checks ran on the same
 pair (``make check-xprop check-flat-timing check-clock-tree check-vt check-floorplan-final``, and
 ``check-scan``).
 
@@ -44,6 +42,13 @@ routing      fail    the same short (two M6 Short markers: VDD and the slice's o
 drc          fail    no marker on the 216 of 1,080 windows that the deck ran (the trunk's and
                      M8 markers of the previous floorplan are gone); the only miss is the
                      pending row itself (removed since)
+constrained  pass    19 items
+sdc          pass    23 items
+levels       fail    no run of the slice's own has judged its GDS: the slice's final stage ran
+                     again after its ECO stage (byte-identical database, a new GDS file), and
+                     the slice's sign-off was not run again on it
+goals        open    row throughput 53.39 against 56, a pending row
+record       open    the pending row: no figures of the top are recorded until its checks pass
 ===========  ======  ==========================================================================
 
 The own checks on the same pair:

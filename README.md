@@ -18,10 +18,10 @@ The specification is in doc/: the plan (doc/plan.rst), the interface specificati
 
 The block is **not signed off**. The slice is signed off before and after the kit-update ECO. The
 top on the new floorplan is routed, through both rounds of its ECO and its final stage, and
-`signoff run signoff/mxq.toml` on it fails (mxq-signoff-2; its timing audits were still running
-when this file was written, and the checks already failed make the verdict SIGNOFF FAIL): setup, hold, slew
-and one short, all traced below to the second ECO round's reroute of the clock trunk and to one
-spot at a slice's edge. The top's kit-update ECO, the hand-off views and the release have not run.
+`signoff run signoff/mxq.toml` on it ended in **SIGNOFF FAIL** (mxq-signoff-2): setup, hold, slew
+and one short, traced below to the second ECO round's reroute of the clock trunk and to one spot
+at a slice's edge, and `levels`, since the slice's GDS was written again by its final stage after
+its last sign-off run, which has not been run again on it. The top's kit-update ECO, the hand-off views and the release have not run.
 
 What changed for closure, in the flow of the commit that carries this file:
 - The slices stand on a lane strip of 12 top rows above the die's south edge, 135.0 um apart. Each
@@ -181,6 +181,9 @@ Known weaknesses, besides the open rows above:
   `flow/mxq/eco2.tcl` and in `flow/kit/replace.tcl` (the kit ECO's, not run at the top yet).
 - The stage report of the final stage reads the first ECO round's marker file
   (`5_4_eco_drc.rpt`), not the second round's (`5_5_eco2_drc.rpt`).
+- The slice's final stage ran again after each change of the shared ECO script, with a
+  byte-identical database but a new GDS file, so its own sign-off no longer judges the GDS that the
+  top reads (`levels` fails at the top until `make signoff-slice` runs again).
 - The slice's ECO'd database was rebuilt with the kit scripts of commit 3a24a55 with the same
   figures, but its sign-off on the updated kit is from the run before that rebuild.
 
