@@ -290,11 +290,20 @@ the layout of the first full pass.
        and the cells on them, had no supply connection, and only the final stage's supply check
        (PSM-0069) showed it; the cut stacks also left 256 loose M3 pieces.
      - serious
-     - The top's second ECO round gives each rail without an M1-M2 via the array that the other
-       rails of its length carry, and removes the loose pieces, before its repairs. The trim itself
-       (``flow/mxq/droute_edge.tcl``) still takes the arrays out, so a route stage run again
-       depends on that round until the trim keeps to the strap's own vias.
-     - ``mxq-final-2``, the final stage's supply check
+     - The trim (``flow/mxq/droute_edge.tcl``) keeps the rails' via arrays and takes the cut
+       stacks' M3 and M4 pieces with their vias: on the top's floorplan database it left all
+       2,890 rail via arrays and no loose piece. The top's second ECO round still gives a rail
+       without an M1-M2 via its array and removes loose pieces, as a guard that logs its counts.
+     - ``mxq-final-2``, the final stage's supply check; the trim run on the floorplan database
+   * - K16
+     - The slice's abstract obstructs M1 to M6 only from 1.08 to 123.66 um of its 124.74 um width,
+       where its own shapes begin and end, so the top's router could run wires in the two 1.08 um
+       strips inside each slice's sides. Both rounds of the top's ECO route left an M6 short there
+       against the west end of slice 2's VDD pin, which LVS also finds.
+     - serious
+     - Before global routing the top blocks each layer that the abstract obstructs over those
+       strips (48 blockages); no slice pin stands in them.
+     - ``mxq-signoff-2``; the blockages counted on the floorplan database
 
 Noted, not faults
 -----------------

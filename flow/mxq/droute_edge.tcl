@@ -42,6 +42,7 @@ foreach inst [$block getInsts] {
 
 set trimmed 0
 set vias 0
+set pieces 0
 foreach net [$block getNets] {
   if {![$net isSpecial]} continue
   foreach swire [$net getSWires] {
@@ -67,12 +68,24 @@ foreach net [$block getNets] {
       set y1 [$box yMax]
       set type [$box getWireShapeType]
       set y0 [$box yMin]
-      # the vias of this strap inside the band
+      # The vias of this strap's stacks inside the band go, with the M3 and M4 pieces at their
+      # centres. The M1-M2 via arrays that run the length of the rails belong to the same special
+      # wire and cross the strap, but they are the rails' own and stay: taking them out left two
+      # rails of each supply in the band without a connection (design review K15).
+      set centres [dict create]
       foreach via [$swire getWires] {
-        if {![$via isVia]} continue
+        if {![$via isVia] || [$via getWireShapeType] eq "FOLLOWPIN"} continue
         if {[$via xMin] < $x1 && [$via xMax] > $x0 && [$via yMax] > $y0 && [$via yMin] < $y} {
+          dict set centres [expr {[$via xMin] + [$via xMax]}],[expr {[$via yMin] + [$via yMax]}] 1
           odb::dbSBox_destroy $via
           incr vias
+        }
+      }
+      foreach piece [$swire getWires] {
+        if {[$piece isVia] || [[$piece getTechLayer] getName] ni {M3 M4}} continue
+        if {[dict exists $centres [expr {[$piece xMin] + [$piece xMax]}],[expr {[$piece yMin] + [$piece yMax]}]]} {
+          odb::dbSBox_destroy $piece
+          incr pieces
         }
       }
       odb::dbSBox_destroy $box
@@ -81,7 +94,7 @@ foreach net [$block getNets] {
     }
   }
 }
-utl::info FLW 982 "M5 straps trimmed at the slices' north edges: $trimmed, vias removed: $vias"
+utl::info FLW 982 "M5 straps trimmed at the slices' north edges: $trimmed, vias removed: $vias, stack pieces removed: $pieces"
 if {$trimmed == 0} { utl::error FLW 983 "no M5 strap found beside a slice's north pin" }
 
 # The trunk's wide rule, taken off for global routing (grt_pre.tcl), goes back on its nets.

@@ -21,9 +21,15 @@ proc timing_line {step} {
     [sta::max_slew_violation_count]]
 }
 
-# Nets that the first round's detailed route left markers on (its 5_4_eco_drc.rpt), supplies aside.
-# The report names them with their brackets escaped, as the database does.
+# Signal nets that the first round's detailed route left markers on (its 5_4_eco_drc.rpt). The
+# report names them with their brackets escaped, as the database does. Supplies and clock nets
+# keep their wires: in mxq-final-2 this round also routed again the five trunk nets that carried
+# first-round markers, its global route gave them other paths, and their stages from the middle
+# buffers west slowed from 50 to 69 ps to 66 to 185 ps, which put 200 ps on every sink at SS. A
+# marker between a trunk wire and a signal is cleared by the signal's detailed route below, which
+# routes every signal net around the kept clock wires.
 set marked {}
+set kept {}
 set file [open $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
 foreach line [split [read $file] "\n"] {
   if {![regexp {^\s*srcs:\s*(.*)$} $line -> srcs]} continue
@@ -32,18 +38,26 @@ foreach line [split [read $file] "\n"] {
     set net [$block findNet $name]
     if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
     if {$net eq "NULL"} { utl::error FLW 920 "no net $name of the first round's markers" }
+    if {[$net getSigType] ne "SIGNAL"} {
+      if {$net ni $kept} { lappend kept $net }
+      continue
+    }
     if {$net ni $marked} { lappend marked $net }
   }
 }
 close $file
-utl::info FLW 922 "[llength $marked] nets with markers of the first round's route"
+utl::info FLW 922 "[llength $marked] signal nets with markers of the first round's route; [llength $kept] clock nets with markers keep their wires"
 
-# The route stage's trim of the M5 straps at the slices' north edges (droute_edge.tcl) took out
-# every via of the strap's special wire inside the band above each slice, and with them the M1-M2
+# Until mxq-final-2, the route stage's trim of the M5 straps at the slices' north edges
+# (droute_edge.tcl) took out every via of the strap's special wire inside the band above each
+# slice, and with them the M1-M2
 # via arrays that run the length of the two VDD rails in that band (y 128.52 and 129.06 um). Those
 # rails then had no connection, and the final stage's supply check stopped (PSM-0069 on VDD in the
 # first attempt of mxq-final-2). Each rail of either supply without an M1-M2 via gets back the
-# array that the other rails of its length carry.
+# array that the other rails of its length carry. The trim now keeps the rails' arrays and takes
+# the cut stacks' M3 and M4 pieces with their vias, so this proc and the next one should find
+# nothing; they stay, and their counts are in the log, so that a database routed without that fix
+# is still mended here.
 proc rail_vias {} {
   set block [ord::get_db_block]
   set restored 0
@@ -84,6 +98,7 @@ proc rail_vias {} {
       incr restored
     }
   }
+  utl::info FLW 926 "$restored rails given back their M1-M2 via array"
   return $restored
 }
 rail_vias
@@ -226,21 +241,14 @@ utl::info FLW 924 "$added cells added, $resized resized"
 detailed_placement -max_displacement {500 500}
 foreach inst $locked { $inst setPlacementStatus PLACED }
 
-# The changed nets and the marked ones lose their wires and are routed globally; the trunk's wide
-# rule is off for that, as in the route stage (grt_pre.tcl), and back on for the detailed route.
+# The changed nets and the marked ones lose their wires and are routed globally. All of them are
+# signal nets, so the trunk keeps its wires and its wide rule.
 set rerouted [lsort -unique $rerouted]
-set rule [$block findNonDefaultRule clock_trunk]
-set trunk {}
 foreach net $rerouted {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
-    lappend trunk $net
-  }
 }
-utl::info FLW 925 "[llength $rerouted] nets routed again, [llength $trunk] of them with the wide rule"
+utl::info FLW 925 "[llength $rerouted] nets routed again"
 global_route -congestion_iterations 30 -allow_congestion -verbose
-foreach net $trunk { $net setNonDefaultRule $rule }
 
 # A detailed route of the changed nets around the kept wires stopped with DRT-1231 (a pin without
 # an access point, here the scan input of a store merge flop) at the start of its third pass, as it

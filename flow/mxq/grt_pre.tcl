@@ -32,5 +32,55 @@ foreach net [$block getNets] {
 if {$trunk == 0} { utl::error FLW 956 "no trunk net with the wide rule" }
 utl::info FLW 955 "$trunk trunk nets without their wide rule for global routing"
 
+# The slice's abstract obstructs each layer only over the span of its own shapes there, which on
+# M6 stops 1.08 um inside the slice's west and east sides, where its M6 supply pins begin and end.
+# Both rounds of the top's ECO route ran M6 wires into that strip and left one short each against
+# the west end of slice 2's VDD pin (mxq-final-2). Every layer that the abstract obstructs is
+# therefore blocked over the slice's full width, in the strips at either side of its obstruction;
+# no slice pin stands in them.
+set side_strips 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] ne "mxq_slice"} continue
+  if {[$inst getOrient] ne "R0"} { utl::error FLW 938 "[$inst getName]: slice not in R0" }
+  lassign [$inst getOrigin] ox oy
+  set outline [$inst getBBox]
+  set span [dict create]
+  foreach box [$master getObstructions] {
+    set layer [$box getTechLayer]
+    if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
+    set name [$layer getName]
+    set x0 [expr {[$box xMin] + $ox}]
+    set x1 [expr {[$box xMax] + $ox}]
+    if {[dict exists $span $name]} {
+      lassign [dict get $span $name] l0 l1 unused
+      set x0 [expr {min($x0, $l0)}]
+      set x1 [expr {max($x1, $l1)}]
+    }
+    dict set span $name [list $x0 $x1 $layer]
+  }
+  dict for {name range} $span {
+    lassign $range x0 x1 layer
+    foreach strip [list [list [$outline xMin] $x0] [list $x1 [$outline xMax]]] {
+      lassign $strip s0 s1
+      if {$s1 <= $s0} continue
+      foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+          foreach box [$mpin getGeometry] {
+            if {[$box getTechLayer] ne $layer} continue
+            if {[$box xMin] + $ox < $s1 && [$box xMax] + $ox > $s0} {
+              utl::error FLW 937 "[$inst getName]: pin [$mterm getName] on $name stands in the strip beside the obstruction"
+            }
+          }
+        }
+      }
+      odb::dbObstruction_create $block $layer $s0 [$outline yMin] $s1 [$outline yMax]
+      incr side_strips
+    }
+  }
+}
+if {$side_strips == 0} { utl::info FLW 927 "no slice obstruction stops short of the slice's sides" }
+utl::info FLW 928 "$side_strips strips beside the slices' obstructions blocked"
+
 # scan hold chains (hold_scan.tcl)
 source $::env(MXQ_FLOW)/mxq/hold_scan.tcl

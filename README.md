@@ -55,10 +55,13 @@ What changed for closure, in the flow of the commit that carries this file:
 - A second ECO round of the top (`eco2-top`, `flow/mxq/eco2.tcl`) repairs on the first round's
   routed and extracted wires: slew, a buffer halfway along each net whose routed wire stays over
   the target, setup to +20 ps and hold to 10 ps, a global route of the changed nets, then a
-  detailed route of every signal net along the guides that the database keeps. It also gives back
-  the M1-M2 via arrays of the four rails above each slice, which the route stage's strap trim
-  takes out, and removes the loose M3 pieces of the cut stacks (design review K15); without them
-  the final stage's supply check stops (PSM-0069).
+  detailed route of every signal net along the guides that the database keeps; clock nets keep
+  their wires. The route stage's strap trim now keeps the M1-M2 via arrays of the four rails above
+  each slice and takes the cut stacks' pieces with their vias (design review K15); the second
+  round still mends either, as a guard. Without the arrays the final stage's supply check stops
+  (PSM-0069).
+- The top's route stage blocks M1 to M6 in the 1.08 um strips inside each slice's sides that the
+  slice's abstract leaves open (design review K16).
 - A row-major or transposed TSTORE that waits for write credits or tags under a read stream is now
   bounded (113 and 130 cycles) and tested (`stores`, which fails on the earlier RTL).
 - The transposed goal is measured on a stream of transposed loads and stores, as the
@@ -168,19 +171,24 @@ Known weaknesses, besides the open rows above:
   limit, but its earlier stages still leave those nets to the ECO, and neither the top's reports
   nor the signoff command's timing (which reads the view) would show a miss there; only a flat
   reading does, and the flat checks do not judge slew.
-- The second ECO round routes the clock trunk again when the trunk carries markers of the first
-  round's route, and so made it slower (mxq-final-2); the trunk should keep its
-  wires there, or be routed on the route stage's layers. Not mended yet.
+- The second ECO round routed the clock trunk again where the trunk carried markers of the first
+  round's route, and so made it slower (mxq-final-2). In the flow of the commit that carries this
+  file it routes only signal nets again and every clock net keeps its wires; no run of the top
+  with that flow has finished yet.
 - The router twice put an M6 wire on slice 2's VDD pin end, 1.08 um inside the slice's outline
-  (a short that LVS and the routing check find); the slice's abstract leaves M6 open there.
-- The route stage's strap trim (`flow/mxq/droute_edge.tcl`) still takes out the band rails' M1-M2
-  via arrays (K15); the second ECO round puts them back, so the final stage depends on that round.
+  (a short that LVS and the routing check find): the slice's abstract obstructs M1 to M6 only from
+  1.08 to 123.66 um of its 124.74 um width. The top's route stage now blocks those six layers in
+  the two 1.08 um strips at each slice's sides (48 blockages, counted on the top's floorplan
+  database); no routed run has used it yet.
+- The route stage's strap trim (`flow/mxq/droute_edge.tcl`) took out the band rails' M1-M2 via
+  arrays (K15). It now keeps them and takes the cut stacks' M3 and M4 pieces with their vias: on
+  the top's floorplan database the trim removed 768 vias and 256 pieces and left all 2,890 rail
+  via arrays, against 772 vias, 4 arrays lost and 256 loose pieces before. The second ECO round's
+  repair of both stays, as a guard that logs its counts.
 - The top's ECO stage repairs on one set of wires and routes every signal net again, which moved
   setup by about 70 ps (mxq-final-2); the second round exists for that reason.
 - The guide-following detailed route of every signal net is written twice, in
   `flow/mxq/eco2.tcl` and in `flow/kit/replace.tcl` (the kit ECO's, not run at the top yet).
-- The stage report of the final stage reads the first ECO round's marker file
-  (`5_4_eco_drc.rpt`), not the second round's (`5_5_eco2_drc.rpt`).
 - The slice's final stage ran again after each change of the shared ECO script, with a
   byte-identical database but a new GDS file, so its own sign-off no longer judges the GDS that the
   top reads (`levels` fails at the top until `make signoff-slice` runs again).
