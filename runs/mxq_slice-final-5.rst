@@ -69,3 +69,14 @@ gave the same figures to the last digit (setup +95.9 ps, hold +13.5 ps, 48,628 c
 um\ :sup:`2`, 29 cells that the kit update bans, no router marker), and ``signoff run
 signoff/mxq_slice.toml`` ended again in SIGNOFF PASS (29 passed; frozen, antenna, rebuilt, levels
 and faults not applicable) with the same figures as runs/signoff.csv.
+
+Rebuilt a second time
+---------------------
+
+On a new machine, with an empty build folder, ``make final-slice`` (through the top's
+``make picture-top``, which runs ``abstract-slice``) built the slice again with the flow of commit
+f74f2c5 in 62 minutes at 8 threads. The final report again gave setup +95.9 ps, hold +13.5 ps,
+48,628 cells and 29 banned instances, ``make picture-slice`` wrote a byte-identical
+runs/mxq_slice.png, and ``signoff run signoff/mxq_slice.toml -j 6`` on this database and its GDS
+ended in SIGNOFF PASS (29 passed; frozen, antenna, rebuilt, levels and faults not applicable), its
+figures equal to runs/signoff.csv (``record`` passed). This run judges the GDS that the top reads.
