@@ -197,6 +197,18 @@ new buffers), so they got no guides and no wires, and sign-off found them open::
 The global route now runs in the first session, where those nets are made, and the database keeps
 their guides for the detailed route.
 
+Rebuilt on a new machine
+------------------------
+
+With the slice rebuilt from an empty build folder (runs/mxq_slice-final-5.rst), ``make
+eco-kit-slice`` ran again on the flow of commit f74f2c5 (the kit scripts of commit eaca569, 4
+threads) and gave the same table (setup +70.1 ps at SS, 29 banned instances replaced, 10 of 48,632
+instances changed beyond them). ``make abstract-kit-slice`` wrote the ECO'd slice's views, and
+``signoff run signoff/mxq_slice_eco.toml -j 4`` on this database ended in SIGNOFF PASS (30 passed;
+antenna, rebuilt, levels and faults not applicable; setup +70.1 ps, hold +14.5 ps, ``record``
+passed against runs/signoff.csv). ``make eco-check-slice-kit eco-check-bad`` passed on the ECO and
+each of the four bad inputs failed as its target expects.
+
 Not checked
 -----------
 

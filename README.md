@@ -70,9 +70,10 @@ What changed for closure, in the flow of the commit that carries this file:
   extraction rules and Liberty as parameters, and count the queue macros' write clocks.
 
 `mxq_slice` (mxq_slice-final-5, runs/mxq_slice-final-5.rst), rebuilt from an empty build folder
-in an earlier session with the same figures, and its ECO stage run again on each later change to
-the shared ECO script with a byte-identical database and views: setup +95.9 ps at SS and hold +13.5 ps at FF in the flow's final
-report, no router or DRC marker. `signoff run signoff/mxq_slice.toml` ended in **SIGNOFF PASS**
+twice, the last time on a new machine with the flow of commit f74f2c5, each time with the same
+figures: setup +95.9 ps at SS and hold +13.5 ps at FF in the flow's final
+report, no router or DRC marker. `signoff run signoff/mxq_slice.toml` on the last rebuild, and so
+on the GDS that the top reads, ended in **SIGNOFF PASS**
 (29 checks passed, 5 not applicable), with setup +95.9 ps at SS and hold +13.5 ps at FF in both
 modes, worst slew 293.2 ps (under the 296 ps that leaves the kit update its margin), IR drop 0.28%
 and 35.0 mW on the workload. Its figures are in runs/signoff.csv.
@@ -81,10 +82,10 @@ The slice's kit-update ECO (`make eco-kit-slice`, runs/mxq_slice-kit-eco-1.rst) 
 that frozen database and was run again with the kit scripts of commit 3a24a55 with the same figures
 (commit eaca569 then added a step that runs at the top alone): the 29 banned
 instances replaced, 10 slew buffers, 0.02% of the instances changed beyond the replacements, setup
-+70.1 ps and hold +14.5 ps on the updated kit. `signoff run signoff/mxq_slice_eco.toml` (frozen
++70.1 ps and hold +14.5 ps on the updated kit. On the slice rebuilt on a new machine (flow of
+commit f74f2c5) the ECO gave the same figures, `signoff run signoff/mxq_slice_eco.toml` (frozen
 ports, pins, pin order and outline; the updated kit's Liberty and extraction rules) ended in
-**SIGNOFF PASS** (30 passed, 4 not applicable) in an earlier session and was not run again on the
-rerun's database, and the ECO's own checks pass and fail each of
+**SIGNOFF PASS** (30 passed, 4 not applicable), and the ECO's own checks pass and fail each of
 their four bad inputs (`make eco-check-slice-kit eco-check-bad`).
 
 The top on the new floorplan, from the runs' records: placed (setup -63.3 ps on ideal clocks),
@@ -189,11 +190,6 @@ Known weaknesses, besides the open rows above:
   setup by about 70 ps (mxq-final-2); the second round exists for that reason.
 - The guide-following detailed route of every signal net is written twice, in
   `flow/mxq/eco2.tcl` and in `flow/kit/replace.tcl` (the kit ECO's, not run at the top yet).
-- The slice's final stage ran again after each change of the shared ECO script, with a
-  byte-identical database but a new GDS file, so its own sign-off no longer judges the GDS that the
-  top reads (`levels` fails at the top until `make signoff-slice` runs again).
-- The slice's ECO'd database was rebuilt with the kit scripts of commit 3a24a55 with the same
-  figures, but its sign-off on the updated kit is from the run before that rebuild.
 
 What is open, in order: the trunk and the M6 spot in the top's second ECO round, then its final
 stage, sign-off and own flat checks (setup, hold, slew, insertion and one short fail in
