@@ -154,4 +154,8 @@ mxq-route-13          detailed     -68.8     -2268    -14.0     n/a       0     
 mxq-final-2           ECO (two     -55.5     -1322    -13.3     0         2      10,642
                       rounds),
                       final
+mxq-route-14          global       -62.5     -3519    -6.9      0         0      9,501
+                      and
+                      detailed
+                      route
 ====================  ===========  ========  =======  ========  ========  =====  ==========
