@@ -158,4 +158,10 @@ mxq-route-14          global       -62.5     -3519    -6.9      0         0     
                       and
                       detailed
                       route
+mxq-final-3           ECO (two     -133.6    -2125    -60.2     0         6      10,620
+                      rounds),
+                      final;
+                      two trunk
+                      nets
+                      broken
 ====================  ===========  ========  =======  ========  ========  =====  ==========

@@ -34,3 +34,63 @@ middle and east buffers), two between a trunk net and a signal (``clock_delay_86
 merge's ``net25301``) and one between VDD and a signal (``net14735``) beside them. No marker lies
 at a slice's side, where the route stage now blocks the strips. As in mxq-final-2, the full route
 gives back about 75 ps of the repairs' setup (+20.5 ps on the estimate, -57.3 ps extracted).
+
+Second ECO round (``eco2.tcl`` of commit f74f2c5)
+------------------------------------------------
+
+Change against mxq-final-2: nets with markers of the first round are routed again only if they are
+signal nets, so the clock nets, the trunk included, keep their wires.
+
+The log's counts: 2 signal nets with first-round markers, 6 clock nets with markers keeping their
+wires (the five trunk nets and ``clock_delay_866_out``); 0 rails given back their via array and 0
+loose M3 pieces, since the route stage's trim now keeps both (design review K15). On the first
+round's extracted wires: setup -57.3 ps, hold +2.6 ps, 211 slew misses; the slew repair left 158,
+and 141 buffers halfway along the nets still over the target left none, at setup -33.9 ps; setup
+repair reached +20.6 ps and hold repair +10.0 ps (setup +20.7 ps) on the estimate. 2,258 cells
+added and 45 resized; the global route of the 4,447 changed nets ended with 0 overflow; 68,057
+signal nets lost their wires and were routed in detail along their guides, in 44.2 minutes on 8
+threads (21.0 GB at its peak), with 32,609 markers after the first pass, then 3,721, 1,964, 117,
+16, 12, 12, 9, 9 and 6 at the end. 1,227,797 um of wire, nothing on M8 or M9.
+
+The six markers (``5_5_eco2_drc.rpt``) all touch kept trunk wires: four M2 spacings between a
+trunk net and VSS and one between ``clock_trunk_east_out`` and ``clock_delay_866_out`` at the
+trunk's buffers (the first round's, left as they were), and one M6 spacing between
+``clock_trunk_middle_1_out`` and a signal (``net27090``). None lies at a slice's side.
+
+Final stage (``make final-top``): the supply check passed for both supplies. The final report
+(``final_summary.txt``)::
+
+    setup WNS -133.6 ps  TNS -2124.7 ps  (slow corner)
+    hold WNS -60.2 ps  TNS -29976.4 ps  (fast corner, propagated clocks)
+    limit violations: slew 9, capacitance 0
+    clock insertion at SS, late: min 225.0  max 547.7  mean 471.5 ps  (10241 sinks)
+    macro clock pins at SS, late: 431.8, 427.4, 427.4, 225.0, 227.8, 332.6, 325.6 ps
+    cells 72695  cell area 10620.2 um2  utilization 69.9%
+    Vt mix: LVT 24294  RVT 42077  SLVT 6324 (8.7% SLVT)
+    detailed route: 6 violations in 5_5_eco2_drc.rpt
+
+Reading. The clock now arrives 100 to 140 ps earlier than after the first round on the west half
+(the slice pins of slices 0 and 1 at 225.0 and 227.8 ps against 368 ps, the three queue macros at
+427 to 432 ps against 567 to 573 ps). Reading sessions (not flow stages) on both databases with
+their extractions: two of the kept trunk nets, ``clock_trunk_middle_1_out`` and
+``clock_trunk_west_out``, have 0.00 fF of wire capacitance in the final stage's SPEF, against
+20.8 and 40.8 fF in the first round's, while the three others are close to before (19.2, 48.9
+and 44.6 fF against 19.4, 54.7 and 45.5 fF); the buffers' own arcs read 30.7 and 29.0 ps against
+33.9 and 42.4 ps. Both nets still have their wires in the database, with 136 and 338 wire
+entries against 137 and 343: the detailed route changed wires that the script keeps, and the extraction
+no longer finds a connected network on them, which most likely leaves them open. The final
+figures therefore do not read a sound trunk, and this database was not taken to sign-off or the
+own checks (a flat timing run on it was stopped).
+
+A DEF of the route stage's database (``5_2_route.odb``) and of the first round's
+(``5_4_eco1.odb``), compared for ``clock_trunk_root_out``, gives the cause of the first round's
+markers at the trunk's buffers: the route stage writes the trunk's pin-access segments and vias
+as TAPER (default width and spacing), and after the first round's detailed route the same
+segments carry no TAPER, so they are judged by the wide rule's spacing against the M2 rails next
+to the buffers' pins. The router wrote the trunk's wires back although no step of the round
+changed them.
+
+Next. Keep the trunk's wires out of the ECO routers' reach in both rounds: take each trunk net's
+wire out before the detailed route and put it back after it exactly as the route stage made it,
+TAPER included, with the router seeing it as an obstruction meanwhile; then the final stage,
+sign-off and the own checks.

@@ -8,7 +8,7 @@ and lets it read and write tile rows over four lanes. A scoreboard on the 32 til
 two sides, so loads run ahead of compute. The block is a top level `mxq` with four hardened
 `mxq_slice` partitions and 19 SRAM macros, on ASAP7 at 900 MHz.
 
-![routed mxq with its four slices on the new floorplan, before its kit-update ECO and not signed off (run mxq-final-2)](runs/mxq.png)
+![routed mxq with its four slices on the new floorplan, before its kit-update ECO and not signed off; two clock trunk nets of this database are broken (run mxq-final-3)](runs/mxq.png)
 
 The specification is in doc/: the plan (doc/plan.rst), the interface specification
 (doc/interface.rst), the design review (doc/design_review.rst) and the integration notes
@@ -16,12 +16,16 @@ The specification is in doc/: the plan (doc/plan.rst), the interface specificati
 
 ## Status
 
-The block is **not signed off**. The slice is signed off before and after the kit-update ECO. The
-top on the new floorplan is routed, through both rounds of its ECO and its final stage, and
-`signoff run signoff/mxq.toml` on it ended in **SIGNOFF FAIL** (mxq-signoff-2): setup, hold, slew
-and one short, traced below to the second ECO round's reroute of the clock trunk and to one spot
-at a slice's edge, and `levels`, since the slice's GDS was written again by its final stage after
-its last sign-off run, which has not been run again on it. The top's kit-update ECO, the hand-off views and the release have not run.
+The block is **not signed off**. The slice is signed off before and after the kit-update ECO, on
+the GDS that the top reads. The top's last sign-off run, `signoff run signoff/mxq.toml` on
+mxq-final-2, ended in **SIGNOFF FAIL** (mxq-signoff-2): setup, hold, slew and one short, traced to
+the second ECO round's reroute of the clock trunk and to one spot at a slice's edge, and `levels`,
+which the slice's sign-off run since has answered. The top was then built again from an empty
+build folder with the flow of commit f74f2c5 (mxq-route-14, mxq-final-3): the slice-edge spot and
+the rails' via arrays are mended at their causes, but the second ECO round, which now keeps the
+clock wires, left two trunk nets without extracted wire (setup -133.6 ps, hold -60.2 ps in the
+final report), so that database was not taken to sign-off. The top's kit-update ECO, the hand-off
+views and the release have not run.
 
 What changed for closure, in the flow of the commit that carries this file:
 - The slices stand on a lane strip of 12 top rows above the die's south edge, 135.0 um apart. Each
@@ -105,9 +109,21 @@ against 50 to 69 ps before, and every sink's clock arrives about 200 ps later (r
 on average at SS, from 570.5). The final stage's report: setup -55.5 ps at SS, hold -13.3 ps at
 FF, 8 slew misses, 72,918 cells, 8.7% SLVT, and the supply check passes.
 
+Built again from an empty build folder on a new machine with the flow of commit f74f2c5
+(mxq-route-14, mxq-final-3): the stages up to the tree gave the same figures as before; the route
+stage, with the slice side strips blocked and the trim keeping the rails' via arrays, gave 0
+overflow, 0 markers, setup -62.5 ps, hold -6.9 ps and 820 slew misses; the first ECO round setup
+-57.3 ps, hold +2.6 ps, 211 slew misses and 11 markers, all at the kept trunk's buffers; the second
+round, with the clock wires kept, 6 markers, all on trunk wires, and a final report of setup
+-133.6 ps, hold -60.2 ps and 9 slew misses, read from an extraction in which two trunk nets have no
+wire capacitance. No marker lay at a slice's side in any of these routes, and the final stage's
+supply check passed without the second round's repair of the rails.
+
 The figures below come from the runs named (records in runs/). The slice's are from
 mxq_slice-final-5; the top's routed figures are from mxq-final-2 and mxq-signoff-2, on the new
-floorplan, made with the flow of commit eaca569 (later commits change records and documents only).
+floorplan, made with the flow of commit eaca569, the top's last run that went to sign-off (the
+flow of commit f74f2c5 changed the top's route stage and second ECO round; its run, mxq-final-3, is
+described above and was not signed off).
 
 | target (the specification's) | measured | run | state |
 |---|---|---|---|
@@ -172,15 +188,19 @@ Known weaknesses, besides the open rows above:
   limit, but its earlier stages still leave those nets to the ECO, and neither the top's reports
   nor the signoff command's timing (which reads the view) would show a miss there; only a flat
   reading does, and the flat checks do not judge slew.
-- The second ECO round routed the clock trunk again where the trunk carried markers of the first
-  round's route, and so made it slower (mxq-final-2). In the flow of the commit that carries this
-  file it routes only signal nets again and every clock net keeps its wires; no run of the top
-  with that flow has finished yet.
+- The clock trunk does not come through the ECO rounds' detailed routes intact. The second round
+  routed it again where it carried markers of the first round's route, and so made it slower
+  (mxq-final-2). Since commit f74f2c5 it routes only signal nets again and the clock nets keep
+  their wires, but the router still changed two kept trunk nets, whose extraction then found no
+  wire (mxq-final-3). The first round's markers at the trunk's buffers come from the router
+  writing the trunk's pin-access segments back without their TAPER mark, so that the wide rule's
+  spacing applies to them against the rails (read from DEFs of the route stage's and the first
+  round's databases). The trunk's wires are to be held out of both rounds' routes.
 - The router twice put an M6 wire on slice 2's VDD pin end, 1.08 um inside the slice's outline
   (a short that LVS and the routing check find): the slice's abstract obstructs M1 to M6 only from
   1.08 to 123.66 um of its 124.74 um width. The top's route stage now blocks those six layers in
-  the two 1.08 um strips at each slice's sides (48 blockages, counted on the top's floorplan
-  database); no routed run has used it yet.
+  the two 1.08 um strips at each slice's sides (48 blockages); in mxq-route-14 and both ECO rounds
+  of mxq-final-3 no marker lay there.
 - The route stage's strap trim (`flow/mxq/droute_edge.tcl`) took out the band rails' M1-M2 via
   arrays (K15). It now keeps them and takes the cut stacks' M3 and M4 pieces with their vias: on
   the top's floorplan database the trim removed 768 vias and 256 pieces and left all 2,890 rail
@@ -191,8 +211,8 @@ Known weaknesses, besides the open rows above:
 - The guide-following detailed route of every signal net is written twice, in
   `flow/mxq/eco2.tcl` and in `flow/kit/replace.tcl` (the kit ECO's, not run at the top yet).
 
-What is open, in order: the trunk and the M6 spot in the top's second ECO round, then its final
-stage, sign-off and own flat checks (setup, hold, slew, insertion and one short fail in
+What is open, in order: the clock trunk's wires through both ECO rounds (mxq-final-3), then the
+top's final stage, sign-off and own flat checks (setup, hold, slew, insertion and one short fail in
 mxq-signoff-2); the slice view's input slew limit (K14); the row throughput goal; the top's
 kit-update ECO, the hand-off views, a `make signoff` from a clean checkout and the release.
 
