@@ -90,7 +90,11 @@ segments carry no TAPER, so they are judged by the wide rule's spacing against t
 to the buffers' pins. The router wrote the trunk's wires back although no step of the round
 changed them.
 
-Next. Keep the trunk's wires out of the ECO routers' reach in both rounds: take each trunk net's
-wire out before the detailed route and put it back after it exactly as the route stage made it,
-TAPER included, with the router seeing it as an obstruction meanwhile; then the final stage,
-sign-off and the own checks.
+Next. Keep the trunk's wires out of the ECO routers' reach in both rounds: copy each trunk net's
+wire before the detailed route and put the copy back after it, exactly as the route stage made it,
+TAPER included; then the final stage, sign-off and the own checks. A reading session on the route
+stage's database tried the copy alone (no route between): each of two trunk nets' wires appended
+to a new wire that belongs to no net (``odb::dbWire_create`` on the block, ``append``), the
+original destroyed and the copy attached to the net; the nets' DEF text was then identical to the
+route stage's, TAPER marks included (27 and 143 lines). Whether the signals that the router lays
+beside its own version of the trunk stay clear of the restored one has not been tried.
