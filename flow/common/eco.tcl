@@ -301,6 +301,9 @@ routing_layers
 # obstruction) do not go away with more passes, so the passes are capped.
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 10 -verbose 1]
 if {[llength $partitions]} {
+  # the clock trunk keeps the route stage's wires, tapers included (flow/mxq/trunk_keep.tcl)
+  source $::env(MXQ_FLOW)/mxq/trunk_keep.tcl
+  set kept [trunk_keep $block]
   # At the top the route stopped on a copy of this stage with DRT-1231, a scan enable pin without
   # an access point among the wires kept around it (mxq-route-13). The wires of the nets of that
   # cell and of the cells within 1 um of it then go, the nets without wires are routed globally
@@ -339,6 +342,7 @@ if {[llength $partitions]} {
     global_route -congestion_iterations 30 -allow_congestion
     routing_layers
   }
+  trunk_restore $kept
 } else {
   detailed_route {*}$route_args
 }

@@ -167,6 +167,7 @@ proc kit_unroute {nets} {
 proc kit_detailed_route {drc_report fastroute} {
   set block [ord::get_db_block]
   set top [kit_is_top]
+  if {$top} { set kept [kit_keep_held] }
   for {set attempt 1} {1} {incr attempt} {
     set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
       -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -207,6 +208,32 @@ proc kit_detailed_route {drc_report fastroute} {
     utl::info FLW 817 "$cleared nets around $name lose their wires"
     global_route -congestion_iterations 30 -allow_congestion
   }
+  if {$top} { kit_restore_held $kept }
+}
+
+# The detailed router writes back every net that it read, the held ones too, and in the flow's ECO
+# rounds it wrote the clock trunk's tapered pin-access pieces back at the wide rule's width (see
+# mxq/trunk_keep.tcl). So at the top each held net's wire is copied to an unattached wire before
+# the route and attached again after it; kit_check_held then compares them with the frozen ones.
+proc kit_keep_held {} {
+  set block [ord::get_db_block]
+  set kept {}
+  foreach net [$block getNets] {
+    if {![$net isDoNotTouch] || [$net getWire] eq "NULL"} continue
+    set copy [odb::dbWire_create $block]
+    $copy append [$net getWire]
+    lappend kept [list $net $copy]
+  }
+  return $kept
+}
+
+proc kit_restore_held {kept} {
+  foreach item $kept {
+    lassign $item net copy
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    $copy attach $net
+  }
+  utl::info FLW 827 "[llength $kept] held wires put back after the detailed route"
 }
 
 # The top holds the hardened slices.

@@ -275,7 +275,11 @@ utl::info FLW 936 "$cleared signal nets lose their wires and are routed in detai
 # Detailed route on M2 to M7
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+# the clock trunk keeps its wires through the route, tapers included (trunk_keep.tcl)
+source $::env(MXQ_FLOW)/mxq/trunk_keep.tcl
+set kept [trunk_keep $block]
 detailed_route -output_drc $::env(REPORTS_DIR)/5_5_eco2_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+trunk_restore $kept
 
 # fill and supplies
 filler_placement $::env(FILL_CELLS)
