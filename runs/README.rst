@@ -164,4 +164,10 @@ mxq-final-3           ECO (two     -133.6    -2125    -60.2     0         6     
                       two trunk
                       nets
                       broken
+mxq-final-4           ECO (two     -53.2     -436     +8.1      0         12     10,618
+                      rounds,
+                      trunk
+                      wires put
+                      back),
+                      final
 ====================  ===========  ========  =======  ========  ========  =====  ==========
