@@ -304,6 +304,22 @@ the layout of the first full pass.
      - Before global routing the top blocks each layer that the abstract obstructs over those
        strips (48 blockages); no slice pin stands in them.
      - ``mxq-signoff-2``; the blockages counted on the floorplan database
+   * - K17
+     - The ECO rounds' detailed router reads every routed net and writes it back, the clock trunk
+       too, although no step of a round changes it. It reads the trunk's wires at each layer's
+       default width, not at the 0.160 um of their rule, and writes the tapered pin-access pieces
+       back at the rule's width (markers against the rails); where it sees markers it moves trunk
+       pieces (two trunk nets without extracted wire in ``mxq-final-3``). With the route stage's
+       trunk wires copied before each route and put back after it, the trunk is whole and hold is
+       met, but signals lie on the tracks beside the wide wires (275 M6 and 23 M7 spacing markers)
+       and over two pieces that the router had moved (two shorts).
+     - serious
+     - Open. The copy and put-back (``flow/mxq/trunk_keep.tcl``) stays in both rounds and in the
+       kit-update ECO for every held net. Holding the trunk as a special net with its shapes as
+       special wires stopped the router (DRT-0053), with or without the rule. Still to try: the
+       trunk's shapes as obstructions with the trunk out of the router's sight, or the trunk
+       routed by the second round under its rule (slower, ``mxq-final-2``).
+     - ``mxq-final-4``, routing and LVS of ``mxq-signoff-3``
 
 Noted, not faults
 -----------------

@@ -78,6 +78,18 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 816 "[dict size $held] held nets, [llength $held_cells] cells on them held for the repairs"
+# The resizer stops with RSZ-3006 where it would put a buffer before a held cell's input (a clock
+# gate's enable at the top), so the other nets on the held cells are held for the repairs too.
+set held_pin_nets {}
+foreach inst $held_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isDoNotTouch] || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    $net setDoNotTouch 1
+    lappend held_pin_nets $net
+  }
+}
+utl::info FLW 838 "[llength $held_pin_nets] other nets on held cells held for the repairs"
 
 # Extracted parasitics of the frozen database, the same for both corners, since ASAP7 has one set
 # of rules. The estimate comes first, so that a net that the repairs change is estimated from its
@@ -111,6 +123,7 @@ repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 kit_timing "hold repair"
 
 foreach inst $held_cells { $inst setDoNotTouch 0 }
+foreach net $held_pin_nets { $net setDoNotTouch 0 }
 set changed [kit_changed_since $cells]
 kit_legalize $changed
 

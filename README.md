@@ -8,7 +8,7 @@ and lets it read and write tile rows over four lanes. A scoreboard on the 32 til
 two sides, so loads run ahead of compute. The block is a top level `mxq` with four hardened
 `mxq_slice` partitions and 19 SRAM macros, on ASAP7 at 900 MHz.
 
-![routed mxq with its four slices on the new floorplan, before its kit-update ECO and not signed off; two clock trunk nets of this database are broken (run mxq-final-3)](runs/mxq.png)
+![routed mxq with its four slices on the new floorplan, before its kit-update ECO and not signed off (run mxq-final-4)](runs/mxq.png)
 
 The specification is in doc/: the plan (doc/plan.rst), the interface specification
 (doc/interface.rst), the design review (doc/design_review.rst) and the integration notes
@@ -17,15 +17,15 @@ The specification is in doc/: the plan (doc/plan.rst), the interface specificati
 ## Status
 
 The block is **not signed off**. The slice is signed off before and after the kit-update ECO, on
-the GDS that the top reads. The top's last sign-off run, `signoff run signoff/mxq.toml` on
-mxq-final-2, ended in **SIGNOFF FAIL** (mxq-signoff-2): setup, hold, slew and one short, traced to
-the second ECO round's reroute of the clock trunk and to one spot at a slice's edge, and `levels`,
-which the slice's sign-off run since has answered. The top was then built again from an empty
-build folder with the flow of commit f74f2c5 (mxq-route-14, mxq-final-3): the slice-edge spot and
-the rails' via arrays are mended at their causes, but the second ECO round, which now keeps the
-clock wires, left two trunk nets without extracted wire (setup -133.6 ps, hold -60.2 ps in the
-final report), so that database was not taken to sign-off. The top's kit-update ECO, the hand-off
-views and the release have not run.
+the GDS that the top reads (both sign-off runs repeated on the GDS files of the flow of commit
+28da729). The top's last sign-off run, `signoff run signoff/mxq.toml` on mxq-final-4 (flow of
+commit 28da729, which copies the clock trunk's wires before each ECO route and puts them back
+after it), ended in **SIGNOFF FAIL** (mxq-signoff-3): setup -53.2 ps at SS; 2 shorts and about 300
+spacing markers between the clock trunk and signals (routing, LVS); a static IR drop of 5.37%
+against 2%; 10 slew misses. Hold now passes at every corner, the slice-edge short and the `levels`
+miss of mxq-signoff-2 are gone, and the project's flat clock check passes (insertion 593.6 ps,
+skew 42.0 ps at SS). The top's kit-update ECO, the hand-off views and the release have not run to
+the end.
 
 What changed for closure, in the flow of the commit that carries this file:
 - The slices stand on a lane strip of 12 top rows above the die's south edge, 135.0 um apart. Each
@@ -119,24 +119,29 @@ round, with the clock wires kept, 6 markers, all on trunk wires, and a final rep
 wire capacitance. No marker lay at a slice's side in any of these routes, and the final stage's
 supply check passed without the second round's repair of the rails.
 
+Then, with the trunk's wires copied before each ECO round's detailed route and put back after it
+(flow of commit 28da729; mxq-final-4): the first round read setup -58.0 ps and hold +2.8 ps, the
+second +20.7 ps and +10.0 ps on its estimate, and the final report setup -53.2 ps at SS, hold
++8.1 ps at FF, 10 slew misses, every trunk net with its wire capacitance. Its sign-off run
+(mxq-signoff-3) found what the copy does not mend: the ECO routers read the kept trunk at each
+layer's default width, not its rule's 0.160 um, and routed signals beside it (design review K17).
+
 The figures below come from the runs named (records in runs/). The slice's are from
-mxq_slice-final-5; the top's routed figures are from mxq-final-2 and mxq-signoff-2, on the new
-floorplan, made with the flow of commit eaca569, the top's last run that went to sign-off (the
-flow of commit f74f2c5 changed the top's route stage and second ECO round; its run, mxq-final-3, is
-described above and was not signed off).
+mxq_slice-final-5; the top's routed figures are from mxq-final-4 and mxq-signoff-3, made with the
+flow of commit 28da729 on the database of mxq-route-14.
 
 | target (the specification's) | measured | run | state |
 |---|---|---|---|
 | 900 MHz, SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty: slice | setup +95.9 ps (sign-off, both modes) | mxq_slice-final-5 | **met** |
 | hold at FF, 10 ps uncertainty: slice | +13.5 ps (sign-off) | mxq_slice-final-5 | **met** |
-| the same: top | setup -55.5 ps at SS on 63 endpoints; hold -17.9 ps at FF on 483 endpoints (sign-off, both modes) | mxq-signoff-2 | **missed** |
-| routed without router markers | slice 0 markers; top 2 markers, one M6 short to VDD at slice 2's west edge (LVS finds it too); nothing on M8 or M9 | mxq_slice-final-5, mxq-signoff-2 | slice met, top **missed** |
-| clock insertion at most 595 ps, skew 100 ps, flat, at SS and FF | 804.6 ps at SS, 578.2 ps at FF; skew 76.5 ps at SS and 67.3 ps at FF (`make check-clock-tree`) | mxq-signoff-2 | skew met, insertion **missed** |
-| SLVT at most 25% of cells | slice 18.9%, top 8.7% (routed) | mxq_slice-final-5, mxq-final-2 | met |
+| the same: top | setup -53.2 ps at SS on 15 endpoints (sign-off, func); hold met at every corner in both modes (+8.1 ps at FF in the final report) | mxq-signoff-3 | setup **missed**, hold met |
+| routed without router markers | slice 0 markers; top: 2 shorts and 302 spacing markers between the clock trunk and signals, nothing on M8 or M9; no DRC marker in the 216 windows that the deck ran | mxq_slice-final-5, mxq-signoff-3 | slice met, top **missed** |
+| clock insertion at most 595 ps, skew 100 ps, flat, at SS and FF | 593.6 ps at SS, 391.2 ps at FF; skew 42.0 ps at SS and 32.7 ps at FF (`make check-clock-tree`) | mxq-signoff-3 | met |
+| SLVT at most 25% of cells | slice 18.9%, top 8.7% (routed) | mxq_slice-final-5, mxq-final-4 | met |
 | slices start at 53% utilization | 53.0% | mxq_slice-final-5 | met |
 | channels between slices at most 12 um | 10.33, 10.19 and 10.33 um | mxq-place-13 | met |
 | die area (goal): slice 15,561 um2, top 105,560 um2 | 15,560 and 105,559 um2 (the outlines fixed at RTL freeze) | both levels | met |
-| static IR drop 3% per rail (1% slice, 2% top) | slice 0.28%; top 1.47% on VDD, 1.24% on VSS | mxq_slice-final-5, mxq-signoff-2 | met |
+| static IR drop 3% per rail (1% slice, 2% top) | slice 0.28%; top 5.37% on VDD, 4.90% on VSS (1.47% and 1.24% in mxq-signoff-2) | mxq_slice-final-5, mxq-signoff-3 | slice met, top **missed** |
 | row bytes per cycle at least 56 | 53.39 (53.86 before the store-wait bound) | bench `workload` | **missed** after four attempts, runs/bench-workload.rst |
 | engine bytes per cycle at least 56 | 56.42 | bench `workload` | met |
 | transposed bytes per cycle at least 32 | 34.93 on the stream of transposed moves (30.06 in the mixed workload, no goal) | bench `workload` | met |
@@ -151,13 +156,12 @@ million states). The pipeline model holds the accumulation chains, the aging of 
 fills at a scaled-down limit and the credits that the model's own loads keep, but not the aging of
 drains or TZERO rows, nor a read stream that keeps the last credit.
 
-The project's own checks on the routed pair of mxq-signoff-2 (the new floorplan, both at SS and
-FF): the floorplan rules, the Vt mix, the four-state check and the scan shift through all 21
-chains of the top and the slice's four pass; flat
-timing fails (func setup -55.53 ps at SS, hold -26.18 ps at FF and -13.25 ps at SS, shift hold
--25.50 ps at FF), and the flat clock tree fails on insertion (804.6 ps at SS) while its skew passes
-(76.5 ps at SS, 67.3 ps at FF). Each check fails on its bad input (seen in earlier sessions; not
-run again in this one).
+The project's own checks on the routed pair of mxq-signoff-3 (mxq-final-4 with the slice of
+mxq_slice-final-5, both at SS and FF): the floorplan rules, the Vt mix, the four-state check and
+the flat clock tree (insertion 593.6 ps at SS and 391.2 ps at FF, skew 42.0 and 32.7 ps) pass;
+flat timing fails on func setup alone (-53.17 ps at SS), its hold passing in both modes at SS and
+FF. The scan shift check (`make check-scan`) runs on this pair after this text was written. Each check fails on its bad input (seen in earlier sessions; not run again in this
+one).
 
 Known weaknesses, besides the open rows above:
 - The accumulation-chain test checks order only. In its chain the engine holds an operation 94.1%
@@ -188,14 +192,18 @@ Known weaknesses, besides the open rows above:
   limit, but its earlier stages still leave those nets to the ECO, and neither the top's reports
   nor the signoff command's timing (which reads the view) would show a miss there; only a flat
   reading does, and the flat checks do not judge slew.
-- The clock trunk does not come through the ECO rounds' detailed routes intact. The second round
-  routed it again where it carried markers of the first round's route, and so made it slower
-  (mxq-final-2). Since commit f74f2c5 it routes only signal nets again and the clock nets keep
-  their wires, but the router still changed two kept trunk nets, whose extraction then found no
-  wire (mxq-final-3). The first round's markers at the trunk's buffers come from the router
-  writing the trunk's pin-access segments back without their TAPER mark, so that the wide rule's
-  spacing applies to them against the rails (read from DEFs of the route stage's and the first
-  round's databases). The trunk's wires are to be held out of both rounds' routes.
+- The clock trunk does not come through the ECO rounds' detailed routes clean (design review
+  K17). The second round once routed it again, slower (mxq-final-2); kept as a plain wire, the
+  router rewrote it and broke two trunk nets (mxq-final-3); copied and put back after each route
+  (since commit 28da729), the trunk is whole and hold is met, but the router had read it at each
+  layer's default width and laid signals beside and, where it had moved trunk pieces, over it:
+  2 shorts and 302 spacing markers in mxq-signoff-3. Holding the trunk as a special net during
+  the route stopped the router (DRT-0053). The ECO routers' own marker files, which the run
+  records count, are read before the trunk is put back.
+- The top's static IR drop rose from 1.47% (mxq-signoff-2) to 5.37% (mxq-signoff-3) on the same
+  floorplan and grid, lowest at the slices' instance nodes; its cause is not found.
+- The slew misses of the top's final report (10 at SS) appear after the second round's detailed
+  route, whose estimate read none; their nets are not read.
 - The router twice put an M6 wire on slice 2's VDD pin end, 1.08 um inside the slice's outline
   (a short that LVS and the routing check find): the slice's abstract obstructs M1 to M6 only from
   1.08 to 123.66 um of its 124.74 um width. The top's route stage now blocks those six layers in
@@ -211,10 +219,11 @@ Known weaknesses, besides the open rows above:
 - The guide-following detailed route of every signal net is written twice, in
   `flow/mxq/eco2.tcl` and in `flow/kit/replace.tcl` (the kit ECO's, not run at the top yet).
 
-What is open, in order: the clock trunk's wires through both ECO rounds (mxq-final-3), then the
-top's final stage, sign-off and own flat checks (setup, hold, slew, insertion and one short fail in
-mxq-signoff-2); the slice view's input slew limit (K14); the row throughput goal; the top's
-kit-update ECO, the hand-off views, a `make signoff` from a clean checkout and the release.
+What is open, in order: the clock trunk's shapes in the ECO routers' view (K17: the shorts and
+spacing markers of mxq-signoff-3), the top's IR drop, its setup (-53.2 ps, the ECO rounds' full
+reroute giving back about 74 ps of their repairs) and slew; then the top's sign-off and flat
+timing; the slice view's input slew limit (K14); the row throughput goal; the top's kit-update
+ECO, the hand-off views, a `make signoff` from a clean checkout and the release.
 
 ## Layout of the repository
 
