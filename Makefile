@@ -143,7 +143,7 @@ eco2-top: eco-top
 	if [ ! -f $(top_results)/5_4_eco1.odb ] || [ $(top_stamps)/eco.sha -nt $(top_results)/5_4_eco1.odb ]; then \
 	  cp $(top_results)/5_route.odb $(top_results)/5_4_eco1.odb && rm -f $(top_stamps)/eco2.sha; fi
 	$(STAGE) --stamp $(top_stamps)/eco2.sha \
-	  --inputs $(top_stamps)/eco.sha $(PROJECT)/flow/mxq/eco2.tcl $(PROJECT)/flow/mxq/eco2_extract.tcl $(PROJECT)/flow/mxq/trunk_keep.tcl $(COMMON)/connect.tcl \
+	  --inputs $(top_stamps)/eco.sha $(PROJECT)/flow/mxq/eco2.tcl $(PROJECT)/flow/mxq/eco2_extract.tcl $(PROJECT)/flow/mxq/trunk_keep.tcl $(COMMON)/wire_hold.tcl $(COMMON)/connect.tcl \
 	  --outputs $(top_results)/5_route.odb \
 	  -- sh -c 'rm -f $(top_objects)/eco2_timing.spef $(top_results)/5_5_eco2.odb \
 	    && $(call orfs,mxq) run RUN_SCRIPT=$(PROJECT)/flow/mxq/eco2_extract.tcl RUN_LOG_NAME_STEM=5_5_eco2_extract \

@@ -310,16 +310,18 @@ the layout of the first full pass.
        default width, not at the 0.160 um of their rule, and writes the tapered pin-access pieces
        back at the rule's width (markers against the rails); where it sees markers it moves trunk
        pieces (two trunk nets without extracted wire in ``mxq-final-3``). With the route stage's
-       trunk wires copied before each route and put back after it, the trunk is whole and hold is
-       met, but signals lie on the tracks beside the wide wires (275 M6 and 23 M7 spacing markers)
-       and over two pieces that the router had moved (two shorts).
+       trunk wires copied before each route and put back after it, the trunk was whole and hold
+       met, but signals lay on the tracks beside the wide wires (275 M6 and 23 M7 spacing
+       markers) and over two pieces that the router had moved (two shorts, ``mxq-signoff-3``).
      - serious
-     - Open. The copy and put-back (``flow/mxq/trunk_keep.tcl``) stays in both rounds and in the
-       kit-update ECO for every held net. Holding the trunk as a special net with its shapes as
-       special wires stopped the router (DRT-0053), with or without the rule. Still to try: the
-       trunk's shapes as obstructions with the trunk out of the router's sight, or the trunk
-       routed by the second round under its rule (slower, ``mxq-final-2``).
-     - ``mxq-final-4``, routing and LVS of ``mxq-signoff-3``
+     - In the second round's detailed route the trunk nets have no pins, wire or rule, and their
+       shapes, decoded at their true widths, stand in as obstructions; after it they get all of
+       them back (``flow/common/wire_hold.tcl``). The first round keeps its copy and put-back
+       (``flow/mxq/trunk_keep.tcl``), since the second routes every signal net again. The
+       kit-update ECO holds the top's held nets the same way, those with a port by the copy.
+       Holding the trunk as a special net stopped the router (DRT-0053).
+     - ``mxq-final-5``: 0 router markers; ``mxq-signoff-4``: LVS clean, no trunk marker left
+       in the routing check
 
 Noted, not faults
 -----------------

@@ -170,4 +170,15 @@ mxq-final-4           ECO (two     -53.2     -436     +8.1      0         12    
                       wires put
                       back),
                       final
+mxq-final-5           second       -61.6     -513     +8.2      0         0      10,618
+                      ECO round
+                      again,
+                      trunk held
+                      as obstruc-
+                      tions;
+                      final
+mxq-kit-eco-1         kit-update   -66.0     -518     +5.7      n/a       6      10,744
+                      ECO on
+                      mxq-final-4
+                      (a trial)
 ====================  ===========  ========  =======  ========  ========  =====  ==========

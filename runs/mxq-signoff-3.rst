@@ -82,7 +82,7 @@ Own checks on the same pair:
 - ``check-flat-timing`` fails on func setup at SS alone: -53.17 ps (TNS -439.28 ps); func hold
   +24.64 ps at SS and +7.48 ps at FF, shift setup +48.63 ps at SS, shift hold +23.93 ps at SS and
   +7.49 ps at FF.
-- ``check-scan``: see below.
+- ``check-scan`` passes: the top's 21 chains and the slice's four shift through.
 
 Next. The ECO rounds must hand the router the trunk's true shapes. A try in the second round
 (not committed) made each trunk net a special net during the route, with its decoded shapes

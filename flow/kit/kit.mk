@@ -206,7 +206,8 @@ $(call kit_results,$(1))/frozen_kit.spef: $(call kit_results,$(1))/frozen.odb $(
 
 $(call kit_results,$(1))/5_route.odb: $(call kit_results,$(1))/frozen.odb $(call kit_results,$(1))/frozen_kit.spef \
   $(call kit_results,$(1))/5_route.sdc $(KIT)/kit.done $(KIT_SCRIPTS)/eco_kit.tcl $(KIT_SCRIPTS)/eco_kit_route.tcl \
-  $(KIT_SCRIPTS)/replace.tcl $(KIT_SCRIPTS)/config.mk $(kit_reads_$(1))
+  $(KIT_SCRIPTS)/replace.tcl $(KIT_SCRIPTS)/config.mk $(PROJECT)/flow/mxq/trunk_keep.tcl $(COMMON)/wire_hold.tcl \
+  $(kit_reads_$(1))
 	rm -f $$@
 	KIT_SPEF=$(call kit_results,$(1))/frozen_kit.spef KIT_REPLACEMENTS=$(KIT)/replacements.txt \
 	  KIT_FROZEN_LAYERS="$(kit_frozen_layers_$(1))" $$(call kit_orfs,$(1)) run-kit-eco

@@ -1,6 +1,9 @@
 # Replacement of the banned instances, legalization of changed cells and their incremental route,
 # shared by the trial and the ECO of the kit update. Sourced into a session with the database open.
 
+# the project's flow folder, which the trial's sessions name in no variable
+set kit_flow [file normalize [file join [file dirname [info script]] ..]]
+
 # banned cell -> {replacement, inverter or -, pin map}, from kit_update.py's replacements.txt
 proc kit_read_replacements {path} {
   set replacements [dict create]
@@ -167,7 +170,22 @@ proc kit_unroute {nets} {
 proc kit_detailed_route {drc_report fastroute} {
   set block [ord::get_db_block]
   set top [kit_is_top]
-  if {$top} { set kept [kit_keep_held] }
+  if {$top} {
+    # Held nets without ports are held out of the route with their shapes as obstructions
+    # (common/wire_hold.tcl), since the router reads a kept wire at the layers' default widths and
+    # lays signals beside the trunk's wide wires (mxq-signoff-3); the nets from a port to its
+    # buffer, which that hold does not take, are copied and put back.
+    source $::kit_flow/mxq/trunk_keep.tcl
+    source $::kit_flow/common/wire_hold.tcl
+    set hold {}
+    set keep {}
+    foreach net [$block getNets] {
+      if {![$net isDoNotTouch] || [$net getWire] eq "NULL"} continue
+      if {[llength [$net getBTerms]]} { lappend keep $net } else { lappend hold $net }
+    }
+    set held [wires_hold $hold]
+    set kept [kit_keep_held $keep]
+  }
   for {set attempt 1} {1} {incr attempt} {
     set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
       -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -208,18 +226,21 @@ proc kit_detailed_route {drc_report fastroute} {
     utl::info FLW 817 "$cleared nets around $name lose their wires"
     global_route -congestion_iterations 30 -allow_congestion
   }
-  if {$top} { kit_restore_held $kept }
+  if {$top} {
+    wires_release $held
+    kit_restore_held $kept
+  }
 }
 
 # The detailed router writes back every net that it read, the held ones too, and in the flow's ECO
 # rounds it wrote the clock trunk's tapered pin-access pieces back at the wide rule's width (see
-# mxq/trunk_keep.tcl). So at the top each held net's wire is copied to an unattached wire before
-# the route and attached again after it; kit_check_held then compares them with the frozen ones.
-proc kit_keep_held {} {
+# mxq/trunk_keep.tcl). So at the top the wire of each given held net is copied to an unattached
+# wire before the route and attached again after it; kit_check_held then compares them with the
+# frozen ones.
+proc kit_keep_held {nets} {
   set block [ord::get_db_block]
   set kept {}
-  foreach net [$block getNets] {
-    if {![$net isDoNotTouch] || [$net getWire] eq "NULL"} continue
+  foreach net $nets {
     set copy [odb::dbWire_create $block]
     $copy append [$net getWire]
     lappend kept [list $net $copy]

@@ -275,11 +275,20 @@ utl::info FLW 936 "$cleared signal nets lose their wires and are routed in detai
 # Detailed route on M2 to M7
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-# the clock trunk keeps its wires through the route, tapers included (trunk_keep.tcl)
+# The clock trunk is held out of the route, its shapes at their true widths standing in as
+# obstructions, and gets its wires back after it, tapers included (common/wire_hold.tcl): the
+# first round's router, which reads a kept wire at the layers' default widths, left signals beside
+# and over the trunk (mxq-signoff-3).
 source $::env(MXQ_FLOW)/mxq/trunk_keep.tcl
-set kept [trunk_keep $block]
+source $::env(MXQ_FLOW)/common/wire_hold.tcl
+set trunk {}
+foreach net [$block getNets] {
+  if {[string match clock_trunk_*_out [$net getName]]} { lappend trunk $net }
+}
+if {![llength $trunk]} { utl::error FLW 839 "no trunk net (clock_trunk_*_out) to hold" }
+set held [wires_hold $trunk]
 detailed_route -output_drc $::env(REPORTS_DIR)/5_5_eco2_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
-trunk_restore $kept
+wires_release $held
 
 # fill and supplies
 filler_placement $::env(FILL_CELLS)

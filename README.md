@@ -8,7 +8,7 @@ and lets it read and write tile rows over four lanes. A scoreboard on the 32 til
 two sides, so loads run ahead of compute. The block is a top level `mxq` with four hardened
 `mxq_slice` partitions and 19 SRAM macros, on ASAP7 at 900 MHz.
 
-![routed mxq with its four slices on the new floorplan, before its kit-update ECO and not signed off (run mxq-final-4)](runs/mxq.png)
+![routed mxq with its four slices on the new floorplan, before its kit-update ECO and not signed off (run mxq-final-5)](runs/mxq.png)
 
 The specification is in doc/: the plan (doc/plan.rst), the interface specification
 (doc/interface.rst), the design review (doc/design_review.rst) and the integration notes
@@ -18,14 +18,16 @@ The specification is in doc/: the plan (doc/plan.rst), the interface specificati
 
 The block is **not signed off**. The slice is signed off before and after the kit-update ECO, on
 the GDS that the top reads (both sign-off runs repeated on the GDS files of the flow of commit
-28da729). The top's last sign-off run, `signoff run signoff/mxq.toml` on mxq-final-4 (flow of
-commit 28da729, which copies the clock trunk's wires before each ECO route and puts them back
-after it), ended in **SIGNOFF FAIL** (mxq-signoff-3): setup -53.2 ps at SS; 2 shorts and about 300
-spacing markers between the clock trunk and signals (routing, LVS); a static IR drop of 5.37%
-against 2%; 10 slew misses. Hold now passes at every corner, the slice-edge short and the `levels`
-miss of mxq-signoff-2 are gone, and the project's flat clock check passes (insertion 593.6 ps,
-skew 42.0 ps at SS). The top's kit-update ECO, the hand-off views and the release have not run to
-the end.
+28da729). The top's last sign-off run, `signoff run signoff/mxq.toml` on mxq-final-5 (the flow of
+the commit that carries this file, which holds the clock trunk out of the second ECO round's
+detailed route with its shapes as obstructions), ended in **SIGNOFF FAIL** (mxq-signoff-4):
+setup -61.6 ps at SS on 29 endpoints, a static IR drop of 5.37% against 2%, 9 slew misses and one
+M4 spacing spot between a VDD via stack and a signal (routing and DRC), each now a pending row
+(`signoff/pending`). LVS is clean, hold passes at every corner in both modes, the
+trunk's shorts and spacing markers of mxq-signoff-3 are gone, and the project's flat clock check
+passes (insertion 582.2 ps, skew 51.5 ps at SS). The top's kit-update ECO ran once, on the
+superseded database of mxq-final-4 (runs/mxq-kit-eco-1.rst); the hand-off views and the release
+have not run.
 
 What changed for closure, in the flow of the commit that carries this file:
 - The slices stand on a lane strip of 12 top rows above the die's south edge, 135.0 um apart. Each
@@ -66,6 +68,11 @@ What changed for closure, in the flow of the commit that carries this file:
   (PSM-0069).
 - The top's route stage blocks M1 to M6 in the 1.08 um strips inside each slice's sides that the
   slice's abstract leaves open (design review K16).
+- The clock trunk's wires come through the ECO rounds as the route stage made them, tapers
+  included: the first round copies them before its detailed route and puts them back after it
+  (`flow/mxq/trunk_keep.tcl`); the second round, and the kit-update ECO for the top's held nets,
+  take the nets' pins, rule and wire away during the route and put their shapes, decoded at their
+  true widths, in as obstructions (`flow/common/wire_hold.tcl`, design review K17).
 - A row-major or transposed TSTORE that waits for write credits or tags under a read stream is now
   bounded (113 and 130 cycles) and tested (`stores`, which fails on the earlier RTL).
 - The transposed goal is measured on a stream of transposed loads and stores, as the
@@ -126,22 +133,28 @@ second +20.7 ps and +10.0 ps on its estimate, and the final report setup -53.2 p
 (mxq-signoff-3) found what the copy does not mend: the ECO routers read the kept trunk at each
 layer's default width, not its rule's 0.160 um, and routed signals beside it (design review K17).
 
+With the trunk held out of the second round's detailed route instead, its shapes at their true
+widths standing in as obstructions and its pins, rule and wire given back after it (mxq-final-5,
+design review K17), the router ended with no marker, the trunk nets carry 4 to 9 fF less wire
+capacitance, and the final report read setup -61.6 ps at SS, hold +8.2 ps at FF and 9 slew misses.
+
 The figures below come from the runs named (records in runs/). The slice's are from
-mxq_slice-final-5; the top's routed figures are from mxq-final-4 and mxq-signoff-3, made with the
-flow of commit 28da729 on the database of mxq-route-14.
+mxq_slice-final-5; the top's routed figures are from mxq-final-5 and mxq-signoff-4, made with the
+flow of the commit that carries this file, on the first ECO round of mxq-final-4 (flow of commit
+28da729) and the database of mxq-route-14.
 
 | target (the specification's) | measured | run | state |
 |---|---|---|---|
 | 900 MHz, SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty: slice | setup +95.9 ps (sign-off, both modes) | mxq_slice-final-5 | **met** |
 | hold at FF, 10 ps uncertainty: slice | +13.5 ps (sign-off) | mxq_slice-final-5 | **met** |
-| the same: top | setup -53.2 ps at SS on 15 endpoints (sign-off, func); hold met at every corner in both modes (+8.1 ps at FF in the final report) | mxq-signoff-3 | setup **missed**, hold met |
-| routed without router markers | slice 0 markers; top: 2 shorts and 302 spacing markers between the clock trunk and signals, nothing on M8 or M9; no DRC marker in the 216 windows that the deck ran | mxq_slice-final-5, mxq-signoff-3 | slice met, top **missed** |
-| clock insertion at most 595 ps, skew 100 ps, flat, at SS and FF | 593.6 ps at SS, 391.2 ps at FF; skew 42.0 ps at SS and 32.7 ps at FF (`make check-clock-tree`) | mxq-signoff-3 | met |
-| SLVT at most 25% of cells | slice 18.9%, top 8.7% (routed) | mxq_slice-final-5, mxq-final-4 | met |
+| the same: top | setup -61.6 ps at SS on 29 endpoints (sign-off, func); hold met at every corner in both modes (+8.2 ps at FF in the final report) | mxq-signoff-4 | setup **missed**, hold met |
+| routed without router markers | slice 0 markers; top: 0 router markers, LVS clean, one M4 end-of-line and spacing marker between VDD and a signal in the sign-off's routing check, nothing on M8 or M9; DRC: M4.S.1 twice at that spot, on the 216 of 1,080 windows that the deck ran | mxq_slice-final-5, mxq-final-5, mxq-signoff-4 | slice met, top **missed** (one marker) |
+| clock insertion at most 595 ps, skew 100 ps, flat, at SS and FF | 582.2 ps at SS, 382.4 ps at FF; skew 51.5 ps at SS and 36.3 ps at FF (`make check-clock-tree`) | mxq-signoff-4 | met |
+| SLVT at most 25% of cells | slice 18.9%, top 8.7% (routed) | mxq_slice-final-5, mxq-final-5 | met |
 | slices start at 53% utilization | 53.0% | mxq_slice-final-5 | met |
 | channels between slices at most 12 um | 10.33, 10.19 and 10.33 um | mxq-place-13 | met |
 | die area (goal): slice 15,561 um2, top 105,560 um2 | 15,560 and 105,559 um2 (the outlines fixed at RTL freeze) | both levels | met |
-| static IR drop 3% per rail (1% slice, 2% top) | slice 0.28%; top 5.37% on VDD, 4.90% on VSS (1.47% and 1.24% in mxq-signoff-2) | mxq_slice-final-5, mxq-signoff-3 | slice met, top **missed** |
+| static IR drop 3% per rail (1% slice, 2% top) | slice 0.28%; top 5.37% on VDD, 4.90% on VSS (1.47% and 1.24% in mxq-signoff-2) | mxq_slice-final-5, mxq-signoff-4 | slice met, top **missed** |
 | row bytes per cycle at least 56 | 53.39 (53.86 before the store-wait bound) | bench `workload` | **missed** after four attempts, runs/bench-workload.rst |
 | engine bytes per cycle at least 56 | 56.42 | bench `workload` | met |
 | transposed bytes per cycle at least 32 | 34.93 on the stream of transposed moves (30.06 in the mixed workload, no goal) | bench `workload` | met |
@@ -156,11 +169,13 @@ million states). The pipeline model holds the accumulation chains, the aging of 
 fills at a scaled-down limit and the credits that the model's own loads keep, but not the aging of
 drains or TZERO rows, nor a read stream that keeps the last credit.
 
-The project's own checks on the routed pair of mxq-signoff-3 (mxq-final-4 with the slice of
-mxq_slice-final-5, both at SS and FF): the floorplan rules, the Vt mix, the four-state check and
-the flat clock tree (insertion 593.6 ps at SS and 391.2 ps at FF, skew 42.0 and 32.7 ps) pass;
-flat timing fails on func setup alone (-53.17 ps at SS), its hold passing in both modes at SS and
-FF. The scan shift check (`make check-scan`) runs on this pair after this text was written. Each check fails on its bad input (seen in earlier sessions; not run again in this
+The project's own checks on the routed pair of mxq-signoff-4 (mxq-final-5 with the slice of
+mxq_slice-final-5, both at SS and FF): the floorplan rules, the Vt mix and the flat clock tree
+(insertion 582.2 ps at SS and 382.4 ps at FF, skew 51.5 and 36.3 ps) pass; flat timing fails on
+func setup alone (-61.64 ps at SS), its hold passing in both modes at SS and FF (+3.45 ps at FF
+in func). The four-state check, on the RTL, passes. The scan shift check passed through all 21
+chains of the top and the slice's four on mxq-final-4 (mxq-signoff-3); its run on this pair had
+not ended when this was written. Each check fails on its bad input (seen in earlier sessions; not run again in this
 one).
 
 Known weaknesses, besides the open rows above:
@@ -192,17 +207,17 @@ Known weaknesses, besides the open rows above:
   limit, but its earlier stages still leave those nets to the ECO, and neither the top's reports
   nor the signoff command's timing (which reads the view) would show a miss there; only a flat
   reading does, and the flat checks do not judge slew.
-- The clock trunk does not come through the ECO rounds' detailed routes clean (design review
-  K17). The second round once routed it again, slower (mxq-final-2); kept as a plain wire, the
-  router rewrote it and broke two trunk nets (mxq-final-3); copied and put back after each route
-  (since commit 28da729), the trunk is whole and hold is met, but the router had read it at each
-  layer's default width and laid signals beside and, where it had moved trunk pieces, over it:
-  2 shorts and 302 spacing markers in mxq-signoff-3. Holding the trunk as a special net during
-  the route stopped the router (DRT-0053). The ECO routers' own marker files, which the run
-  records count, are read before the trunk is put back.
-- The top's static IR drop rose from 1.47% (mxq-signoff-2) to 5.37% (mxq-signoff-3) on the same
-  floorplan and grid, lowest at the slices' instance nodes; its cause is not found.
-- The slew misses of the top's final report (10 at SS) appear after the second round's detailed
+- The clock trunk came through the ECO rounds' detailed routes clean only in mxq-final-5
+  (design review K17): the first round still copies it and puts it back after its route, and
+  only the second round, which routes every signal net again, holds it out with its shapes as
+  obstructions. The first round's marker file is read before the trunk is put back. Holding the
+  trunk as a special net stopped the router (DRT-0053).
+- The kit-update ECO of the top ran once, on mxq-final-4, which mxq-final-5 has since replaced:
+  setup -66.0 ps at SS and 46 slew misses after it (runs/mxq-kit-eco-1.rst); it has not run on
+  mxq-final-5, and its own checks and sign-off have not run at the top.
+- The top's static IR drop rose from 1.47% (mxq-signoff-2) to 5.37% (mxq-signoff-3 and -4) on the
+  same floorplan and grid, lowest at the slices' instance nodes; its cause is not found.
+- The slew misses of the top's final report (9 at SS) appear after the second round's detailed
   route, whose estimate read none; their nets are not read.
 - The router twice put an M6 wire on slice 2's VDD pin end, 1.08 um inside the slice's outline
   (a short that LVS and the routing check find): the slice's abstract obstructs M1 to M6 only from
@@ -219,11 +234,11 @@ Known weaknesses, besides the open rows above:
 - The guide-following detailed route of every signal net is written twice, in
   `flow/mxq/eco2.tcl` and in `flow/kit/replace.tcl` (the kit ECO's, not run at the top yet).
 
-What is open, in order: the clock trunk's shapes in the ECO routers' view (K17: the shorts and
-spacing markers of mxq-signoff-3), the top's IR drop, its setup (-53.2 ps, the ECO rounds' full
-reroute giving back about 74 ps of their repairs) and slew; then the top's sign-off and flat
-timing; the slice view's input slew limit (K14); the row throughput goal; the top's kit-update
-ECO, the hand-off views, a `make signoff` from a clean checkout and the release.
+What is open, in order: the top's IR drop, its setup (-61.6 ps, the second ECO round's full
+reroute giving back what its repairs gained on the estimate), its slew and one M4 marker; then the
+top's sign-off and flat timing; the slice view's input slew limit (K14); the row throughput goal;
+the top's kit-update ECO on the closing database, the hand-off views, a `make signoff` from a clean
+checkout and the release.
 
 ## Layout of the repository
 
