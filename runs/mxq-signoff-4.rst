@@ -63,3 +63,5 @@ check-floorplan-final``):
 - ``check-flat-timing`` fails on func setup at SS alone: -61.64 ps (TNS -507.75 ps); func hold
   +19.34 ps at SS and +3.45 ps at FF, shift setup +58.91 ps at SS, shift hold +18.52 ps at SS and
   +3.99 ps at FF.
+- ``make check-scan check-xprop`` on the same pair: the top's 21 chains and the slice's four
+  shift through; the four-state check passes.

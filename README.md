@@ -173,9 +173,8 @@ The project's own checks on the routed pair of mxq-signoff-4 (mxq-final-5 with t
 mxq_slice-final-5, both at SS and FF): the floorplan rules, the Vt mix and the flat clock tree
 (insertion 582.2 ps at SS and 382.4 ps at FF, skew 51.5 and 36.3 ps) pass; flat timing fails on
 func setup alone (-61.64 ps at SS), its hold passing in both modes at SS and FF (+3.45 ps at FF
-in func). The four-state check, on the RTL, passes. The scan shift check passed through all 21
-chains of the top and the slice's four on mxq-final-4 (mxq-signoff-3); its run on this pair had
-not ended when this was written. Each check fails on its bad input (seen in earlier sessions; not run again in this
+in func). The four-state check, on the RTL, and the scan shift check through all 21 chains of
+the top and the slice's four (`make check-scan`) pass. Each check fails on its bad input (seen in earlier sessions; not run again in this
 one).
 
 Known weaknesses, besides the open rows above:
