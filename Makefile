@@ -129,7 +129,7 @@ final-$(2): $(or $(5),eco)-$(2)
 endef
 
 $(eval $(call block_flow,mxq_slice,slice))
-$(eval $(call block_flow,mxq,top,abstract-slice,$(slice_views),eco2))
+$(eval $(call block_flow,mxq,top,abstract-slice,$(slice_views),eco3))
 
 # Second ECO round of the top (flow/mxq/eco2.tcl): repairs on the extracted wires of the first
 # round's route (5_4_eco1.odb, a copy of the ECO stage's 5_route.odb taken whenever that stage has
@@ -150,6 +150,26 @@ eco2-top: eco-top
 	    && test -s $(top_objects)/eco2_timing.spef \
 	    && $(call orfs,mxq) run RUN_SCRIPT=$(PROJECT)/flow/mxq/eco2.tcl RUN_LOG_NAME_STEM=5_5_eco2 \
 	    && mv $(top_results)/5_5_eco2.odb $(top_results)/5_route.odb'
+
+# Third ECO round of the top (flow/mxq/eco3.tcl): setup by threshold voltage, which changes no
+# wire, the removal of one supply cut stack that sign-off's router check marked, and the M8 and M9
+# straps of flow/mxq/grid_straps.tcl, on the extracted wires of the second round's route
+# (5_6_eco2.odb, a copy of its 5_route.odb taken whenever that stage has run again). Its recipe has
+# the second round's shape, but a shared macro would change the second round's command line, which
+# its stamp covers.
+.PHONY: eco3-top
+eco3-top: eco2-top
+	if [ ! -f $(top_results)/5_6_eco2.odb ] || [ $(top_stamps)/eco2.sha -nt $(top_results)/5_6_eco2.odb ]; then \
+	  cp $(top_results)/5_route.odb $(top_results)/5_6_eco2.odb && rm -f $(top_stamps)/eco3.sha; fi
+	$(STAGE) --stamp $(top_stamps)/eco3.sha \
+	  --inputs $(top_stamps)/eco2.sha $(PROJECT)/flow/mxq/eco3.tcl $(PROJECT)/flow/mxq/eco3_extract.tcl $(PROJECT)/flow/mxq/grid_straps.tcl \
+	    $(COMMON)/vt_setup.tcl $(COMMON)/connect.tcl \
+	  --outputs $(top_results)/5_route.odb \
+	  -- sh -c 'rm -f $(top_objects)/eco3_timing.spef $(top_results)/5_6_eco3.odb \
+	    && $(call orfs,mxq) run RUN_SCRIPT=$(PROJECT)/flow/mxq/eco3_extract.tcl RUN_LOG_NAME_STEM=5_6_eco3_extract \
+	    && test -s $(top_objects)/eco3_timing.spef \
+	    && $(call orfs,mxq) run RUN_SCRIPT=$(PROJECT)/flow/mxq/eco3.tcl RUN_LOG_NAME_STEM=5_6_eco3 \
+	    && mv $(top_results)/5_6_eco3.odb $(top_results)/5_route.odb'
 
 # The slice's timing and layout views for the top, from its routed database
 .PHONY: abstract-slice

@@ -234,25 +234,21 @@ the slice's four chains in the hand-off netlist and passed.
 Power
 -----
 
-We assume power bumps on M9 in a regular array at 50 um pitch per rail over the block. Signoff's IR
-check takes them as ``power.sources`` in the top's configuration, each on the nearest M9 stripe of its
-net. Over 540.0 x 195.48 um that is 11 columns and 4 rows per rail, VDD at x = 12.5 + 50i and VSS at
-x = 37.5 + 50i (i = 0 to 10), both at y = 25, 75, 125 and 175 um. A chip with a coarser or
-shifted bump array must tell us, because the IR margins rest on this.
+We assume power bumps on M9 in a regular array at 50 um pitch per rail over the block, each a 16 um
+pad. Over 540.0 x 195.48 um that is 11 columns and 4 rows per rail, VDD bumps centred at
+x = 12.5 + 50i and VSS at x = 37.5 + 50i (i = 0 to 10), both at y = 25, 75, 125 and 175 um. A pad
+feeds every M9 strap of its net that lies wholly under it, so signoff's IR check takes, as
+``power.sources`` in the top's configuration, points every 3.6 um along each such strap within the
+pad (``signoff/scripts/bump_sources.py``). A chip with a coarser or shifted bump array, or smaller
+pads, must tell us, because the IR margins rest on this.
 
 The block has one supply, ``VDD``, and its ground ``VSS``, with no power domains or switches. The
 Liberty views state the supply of each corner: 0.63 V at 100 C (SS), 0.70 V at 25 C (TT) and 0.77 V
-at 0 C (FF). The grid's M9 straps run north to south, 1.6 um wide at a pitch of 21.6 um with the two
-nets alternating, ``VSS`` centred at x = 4.0 + 21.6j um and ``VDD`` at x = 6.4 + 21.6j um. The M8
-straps below them run east to west at the same pitch. A bump lands on the nearest M9 strap of its
-net, which is where the sign-off configuration of the top feeds the grid:
-
-======= ==============================================================================
-rail    x of the feed points (um), each at y = 25, 75, 125 and 175 um
-======= ==============================================================================
-VDD     6.4, 71.2, 114.4, 157.6, 222.4, 265.6, 308.8, 352.0, 416.8, 460.0, 503.2
-VSS     47.2, 90.4, 133.6, 176.8, 241.6, 284.8, 328.0, 392.8, 436.0, 479.2, 522.4
-======= ==============================================================================
+at 0 C (FF). The grid's M9 straps run north to south from y = 5.87 to 180.27 um, 1.6 um wide, in
+pairs every 5.4 um with the two nets 2.4 um apart: ``VSS`` centred at x = 4.0 + 5.4j um and ``VDD``
+at x = 6.4 + 5.4j um. The M8 straps below them run east to west in the same pattern. The
+floorplan lays every fourth pair, and the third ECO round of the top adds the other three
+(``flow/mxq/grid_straps.tcl``), since M8 and M9 carry no signal.
 
 The abstract LEF of the top obstructs every layer over the whole block, M9 included, and shows
 ``VDD`` and ``VSS`` only where the M8 and lower straps end at the east and west edges. The M9
@@ -261,8 +257,9 @@ out on M6 straps across its area, which the top's M7 straps meet, and its LEF sh
 
 The static drop limit is 3% per rail at the typical corner (0.70 V), 21 mV from the bumps to the cells,
 of which the top takes 14 mV and each slice 7 mV. What the chip loses above M9 is outside this. The
-macros alone draw 16 x 2.0 + 3 x 1.0 = 35 mW, 50 mA at 0.70 V. The cells' power comes from the sustained
-workload of the testbench, reported with the sign-off runs in runs/.
+power comes from the sustained workload of the testbench. Sign-off counts each slice at the power of
+its own run (35.0 mW in mxq_slice-final-5, 18.3 mW of it in its four SRAM macros), so the top's grid
+carries about 164 mW, 234 mA at 0.70 V, of which the four slices draw 200 mA through their M6 pins.
 
 Hand-off
 --------

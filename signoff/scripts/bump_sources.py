@@ -1,39 +1,53 @@
 #!/usr/bin/env python3
-"""Writes the [power] sources of signoff/mxq.design.toml: one feed point per bump of the chip's array.
+"""Writes the [power] sources of signoff/mxq.design.toml: the feed points of the chip's bumps.
 
 The bumps of each rail stand 50 um apart over the block (doc/integration.rst, Power), VSS offset by
-half a pitch from VDD. Each point is moved onto the nearest M9 strap of its net. With the grid of
-flow/mxq/pdn.tcl (width 1.6, spacing 0.8, pitch 21.6, offset 4.0) the routed top holds the first
-VSS strap centred at 4.0 um and the first VDD strap at 6.4 um."""
+half a pitch from VDD, each a 16 um pad on M9. A pad feeds every M9 strap of its net that lies
+wholly under it, so each such strap gets feed points every 3.6 um along the pad. The M9 straps are
+those of flow/mxq/pdn.tcl (width 1.6, pair spacing 0.8, pitch 21.6, offset 4.0) with the three
+pairs that flow/mxq/grid_straps.tcl adds in each pitch: VSS centred at 4.0 + 5.4k um and VDD at
+6.4 + 5.4k um, from y = 5.87 to 180.27 um."""
 
 WIDTH, HEIGHT = 540.0, 195.48
-PITCH, WIDTH_M9, SPACING_M9, PITCH_M9, OFFSET_M9 = 50.0, 1.6, 0.8, 21.6, 4.0
+BUMP_PITCH, PAD = 50.0, 16.0
+STRAP_WIDTH, STRAP_PITCH = 1.6, 21.6 / 4
+STRAP_BOTTOM, STRAP_TOP = 5.87, 180.27
+STEP = 3.6
 
 
-def strap_centres(first):
+def straps(first):
     centres = []
     x = first
-    while x + WIDTH_M9 / 2 <= WIDTH:
+    while x + STRAP_WIDTH / 2 <= WIDTH + 1e-9:
         centres.append(round(x, 3))
-        x += PITCH_M9
+        x += STRAP_PITCH
     return centres
 
 
-def points(first_x, straps):
-    rows = [25.0 + PITCH * i for i in range(int(HEIGHT // PITCH) + 1) if 25.0 + PITCH * i < HEIGHT]
-    columns = []
+def points(first_x, centres):
+    half = PAD / 2 - STRAP_WIDTH / 2
+    rows = [25.0 + BUMP_PITCH * i for i in range(int(HEIGHT // BUMP_PITCH) + 1) if 25.0 + BUMP_PITCH * i < HEIGHT]
+    feed = []
     x = first_x
     while x < WIDTH:
-        columns.append(min(straps, key=lambda strap: abs(strap - x)))
-        x += PITCH
-    return [(x, y) for x in columns for y in rows]
+        for y in rows:
+            for strap in centres:
+                if abs(strap - x) > half + 1e-9:
+                    continue
+                offset = -half
+                while offset <= half + 1e-9:
+                    point = round(y + offset, 3)
+                    if STRAP_BOTTOM + STRAP_WIDTH / 2 <= point <= STRAP_TOP - STRAP_WIDTH / 2:
+                        feed.append((strap, point))
+                    offset += STEP
+        x += BUMP_PITCH
+    return feed
 
 
-vss_first = OFFSET_M9
-vdd_first = OFFSET_M9 + WIDTH_M9 + SPACING_M9
-vdd = points(12.5, strap_centres(vdd_first))
-vss = points(37.5, strap_centres(vss_first))
-print("# chip bumps at 50 um per rail, each on its nearest M9 strap (written by signoff/scripts/bump_sources.py)")
+vdd = points(12.5, straps(6.4))
+vss = points(37.5, straps(4.0))
+print("# chip bumps at 50 um per rail, each a 16 um pad feeding the M9 straps of its net beneath it")
+print("# (written by signoff/scripts/bump_sources.py)")
 print("[power]")
 for net, feed in (("VDD", vdd), ("VSS", vss)):
     print(f"sources.{net} = [")

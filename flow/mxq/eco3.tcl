@@ -1,0 +1,56 @@
+# Third ECO round of the top, on the second round's routed database (5_6_eco2.odb) and its
+# extracted parasitics (eco3_extract.tcl). Writes 5_6_eco3.odb, which the stage moves to
+# 5_route.odb for the final stage.
+#
+# The second round repaired setup to +20.7 ps on its estimate, and its detailed route of every
+# signal net gave back 82 ps of it (setup -61.6 ps at SS in mxq-signoff-4). This round changes no
+# signal wire: setup is repaired by threshold voltage alone, which keeps each cell's footprint,
+# pins and wires. A first version also buffered the 44 nets over 296 ps and routed them and one
+# marked net again among the kept wires. Its router stopped twice with DRT-1231 at a scan enable
+# that no change had touched and ended with 1,692 markers, every rerouted net among them, in the
+# crowded band above the slices where the store merges stand (runs/mxq-final-6.rst), so the slew
+# misses stay open.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_6_eco2.odb 5_route.sdc
+set block [ord::get_db_block]
+source $::env(MXQ_FLOW)/common/vt_setup.tcl
+
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+foreach corner $::env(CORNERS) { read_spef -corner $corner $::env(OBJECTS_DIR)/eco3_timing.spef }
+timing_line "extracted"
+
+# setup to the flow's margin by threshold voltage, keeping 15 ps of hold
+lassign [setup_by_threshold $::env(SETUP_SLACK_MARGIN) 40 15.0 $::env(DONT_USE_CELLS)] swapped held_back
+utl::info FLW 846 "$swapped cells to SLVT for setup, $held_back choices kept back by hold"
+report_checks -path_delay max -group_path_count 20 -format end > $::env(REPORTS_DIR)/5_6_eco3_setup.rpt
+set_max_transition 320 [current_design]
+report_check_types -max_slew -violators -verbose > $::env(REPORTS_DIR)/5_6_eco3_slew.rpt
+
+# The sign-off router check of mxq-signoff-4 marked one spot, where an M4 piece of _12310_ stands
+# 1 nm above the M4 enclosure of a VDD cut stack from the M5 strap at x = 286.69 um to the rail at
+# y = 141.48 um (12 nm apart at their corners, where the deck wants 24). A route of that net among
+# the kept wires left 19 markers on it, so the stack goes: its strap meets the neighbouring rails by
+# their own stacks, and the rail meets the neighbouring straps every 5.4 um.
+set removed 0
+foreach swire [[$block findNet VDD] getSWires] {
+  foreach box [$swire getWires] {
+    if {[$box xMin] + [$box xMax] != 2 * 286692 || [$box yMin] + [$box yMax] != 2 * 141480} continue
+    if {[$box isVia]} {
+      set via [$box getBlockVia]
+      if {$via eq "NULL"} { set via [$box getTechVia] }
+      set layer [[$via getBottomLayer] getName]
+    } else {
+      set layer [[$box getTechLayer] getName]
+    }
+    if {$layer ni {M2 M3 M4}} continue
+    odb::dbSBox_destroy $box
+    incr removed
+  }
+}
+if {$removed != 4} { utl::error FLW 847 "$removed shapes of the VDD cut stack at (286.692, 141.480) um, not 4" }
+utl::info FLW 848 "VDD cut stack at (286.692, 141.480) um removed"
+
+source $::env(MXQ_FLOW)/mxq/grid_straps.tcl
+source $::env(MXQ_FLOW)/common/connect.tcl
+write_db $::env(RESULTS_DIR)/5_6_eco3.odb
