@@ -633,15 +633,12 @@ sources.VSS = [
   ["M9", 31.000, 167.800],
   ["M9", 31.000, 171.400],
   ["M9", 31.000, 175.000],
-  ["M9", 31.000, 178.600],
   ["M9", 36.400, 167.800],
   ["M9", 36.400, 171.400],
   ["M9", 36.400, 175.000],
-  ["M9", 36.400, 178.600],
   ["M9", 41.800, 167.800],
   ["M9", 41.800, 171.400],
   ["M9", 41.800, 175.000],
-  ["M9", 41.800, 178.600],
   ["M9", 85.000, 17.800],
   ["M9", 85.000, 21.400],
   ["M9", 85.000, 25.000],
@@ -675,11 +672,9 @@ sources.VSS = [
   ["M9", 85.000, 167.800],
   ["M9", 85.000, 171.400],
   ["M9", 85.000, 175.000],
-  ["M9", 85.000, 178.600],
   ["M9", 90.400, 167.800],
   ["M9", 90.400, 171.400],
   ["M9", 90.400, 175.000],
-  ["M9", 90.400, 178.600],
   ["M9", 133.600, 17.800],
   ["M9", 133.600, 21.400],
   ["M9", 133.600, 25.000],
@@ -728,15 +723,12 @@ sources.VSS = [
   ["M9", 133.600, 167.800],
   ["M9", 133.600, 171.400],
   ["M9", 133.600, 175.000],
-  ["M9", 133.600, 178.600],
   ["M9", 139.000, 167.800],
   ["M9", 139.000, 171.400],
   ["M9", 139.000, 175.000],
-  ["M9", 139.000, 178.600],
   ["M9", 144.400, 167.800],
   ["M9", 144.400, 171.400],
   ["M9", 144.400, 175.000],
-  ["M9", 144.400, 178.600],
   ["M9", 182.200, 17.800],
   ["M9", 182.200, 21.400],
   ["M9", 182.200, 25.000],
@@ -785,15 +777,12 @@ sources.VSS = [
   ["M9", 182.200, 167.800],
   ["M9", 182.200, 171.400],
   ["M9", 182.200, 175.000],
-  ["M9", 182.200, 178.600],
   ["M9", 187.600, 167.800],
   ["M9", 187.600, 171.400],
   ["M9", 187.600, 175.000],
-  ["M9", 187.600, 178.600],
   ["M9", 193.000, 167.800],
   ["M9", 193.000, 171.400],
   ["M9", 193.000, 175.000],
-  ["M9", 193.000, 178.600],
   ["M9", 230.800, 17.800],
   ["M9", 230.800, 21.400],
   ["M9", 230.800, 25.000],
@@ -842,15 +831,12 @@ sources.VSS = [
   ["M9", 230.800, 167.800],
   ["M9", 230.800, 171.400],
   ["M9", 230.800, 175.000],
-  ["M9", 230.800, 178.600],
   ["M9", 236.200, 167.800],
   ["M9", 236.200, 171.400],
   ["M9", 236.200, 175.000],
-  ["M9", 236.200, 178.600],
   ["M9", 241.600, 167.800],
   ["M9", 241.600, 171.400],
   ["M9", 241.600, 175.000],
-  ["M9", 241.600, 178.600],
   ["M9", 284.800, 17.800],
   ["M9", 284.800, 21.400],
   ["M9", 284.800, 25.000],
@@ -884,11 +870,9 @@ sources.VSS = [
   ["M9", 284.800, 167.800],
   ["M9", 284.800, 171.400],
   ["M9", 284.800, 175.000],
-  ["M9", 284.800, 178.600],
   ["M9", 290.200, 167.800],
   ["M9", 290.200, 171.400],
   ["M9", 290.200, 175.000],
-  ["M9", 290.200, 178.600],
   ["M9", 333.400, 17.800],
   ["M9", 333.400, 21.400],
   ["M9", 333.400, 25.000],
@@ -937,15 +921,12 @@ sources.VSS = [
   ["M9", 333.400, 167.800],
   ["M9", 333.400, 171.400],
   ["M9", 333.400, 175.000],
-  ["M9", 333.400, 178.600],
   ["M9", 338.800, 167.800],
   ["M9", 338.800, 171.400],
   ["M9", 338.800, 175.000],
-  ["M9", 338.800, 178.600],
   ["M9", 344.200, 167.800],
   ["M9", 344.200, 171.400],
   ["M9", 344.200, 175.000],
-  ["M9", 344.200, 178.600],
   ["M9", 382.000, 17.800],
   ["M9", 382.000, 21.400],
   ["M9", 382.000, 25.000],
@@ -994,15 +975,12 @@ sources.VSS = [
   ["M9", 382.000, 167.800],
   ["M9", 382.000, 171.400],
   ["M9", 382.000, 175.000],
-  ["M9", 382.000, 178.600],
   ["M9", 387.400, 167.800],
   ["M9", 387.400, 171.400],
   ["M9", 387.400, 175.000],
-  ["M9", 387.400, 178.600],
   ["M9", 392.800, 167.800],
   ["M9", 392.800, 171.400],
   ["M9", 392.800, 175.000],
-  ["M9", 392.800, 178.600],
   ["M9", 430.600, 17.800],
   ["M9", 430.600, 21.400],
   ["M9", 430.600, 25.000],
@@ -1051,15 +1029,12 @@ sources.VSS = [
   ["M9", 430.600, 167.800],
   ["M9", 430.600, 171.400],
   ["M9", 430.600, 175.000],
-  ["M9", 430.600, 178.600],
   ["M9", 436.000, 167.800],
   ["M9", 436.000, 171.400],
   ["M9", 436.000, 175.000],
-  ["M9", 436.000, 178.600],
   ["M9", 441.400, 167.800],
   ["M9", 441.400, 171.400],
   ["M9", 441.400, 175.000],
-  ["M9", 441.400, 178.600],
   ["M9", 484.600, 17.800],
   ["M9", 484.600, 21.400],
   ["M9", 484.600, 25.000],
@@ -1093,11 +1068,9 @@ sources.VSS = [
   ["M9", 484.600, 167.800],
   ["M9", 484.600, 171.400],
   ["M9", 484.600, 175.000],
-  ["M9", 484.600, 178.600],
   ["M9", 490.000, 167.800],
   ["M9", 490.000, 171.400],
   ["M9", 490.000, 175.000],
-  ["M9", 490.000, 178.600],
   ["M9", 533.200, 17.800],
   ["M9", 533.200, 21.400],
   ["M9", 533.200, 25.000],
@@ -1131,11 +1104,9 @@ sources.VSS = [
   ["M9", 533.200, 167.800],
   ["M9", 533.200, 171.400],
   ["M9", 533.200, 175.000],
-  ["M9", 533.200, 178.600],
   ["M9", 538.600, 167.800],
   ["M9", 538.600, 171.400],
   ["M9", 538.600, 175.000],
-  ["M9", 538.600, 178.600],
 ]
 
 # Scan flops and chains are put in by the flow after synthesis, at both levels.
