@@ -180,6 +180,16 @@ kit_timing = $(foreach corner,slow fast,$(eval $(call trial_session,$(1),$(2),$(
 kit_frozen_layers_mxq_slice :=
 kit_frozen_layers_mxq := V7 M8 V8 M9
 
+# At the top the routed ECO database then gets setup by threshold voltage on its extracted wires
+# (eco_kit_vt.tcl), since the detailed route of every signal net gives back what the repairs gained
+# on their estimate. The slice's ECO keeps its margin without it.
+kit_vt_inputs_mxq_slice :=
+kit_vt_inputs_mxq := $(KIT_SCRIPTS)/eco_kit_vt.tcl $(COMMON)/vt_setup.tcl
+kit_vt = $(call trial_extract,$(call kit_results,$(1))/5_route.odb,$(call kit_results,$(1))/5_route_kit.spef,$(KIT_PLATFORM)/rcx_patterns.rules,$(kit_threads_$(1))) \
+	&& KIT_SPEF=$(call kit_results,$(1))/5_route_kit.spef $(call kit_orfs,$(1)) run RUN_SCRIPT=$(KIT_SCRIPTS)/eco_kit_vt.tcl \
+	  RUN_LOG_NAME_STEM=5_4_kit_vt \
+	&& test -f $(call kit_results,$(1))/5_4_kit_vt.odb && mv $(call kit_results,$(1))/5_4_kit_vt.odb $(call kit_results,$(1))/5_route.odb
+
 # what the sign-off of each level's ECO needs besides its database: the slice's, its views for the top
 kit_signoff_needs_mxq_slice := abstract-kit-slice
 kit_signoff_needs_mxq :=
@@ -207,11 +217,12 @@ $(call kit_results,$(1))/frozen_kit.spef: $(call kit_results,$(1))/frozen.odb $(
 $(call kit_results,$(1))/5_route.odb: $(call kit_results,$(1))/frozen.odb $(call kit_results,$(1))/frozen_kit.spef \
   $(call kit_results,$(1))/5_route.sdc $(KIT)/kit.done $(KIT_SCRIPTS)/eco_kit.tcl $(KIT_SCRIPTS)/eco_kit_route.tcl \
   $(KIT_SCRIPTS)/replace.tcl $(KIT_SCRIPTS)/config.mk $(PROJECT)/flow/mxq/trunk_keep.tcl $(COMMON)/wire_hold.tcl \
-  $(kit_reads_$(1))
+  $(kit_reads_$(1)) $(kit_vt_inputs_$(1))
 	rm -f $$@
 	KIT_SPEF=$(call kit_results,$(1))/frozen_kit.spef KIT_REPLACEMENTS=$(KIT)/replacements.txt \
 	  KIT_FROZEN_LAYERS="$(kit_frozen_layers_$(1))" $$(call kit_orfs,$(1)) run-kit-eco
 	test -f $$@
+	$(if $(kit_vt_inputs_$(1)),$$(call kit_vt,$(1)))
 
 # the final stage as the flow runs it: extraction with the updated rules, netlist, SPEF and GDS
 $(call kit_results,$(1))/6_final.odb: $(call kit_results,$(1))/5_route.odb
