@@ -322,6 +322,36 @@ the layout of the first full pass.
        Holding the trunk as a special net stopped the router (DRT-0053).
      - ``mxq-final-5``: 0 router markers; ``mxq-signoff-4``: LVS clean, no trunk marker left
        in the routing check
+   * - K18
+     - The top's grid on M8 and M9 (one 1.6 um strap of each net every 21.6 um) was sized for the
+       top's own cells, about 24 mW. Sign-off counts each slice at the power of its own run
+       (35.0 mW, 18.3 mW of it in its SRAMs), so the top's grid carries 164 mW, and the static drop
+       read 5.37% on VDD and 4.90% on VSS against the top's 2% (``mxq-signoff-3``). With the slices
+       at no power the same run reads 1.47%. The bumps were also taken as 1.6 um points on one
+       strap each, where a bump is a pad over several.
+     - serious
+     - Three more strap pairs of each net in every 21.6 um on M8 and M9, with their V7 and V8
+       arrays, added after routing (``flow/mxq/grid_straps.tcl``), since M8 and M9 carry no
+       signal; each bump a 16 um pad that feeds the straps beneath it (doc/integration.rst). A
+       trial of the sign-off's solver on ``mxq-final-5`` read 1.87% on VDD with both. The solver
+       puts each slice's current in at the nodes on its centre line (75% of slice 0's 50 mA through
+       the 23 V6 arrays at x = 67.6 um), which is pessimistic, since the slice draws it over its
+       whole area.
+     - ``mxq-final-6``; ``mxq-signoff-5`` and its rerun of ir: VDD 1.68%, VSS 1.75%
+   * - K19
+     - Each ECO round of the top repairs on estimated wires and then routes every signal net again
+       in detail, since a route of the changed nets among the kept wires stops with DRT-1231 or
+       leaves markers it cannot clear. The route gave back about 80 ps of setup each time
+       (``mxq-final-5``: +20.7 ps on the estimate, -61.6 ps extracted), and a further round of the
+       same kind would give it back again.
+     - serious
+     - A third round repairs setup by threshold voltage alone on the extracted wires of the second
+       round's route (``flow/common/vt_setup.tcl``), which changes no wire, so its figure is the
+       one that the final stage extracts. The kit-update ECO of the top ends with the same step
+       (``flow/kit/eco_kit_vt.tcl``). A version that also buffered 44 slew nets and routed them
+       among the kept wires stopped twice with DRT-1231 and left 1,692 markers in the store
+       merges' band, so the slew misses stay open.
+     - ``mxq-final-6``
 
 Noted, not faults
 -----------------

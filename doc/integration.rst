@@ -86,21 +86,14 @@ TT         127.7                   155.6
 FF         104.5                   126.7
 ========== ======================= =======================
 
-The top's views so far were made by ``make handoff-base``, as a test, from the routed database of
-mxq-final-1 on the previous floorplan, with ``clk`` on the north edge. They stand until the top on
-the present floorplan is routed and its views are made.
-
-========== ============ ============ ============= =============
-corner     ``clk`` min  ``clk`` max  ``hclk`` min  ``hclk`` max
-========== ============ ============ ============= =============
-SS         372.1        526.6        56.2          61.5
-TT         274.4        399.2        42.4          46.7
-FF         219.4        329.2        34.5          38.1
-========== ============ ============ ============= =============
+The top's views are made by ``make handoff-base`` from the routed database of mxq-final-6. Its
+final report gives ``clk`` arrivals at the top's own sinks from 342.4 ps (the queue macros) to
+584.9 ps at SS, 562.8 ps on average.
 
 The limit of 595 ps and 100 ps is checked flat, through the slices' own trees. On the present
 floorplan, a trial of the tree on global routes (mxq-cts-10) read 538.1 ps of insertion and 43.0 ps
-of skew at SS, and 326.5 and 34.5 ps at FF. The routed mxq-final-1 read 559.2 ps and 156.0 ps at SS.
+of skew at SS, and 326.5 and 34.5 ps at FF. The routed mxq-final-6 reads 584.9 ps and 53.9 ps at SS,
+and 384.6 and 38.5 ps at FF (mxq-signoff-5).
 The plan derives the split of the 595 ps between the trunk and the slices (section "Clock
 insertion").
 
@@ -228,7 +221,8 @@ number of inverting stages, chains 16 to 19 return the complement of their input
 chain returns it unchanged, after as many ``clk`` or ``hclk`` edges as the chain holds flops. The flop counts are those that the
 stitching reports at placement (the slice's of mxq_slice-final-5, the top's of the placement of the
 present floorplan), and the inverting stages those that the scan shift check traced through the
-hand-off netlists of mxq_slice-final-5 and mxq-final-1. The same check shifted a pattern through
+hand-off netlists of mxq_slice-final-5 and mxq-final-1, and again through the final netlists of
+mxq_slice-final-5 and mxq-final-6 (mxq-signoff-5). The same check shifted a pattern through
 the slice's four chains in the hand-off netlist and passed.
 
 Power
@@ -306,10 +300,9 @@ Then comes one line a file, with its path in the folder, its kind, level, state,
 size in bytes, SHA-256 and the database or file that it was made from. ``build/handoff/work`` holds
 the logs and the top's view sessions and is not part of the hand-off.
 
-The views before the ECO come from the slice of mxq_slice-final-5 and, once it is routed, the top
-on the present floorplan. The target was tested on the previous floorplan's top (mxq-final-1),
-outside the hand-off folder. The views after the ECO come from the kit-update ECO of each level,
-and ``make handoff-kit`` has not run on them yet.
+The views before the ECO come from mxq_slice-final-5 and mxq-final-6, those after it from the
+kit-update ECO of each level (the slice's of mxq_slice-kit-eco-1, the top's of mxq-kit-eco-2, which
+is not signed off). ``make handoff`` wrote both states, 37 files, on the databases of those runs.
 
 The macros ``fakeram_256x64`` and ``fakeregfile_64x64`` have a typical timing view only. They are
 derated by 10% instead of 5%, and figures that rest on them are estimates.

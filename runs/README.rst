@@ -181,4 +181,18 @@ mxq-kit-eco-1         kit-update   -66.0     -518     +5.7      n/a       6     
                       ECO on
                       mxq-final-4
                       (a trial)
+mxq-final-6           third ECO    +1.6      0.0      +7.8      0         0      10,618
+                      round
+                      (threshold
+                      voltage,
+                      grid
+                      straps);
+                      final
+mxq-kit-eco-2         kit-update   -11.5     -21      +6.1      n/a       0      10,733
+                      ECO on
+                      mxq-final-6
+                      with its
+                      threshold
+                      voltage
+                      step
 ====================  ===========  ========  =======  ========  ========  =====  ==========
