@@ -16,7 +16,7 @@ gds = "build/mxq/results/asap7/mxq/kit/6_final.gds"
 # replacements of the banned cells, and the ECO's own check holds the changes beyond them to 5%.
 [frozen]
 start = "build/mxq/results/asap7/mxq/kit/frozen.odb"
-keep = ["ports", "pins", "pin_order", "outline", "layers"]
+keep = ["ports", "pins", "pin_order", "outline"]
 layers = ["V7", "M8", "V8", "M9"]
 
 # The updated kit: its Liberty, with the banned cells dont_use, and its extraction rules with the
