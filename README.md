@@ -25,8 +25,8 @@ slew misses (worst 411.1 ps against 320 ps), the row throughput goal (53.39 agai
 record, which waits for a run whose checks pass. The VDD drop reads 1.68% against 2%. The VSS
 figure did not run in mxq-signoff-5, since one feed point lay above the VSS straps' span; with the
 feed points corrected (commit c06899f), `signoff run signoff/mxq.toml --only ir` on the same
-database reads VDD 1.68% and VSS 1.75%. The project's flat timing, flat clock tree, floorplan and Vt checks pass on the routed
-pair. The kit-update ECO of the top, its sign-off, the hand-off views and the release are
+database reads VDD 1.68% and VSS 1.75%. The project's flat timing, flat clock tree, floorplan,
+Vt, scan and four-state checks pass on the routed pair. The kit-update ECO of the top, its sign-off, the hand-off views and the release are
 described under "What is open".
 
 What changed for closure, in the flow of the commit that carries this file:
@@ -133,7 +133,7 @@ fails on its bad input (`make own-checks-bad`, run again on these databases: 6 o
 Known weaknesses, besides the open rows above:
 - The top's setup passes by 1.6 ps and its flat hold at FF by 3.35 ps. The third ECO round's
   threshold-voltage repair stopped on a clock gate copy's enable, whose path has no LVT or RVT cell
-  left; a further gain there needs sizing or a shorter wire, which means a route.
+  left that hold allows it to swap; a further gain there needs sizing or a shorter wire, which means a route.
 - Every ECO route of the top that keeps other wires has failed: around the changed nets it stops
   with DRT-1231 on a pin that no change touched, or leaves markers it cannot clear (1,692 in the
   third round's second attempt). Each ECO round and the kit-update ECO therefore route every
