@@ -51,10 +51,10 @@ are reviewed the same way and get rows here too.
      - ``workload`` (double-buffered loop with stores in the measured window), ``hazards`` and
        ``stores`` (a load overlapping a waiting store reads the stored data)
    * - R5
-     - A stage is held from the first request of its tile to the end of its drain, ``L + 32`` cycles. At
-       ``L = 24`` two stages give 2048 / 56 = 37 B/cycle and one stage 18, not the 64 first stated.
+     - A stage is held from the first request of its tile to the end of its drain, ``L + 36`` cycles. At
+       ``L = 24`` two stages give 2048 / 60 = 34 B/cycle and one stage 17, not the 64 first stated.
      - serious
-     - The plan states ``S x 1024 / (L + 32)``. Two stages meet the goal of 28 up to ``L = 41``, the
+     - The plan states ``S x 1024 / (L + 36)``. Two stages meet the goal of 32 up to ``L = 28``, the
        testbench's L2 answers in 16 to 32 cycles, and a one-stage build is recorded as missing the goal.
      - ``workload`` (``transposed_bytes_per_cycle``)
    * - R6
@@ -151,7 +151,7 @@ are reviewed the same way and get rows here too.
        write or store read holds back transposed reads as well. A row that sends a write also counts
        the cycles in which it is offered and not taken while MXQ holds an unclaimed credit and a free
        tag, and once it has aged every returning credit goes to the store's writes, so a TSTORE under
-       a read stream is bounded too (113 cycles row-major, 130 transposed).
+       a read stream is bounded too (114 cycles row-major, 131 transposed).
      - ``limits`` (a TOP must take the drained tile, and a TSYNC must follow a zero write, within
        their bounds while the stream still runs); ``stores`` (a row-major TSTORE starved of credits
        by three cores' read stream takes its last row within its bound, and the stream is still

@@ -45,7 +45,7 @@ Core queues
 ================= ===== ====== ================================================================
 port              dir   width  function
 ================= ===== ====== ================================================================
-cq_active         out   1      MXQ accepts pushes; low in reset and until the credits are sent
+cq_active         out   1      MXQ accepts pushes; low in reset, and raised before the credits are returned
 cq_cmd_valid      in    1      push one instruction
 cq_cmd_core       in    2      core that pushes
 cq_cmd_data       in    128    instruction
@@ -229,8 +229,9 @@ sent all 16 write requests. A store sends its first write only after every older
 has sent all 16 read requests. A load whose range overlaps no older waiting store of its core does
 not wait for those stores (it can still be held back by the rule on waiting bank accesses in
 "L2 port"). Because the L2 completes requests to one line in issue order, a load that overlaps an
-older store of its core reads the stored data. Order between cores is left to software, which uses
-TSYNC.
+older store of its core reads the stored data. A core's stores send their writes in program order,
+and a TLOAD or TSTORE sends its 16 requests in order of L2 row index 0 to 15, so a zero-stride TSTORE
+leaves row 15 in its line. Order between cores is left to software, which uses TSYNC.
 
 The ranges are compared as 64-byte line addresses. For example, a TSTORE with ``base`` 0x2000 and
 stride -64 covers 0x1C40 to 0x203F, and a later TLOAD of its core with ``base`` 0x1E00 and stride 64
@@ -282,6 +283,7 @@ a write whose tag is not allocated, or a write id with bits 9:5 not zero.
 
 From reset until the first ``l2_req_credit`` pulse after it, every response is dropped without any
 effect: no tile store write, no row-valid bit, no tag, credit or counter change and no error bit.
+It still drops its bank's ``eng_row_ready`` bit for one cycle, like every row-major read response.
 Such responses are legal, because the L2 may still be draining responses to requests from before
 the reset when ``l2_active`` rises. A response in the cycle of the first credit pulse, or later, is
 judged as above.
@@ -306,7 +308,7 @@ after its row is taken, four cycles before the write is at the pins. A tag is fr
 third cycle after its acknowledgement is at the pins, so no free tag means 32 writes not yet
 acknowledged.
 
-Once an access has waited 32 cycles, MXQ sends no new row-major read request from the third cycle
+Once an access has waited 32 cycles, MXQ sends no new row-major read request from the fourth cycle
 after its 32nd waiting cycle until the access has taken its last row, and the fills of the reads
 already sent are the last to pass it. When the waiting access is a TZERO or TSTORE, transposed
 reads are held as well, so that only the stages already requested drain before it, and every
@@ -316,12 +318,12 @@ outstanding this bounds the wait:
 =========================== ============== =============================================
 access                      waiting cycles last row taken after its first offered row
 =========================== ============== =============================================
-drain of a transpose stage  at most 66     at most 81 cycles later
-TZERO, row-major TSTORE     at most 98     at most 113 cycles later
-transposed TSTORE           at most 98     at most 130 cycles later
+drain of a transpose stage  at most 67     at most 82 cycles later
+TZERO, row-major TSTORE     at most 99     at most 114 cycles later
+transposed TSTORE           at most 99     at most 131 cycles later
 =========================== ============== =============================================
 
-An access waits 32 cycles before it holds the reads, and at most 2 more before the hold acts. After
+An access waits 32 cycles before it holds the reads, and at most 3 more before the hold acts. After
 that it waits only for the answers to the 32 reads that can be outstanding, because a TSTORE then
 loses no credit to a read. A TZERO or TSTORE can in addition lose 32 cycles to the drains of the two
 transpose stages. Without waits the last row is taken 15 cycles after the first, or 32 cycles for a
@@ -329,7 +331,10 @@ transposed TSTORE, which reads 16 rows, idles one cycle and puts 16. For a TSTOR
 leaves out the cycles in which MXQ holds no unclaimed credit or no free tag. A transposed TLOAD's
 drain offers its first row two cycles after the tile's 16th beat is at the pins, and a drain row is
 valid three edges after the cycle in which it is taken. So with no other drain in progress the tile
-is valid at most 86 edges after the cycle of its last beat at the pins.
+is valid at most 87 edges after the cycle of its last beat at the pins. A zero row, like a drain row,
+is written and valid three edges after the cycle in which it is taken. With nothing else queued and
+no other access waiting, a TZERO takes its first row 8 cycles after its push is at the pins, and a
+TSTORE 11 cycles after.
 
 Engine commands
 ---------------
@@ -338,8 +343,9 @@ An operation is transferred in a cycle where ``eng_cmd_valid`` and ``eng_cmd_rea
 Once raised, ``eng_cmd_valid`` stays high and the offered fields hold until the operation is taken,
 unless the clk domain is reset. MXQ allocates ids
 0 to 7 and reuses an id only after its ``eng_done``. Execute-queue heads of the four cores are
-offered round-robin. An ``eng_done`` whose id is not outstanding is dropped and sets
-ERROR_STATUS.UNEXPECTED_ID.
+offered round-robin. An id is in use from the cycle in which its operation is offered until its
+``eng_done``. The engine sends ``eng_done`` only for an operation that it holds. An ``eng_done`` whose
+id is not in use is dropped and sets ERROR_STATUS.UNEXPECTED_ID.
 
 Engine lanes
 ------------
@@ -358,8 +364,9 @@ accepted engine access never waits and a fill never waits. A read accepted after
 row on one lane returns the new data.
 
 The engine writes only rows of a slot that an operation it holds uses as dst or as a used source.
-An operation is held from the cycle in which it is transferred on ``eng_cmd`` until its
-``eng_done``. Reads are not restricted and change no state. When ``eng_active`` falls the engine
+An operation is held from the cycle in which it is transferred on ``eng_cmd`` to the cycle of its
+``eng_done``, both included; a lane write in the cycle of the ``eng_done`` is seen by whatever waits
+for the operation. Reads are not restricted and change no state. When ``eng_active`` falls the engine
 cancels every operation it holds, and after ``eng_active`` rises it sends no lane access and no
 ``eng_done`` for any of them.
 
@@ -369,7 +376,8 @@ Registers
 Registers are 32 bits wide at word addresses. Every access to a register takes the clk domain's
 handshake, so it ends with ``ahb_hreadyout`` high several ``hclk`` cycles after the address phase.
 An access to an unmapped address, a transfer of other than 32 bits, or any access while the clk
-domain is in reset ends with the two-cycle ERROR response.
+domain is in reset ends with the two-cycle ERROR response. Bits that the table does not list read as
+0, and writes to them are ignored.
 
 ======= ============== ===== ========== ======================================================
 offset  name           type  reset      contents
@@ -378,7 +386,7 @@ offset  name           type  reset      contents
 0x004   CONTROL        RW    1          bit 0 IRQ_ENABLE
 0x008   STATUS         RO    0          bits 3:0 core busy (has an incomplete instruction),
                                         bits 13:8 L2 credits held, bits 21:16 L2 requests outstanding,
-                                        bits 27:24 engine operations outstanding
+                                        bits 27:24 engine ids in use (operations offered or held)
 0x00C   ERROR_STATUS   W1C   0          bit 0 BAD_ENCODING, 1 MISALIGNED, 2 L2_ERROR,
                                         3 UNEXPECTED_ID, 4 OVERFLOW
 0x010   ERROR_INFO     RO    0          first error while ERROR_STATUS was 0: bits 2:0 the bit
@@ -403,6 +411,11 @@ OVERFLOW it is 1 when the scalar queue overflowed and 0 for the command queue. T
 pushing core's for BAD_ENCODING, MISALIGNED and OVERFLOW, the store's core for a write's L2_ERROR, and
 0 otherwise. DISPATCHED counts instructions that dispatch (TLOAD, TSTORE, TZERO, TOP and TSYNC), not
 dropped ones.
+
+An error raised in the cycle of a W1C counts as raised after the clear: it sets its bit, and
+ERROR_INFO captures it if the clear leaves no bit set. Of several errors raised in one cycle,
+ERROR_INFO takes the lowest bit's, and of an unexpected L2 response and an unexpected ``eng_done``,
+the L2 response's.
 
 ``cq_irq`` is high while any ERROR_STATUS bit is set and IRQ_ENABLE is 1. A counter write sets its
 32-bit half. When a write meets an increment in the same cycle the written value is kept and the
@@ -506,10 +519,11 @@ Throughput
 
 Row-major loads and stores move one 64-byte row per cycle while the L2 keeps up. With 32 requests
 outstanding and an L2 round trip of at most 32 cycles the access side sustains 64 bytes per cycle,
-while the engine streams the other bank at 64 bytes per cycle over its four lanes. A transposed move
-holds a stage from its first request to the end of its drain, so with ``S`` stages and a round trip
-of ``L`` cycles it reaches ``S*1024/(L+32)`` bytes per cycle. Two stages give at least 32 bytes per
-cycle up to ``L = 32``.
+while the engine streams the other bank at 64 bytes per cycle over its four lanes. With ``L`` the cycles
+from a request at the pins to its response at the pins, a transposed load holds a stage from its
+first request until its drain ends, ``L + 36`` cycles, so transposed loads reach ``S*1024/(L+36)``
+bytes per cycle, and two stages give at least 32 up to ``L = 28``. Transposed stores alone reach
+1024/33 = 31.0 bytes per cycle.
 
 Slice partition interface
 -------------------------

@@ -882,10 +882,10 @@ def starved_store(s, upper, stream_index=(32, 48, 144), out_index=176, loads=12,
     L2 must hold at least 28 reads, and when the TSYNC completes at least 16, so the store runs
     inside the stream.
 
-    The specification bounds the store's last row at 113 cycles after its first offered row, leaving
+    The specification bounds the store's last row at 114 cycles after its first offered row, leaving
     out the cycles in which MXQ holds no unclaimed credit or no free tag. The bench counts the other
-    cycles from the store's push, so store_limit adds 12 cycles from the push to the first offered
-    row, which the specification does not give (11 in the RTL on an idle core).
+    cycles from the store's push, so store_limit adds 11 cycles from the push to the first offered
+    row, which the specification gives for an idle core.
     """
     for core in range(1, 4):
         base = s.add_lines(stream_index[core - 1], 16, upper, LINE_SLOW)
@@ -1170,17 +1170,17 @@ def starved_drain(s, upper, first_index, loads=64, drain_limit=89, sync_limit=25
     that reads it into slot 6 (both in bank 0, so that the lanes need no cycle of the filled bank),
     and a TSYNC. Fills never wait, so the drain gets its bank cycles only from the aging rule.
 
-    The specification bounds the tile's completion at 86 edges after its last beat at the pins. The
+    The specification bounds the tile's completion at 87 edges after its last beat at the pins. The
     operation waits for that and is offered 2 cycles later, and the bench counts one more cycle, so
-    it must be taken within drain_limit cycles of the last beat. The TSYNC must complete within
+    drain_limit is one cycle inside the 90 that the specification allows. The TSYNC must complete within
     sync_limit cycles: the read walker may first finish up to three streaming loads (48 reads), then
     sends the 16 reads of the tile (16), whose last beat comes 20 cycles later, then the drain (89),
     the operation's 16 reads and 16 writes per lane (about 40) and its completion and the TSYNC
     (about 10), about 225 in all.
 
     Then core 0 zeroes slot 2 and sends a TSYNC, which must complete within zero_limit cycles: the
-    specification's 113 cycles from the zero's first offered row to its last bank cycle, its row
-    written and valid 3 edges later, and about 9 cycles of dispatch and the TSYNC. While an access
+    specification's 114 cycles from the zero's first offered row to its last bank cycle, its row
+    written and valid 3 edges later, and 8 cycles from the push to the first row. While an access
     has waited long, row-major reads are held, so the stream is checked 40 cycles later: it must
     still hold 16 reads outstanding.
     """

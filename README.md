@@ -74,7 +74,7 @@ What changed for closure, in the flow of the commit that carries this file:
   hold the nets out of the route with their shapes as obstructions (`flow/common/wire_hold.tcl`,
   design review K17).
 - A row-major or transposed TSTORE that waits for write credits or tags under a read stream is
-  bounded (113 and 130 cycles) and tested (`stores`, which fails on the earlier RTL).
+  bounded (114 and 131 cycles) and tested (`stores`, which fails on the earlier RTL).
 - The transposed goal is measured on a stream of transposed loads and stores, as the
   specification defines it (34.93 against at least 32).
 
