@@ -64,7 +64,9 @@ The port budgets below rely on this. In scan shift both clocks run at 100 MHz.
 
 Every flop takes its reset synchronously, the reset synchronizers included, so both clocks must run
 while their resets are asserted. The logic is in reset from the second clock edge after a reset pin
-falls.
+falls. ``hclk`` may run at any rate up to 400 MHz, and may stop while no AHB transfer is in progress
+and both reset pins are high. A system that does not use the AHB port may hold ``hresetn`` low and
+leave ``hclk`` stopped.
 
 Clock insertion
 ~~~~~~~~~~~~~~~
@@ -179,14 +181,15 @@ output                          while ``rst_n`` holds the clk domain in reset, a
 ``l2_req_valid``                low; no request until the L2 returns a credit
 ``eng_cmd_valid``               low; it rises only for an operation dispatched after the reset
 ``eng_row_ready``               low from edge 2; after the release each bit is high unless the access
-                                side takes that bank in that cycle
+                                side takes that bank in that cycle. A dropped L2 response still drops
+                                its bank's bit for one cycle, like every row-major read response
 ``eng_rdata_valid``             low from edge 3 (the slices)
 ``l2_req_addr``, ``l2_req_id``, not reset; they hold their last values, which mean nothing while
 ``l2_req_wdata``, ``eng_cmd_*`` the matching valid is low
 fields, ``eng_rdata``
-``ahb_hreadyout``,              a transfer in progress ends with the two-cycle ERROR response, and so
-``ahb_hresp``                   does every new one until the release has passed the hclk domain's
-                                synchronizer, two ``hclk`` edges after ``rst_n`` rises
+``ahb_hreadyout``,              a transfer whose access the reset drops ends with the two-cycle ERROR
+``ahb_hresp``                   response, and so does every new one until the release has passed the
+                                hclk domain's synchronizer, two ``hclk`` edges after ``rst_n`` rises
 =============================== ========================================================================
 
 A reset of the hclk domain alone changes no clk-domain output. The AHB slave returns to idle, with

@@ -147,25 +147,28 @@ slices drain their stages into the bank in step, one row a cycle. Transposed sto
 and slice ``j/4`` supplies all 512 bits of beat ``j``.
 
 The L2 response cannot be refused, so a stage must be reserved before the first request of its tile
-and held until its drain ends. For a round trip of ``L`` cycles, a tile holds its stage for 16 cycles of
-requests, ``L`` cycles until the last response, and 16 cycles of drain, ``L + 32`` cycles for 1024 bytes.
-With ``S`` stages in turn, transposed moves reach::
+and held until its drain ends. With ``L`` the cycles from a request at the pins to its response at the
+pins, a tile holds its stage for 16 cycles of requests, ``L`` cycles until the last response, and its
+drain, which starts two cycles after the last beat and ends when the 16th row is written, ``L + 36``
+cycles for 1024 bytes. With ``S`` stages in turn, transposed loads reach::
 
-    S x 1024 / (L + 32) bytes per cycle, at most 64 (one beat a cycle)
+    S x 1024 / (L + 36) bytes per cycle, at most 64 (one beat a cycle)
 
 ======== ================ ================ ==============================================
 ``L``    S = 2 (B/cycle)  S = 1 (B/cycle)  note
 ======== ================ ================ ==============================================
-16       42.7             21.3             shortest round trip of the testbench's L2
-24       36.6             18.3
-32       32.0             16.0             longest round trip that 32 credits cover
-41       28.1             14.0             last ``L`` at which S = 2 meets the goal of 28
+16       39.4             19.7             shortest round trip of the testbench's L2
+24       34.1             17.1
+28       32.0             16.0             last ``L`` at which S = 2 meets the goal of 32
+32       30.1             15.1             longest round trip that 32 credits cover
 ======== ================ ================ ==============================================
 
-We build ``TRANSPOSE_STAGES = 2``. Two stages meet the workload goal of 28 B/cycle for every round trip
-up to 2048/28 - 32 = 41 cycles, which covers the whole range that 32 outstanding requests keep busy. One
-stage reaches 28 B/cycle only for ``L`` up to 1024/28 - 32 = 4 cycles, so a one-stage build gives 16 to
-21 B/cycle on the testbench's L2 and misses the goal. The second stage costs 16 x 16 x 8 = 2048 flops
+Transposed stores alone reach 1024/33 = 31.0 B/cycle at any ``L``, because the bank walker takes one
+store at a time for 33 cycles (16 reads, one idle cycle, 16 puts).
+
+We build ``TRANSPOSE_STAGES = 2``. Two stages meet the specification's goal of 32 B/cycle for every
+round trip up to 2048/32 - 36 = 28 cycles. One stage never reaches 32 B/cycle (1024/36 = 28.4 at
+``L = 0``), so a one-stage build gives 15 to 20 B/cycle on the testbench's L2 and misses the goal. The second stage costs 16 x 16 x 8 = 2048 flops
 per slice, 2048 x 0.3645 = 747 um\ :sup:`2` of scan flops (see "Slice area" below), about 6% of the
 slice. The parameter stays so that a one-stage build can be made, and such a build must be expected to
 fail the transposed throughput goal.
@@ -216,10 +219,21 @@ clock     ``func``  ``shift``  sinks
 ========= ========= ========== ========================================================
 
 ``clk`` and ``hclk`` enter on the west edge. The only crossing is the register handshake. The hclk side
-registers the address, control and write data, then flips a request toggle. The clk side passes the
-toggle through ``mxq_sync``, does the access on the toggle's edge, loads the read data into a holding
+registers the address and control, and once the previous request has been answered it loads them with
+the write data into the request registers and flips a request toggle. The clk side passes the toggle
+through ``mxq_sync``, does the access on the toggle's edge, loads the read data into a holding
 register and flips an acknowledge toggle, which goes back through ``mxq_sync`` to end the transfer
 with ``ahb_hreadyout``. Address, write data and read data stay stable while a toggle is in flight.
+
+Resets do not rewind the toggles, because a reset that one side sees and the other misses would
+leave them unequal with no request in flight, and the clk side would replay the last access. The clk
+side answers every request instead. While the clk domain is in reset, while it sees ``hresetn`` or
+the hclk side's ``hs_ready`` low, and for two cycles after, it drops each request by setting its
+acknowledge toggle to the synchronized request toggle, with the error flag set. The hclk side drops
+``hs_ready`` while either domain is in reset and raises it three hclk edges later, and it sends its
+next request two edges after that, once the clk side has stopped dropping. It clears its request
+toggle only in a reset longer than two edges, two edges after ``hs_ready`` has fallen, so the clear
+always reaches a clk side that is dropping, and both toggles are known after power-up.
 
 The toggles and the held buses are bounded by ``set_max_delay`` of one clk period (1.111 ns) with
 ``-ignore_clock_latency``, and their hold checks are removed. One clk period is enough, because the far
@@ -236,14 +250,16 @@ onto the synchronizer's output for an immediate assertion, but that put the raw 
 reset path, which both failed the placed timing and breaks the rule that an asynchronous reset reaches
 only synchronizer chains. The synchronizer flops stay off the scan chains.
 
-* ``rst_n`` alone. The clk domain resets, except the tile store contents. The hclk side sees the reset
-  through its own synchronizer, ends a transfer in flight with ERROR, clears its request toggle and
-  answers ERROR until the synchronized reset releases. That release comes after the clk domain's own,
-  because two hclk edges take at least 2.5 ns and two clk edges at most 2.22 ns. ``cq_active``,
+* ``rst_n`` alone. The clk domain resets, except the tile store contents, and drops the requests it
+  sees. The hclk side sees the reset through its own synchronizer and answers ERROR to every new
+  transfer until the synchronized reset releases. That release comes after the clk domain's own,
+  because two hclk edges take at least 2.5 ns and two clk edges at most 2.22 ns. A transfer already
+  handed over ends when the clk side answers it, with ERROR when it was dropped. ``cq_active``,
   ``l2_active`` and ``eng_active`` are low from the assertion until the clk domain accepts transfers.
-* ``hresetn`` alone. The AHB slave resets and any transfer in progress ends. The clk side sees the
-  reset through its synchronizer, clears its copy of the toggles and drops a request that has not yet
-  been performed. Register contents are kept.
+* ``hresetn`` alone. The AHB slave resets and any transfer in progress ends. The slave is idle from
+  the second hclk edge after the pin falls, whatever state it powered up in. The clk side drops a
+  request that has not yet been performed, and a transfer taken after the release waits until that
+  request has been answered. Register contents are kept.
 
 What each partner sees is in the interface specification (section "Resets").
 
@@ -589,8 +605,8 @@ drain's 16-to-1 stage row select, the 4-to-1 band select of a fill and the write
 bank are each 128 bits wide, and the speed-oriented mapping with three Vt libraries builds most
 multiplexers from NAND2 and AO21 pairs with inverters. ``TRANSPOSE_STAGES`` stays at 2. With one
 stage the slice would lose about 2,000 flops and their selects and come nearer the estimate, but the
-transposed throughput would fall to 1024 / (L + 32), about 18 bytes per cycle at the bench's mean
-round trip of 24 cycles, below the goal of 28 (design review R5). The top holds 10,308 flops, most of
+transposed throughput would fall to 1024 / (L + 36), about 17 bytes per cycle at the bench's mean
+round trip of 24 cycles, below the goal of 32 (design review R5). The top holds 10,308 flops, most of
 them in the 4-entry load, store and execute queues of the four cores and in the head registers, which
 the estimate did not count in full. The die grew with the slices, and its north strip to 70.7 um
 because the store beats and the response beat cross it (design review R9), which brings the block to

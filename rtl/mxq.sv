@@ -675,6 +675,7 @@ module mxq (
   end
 
   // registers
+  logic       hs_ready;
   logic       req_toggle;
   logic       req_write;
   logic [9:0] req_addr;
@@ -697,6 +698,7 @@ module mxq (
     .ahb_hreadyout (ahb_hreadyout),
     .ahb_hrdata    (ahb_hrdata),
     .ahb_hresp     (ahb_hresp),
+    .hs_ready      (hs_ready),
     .req_toggle    (req_toggle),
     .req_write     (req_write),
     .req_addr      (req_addr),
@@ -710,6 +712,7 @@ module mxq (
     .clk             (clk),
     .rst_n           (reset_n),
     .ahb_reset_c     (~ahb_reset_c_n),
+    .hs_ready        (hs_ready),
     .req_toggle      (req_toggle),
     .req_write       (req_write),
     .req_addr        (req_addr),

@@ -1,9 +1,10 @@
 // AHB-Lite slave for the control and status registers. Every transfer spends
-// one cycle in DATA, where a write's data is taken, is then handed to the clk
-// domain by flipping req_toggle, and completes when the synchronized
+// at least one cycle in DATA, where a write's data is taken, is then handed to
+// the clk domain by flipping req_toggle, and completes when the synchronized
 // ack_toggle comes back equal to it. Size, alignment and a clk domain in reset
-// are refused here with the two-cycle ERROR response, and a reset of either
-// domain returns the handshake to idle.
+// are refused here with the two-cycle ERROR response. The clk side answers
+// every request, by making the access or by dropping it with an error, so a
+// reset never rewinds the toggles and leaves no request behind it.
 module mxq_ahb (
   input  logic        hclk,
   input  logic        hrst_n,
@@ -22,6 +23,7 @@ module mxq_ahb (
   output logic [31:0] ahb_hrdata,
   output logic        ahb_hresp,
 
+  output logic        hs_ready,
   output logic        req_toggle,
   output logic        req_write,
   output logic [9:0]  req_addr,
@@ -44,16 +46,35 @@ module mxq_ahb (
   state_t ready_next;
   state_t state_next;
 
-  // handshake reset
-  logic handshake_reset_n;
+  // handshake hold
+  // While either domain is in reset the clk side is told to drop requests
+  // (hs_ready low). hs_ready falls two edges before req_toggle may be cleared
+  // and rises three edges after the last clear, so the clk side is always
+  // dropping when a cleared toggle reaches it. A short reset clears nothing.
+  // The first request after a hold waits two more edges, until the clk side
+  // has seen hs_ready and ended its own two cycles of dropping.
+  logic       hold;
+  logic [1:0] hold_age;
+  logic [4:0] ready_pipe;
+  logic       clear_toggle;
+
+  assign hold = !hrst_n || clk_reset_h;
+
+  always_ff @(posedge hclk) begin
+    hold_age   <= hold ? {hold_age[0], 1'b1} : 2'b00;
+    ready_pipe <= hold ? 5'b00000 : {ready_pipe[3:0], 1'b1};
+  end
+
+  assign hs_ready     = ready_pipe[2];
+  assign clear_toggle = hold && hold_age[1];
+
+  // acknowledge
   logic ack_seen;
   logic acked;
 
-  assign handshake_reset_n = hrst_n & ~clk_reset_h;
-
   mxq_sync u_ack_sync (
     .clk   (hclk),
-    .rst_n (handshake_reset_n),
+    .rst_n (1'b1),
     .d     (ack_toggle),
     .q     (ack_seen)
   );
@@ -77,35 +98,38 @@ module mxq_ahb (
       ready_next = DATA;
   end
 
-  // The synchronized hrst_n stays low for two hclk edges after hresetn rises
-  // at the pins, and the master may start a transfer in that time. So a reset
-  // returns the slave to idle without refusing an address phase, and a
-  // transfer taken during it (taken_in_reset) waits in DATA for the release
-  // instead of being ended like one that was in flight when the reset came.
+  // The synchronized hrst_n can stay low for one edge after the master's
+  // first address phase (two with a late synchronizer), so a transfer taken
+  // while in reset is held in DATA for one more reset edge. Any other reset
+  // edge returns the slave to idle, whatever state it powered up in.
   logic taken_in_reset;
   logic abort;
 
   always_ff @(posedge hclk) begin
-    taken_in_reset <= !hrst_n && (accept || taken_in_reset);
+    taken_in_reset <= !hrst_n && accept;
   end
 
   assign abort = !hrst_n && !taken_in_reset;
+
+  // A request waits in DATA until the one before it has been answered, which
+  // after a reset of the hclk domain alone can take a few cycles.
+  assign start = state == DATA && !hold && ready_pipe[4] && acked;
 
   always_comb begin
     case (state)
       DATA: begin
         if (clk_reset_h)
           state_next = ERROR_FIRST;
-        else if (!hrst_n)
-          state_next = DATA;
-        else
+        else if (start)
           state_next = WAIT;
+        else
+          state_next = DATA;
       end
       WAIT: begin
-        if (clk_reset_h || (acked && ack_error))
-          state_next = ERROR_FIRST;
-        else if (!acked)
+        if (!acked)
           state_next = WAIT;
+        else if (ack_error)
+          state_next = ERROR_FIRST;
         else
           state_next = IDLE;
       end
@@ -116,24 +140,33 @@ module mxq_ahb (
       state_next = ready_next;
   end
 
-  assign start = state == DATA && handshake_reset_n;
-
   always_ff @(posedge hclk) begin
     state <= state_next;
   end
 
   always_ff @(posedge hclk) begin
-    req_toggle <= (req_toggle & handshake_reset_n) ^ start;
+    if (clear_toggle)
+      req_toggle <= 1'b0;
+    else
+      req_toggle <= req_toggle ^ start;
   end
 
-  // request fields, held while the toggle is in flight
+  // request fields
+  // The address phase is kept apart from the request, whose fields must not
+  // move while an earlier request is still unanswered.
+  logic       write_held;
+  logic [9:0] addr_held;
+
   always_ff @(posedge hclk) begin
     if (accept) begin
-      req_write <= ahb_hwrite;
-      req_addr  <= ahb_haddr[11:2];
+      write_held <= ahb_hwrite;
+      addr_held  <= ahb_haddr[11:2];
     end
-    if (state == DATA)
+    if (start) begin
+      req_write <= write_held;
+      req_addr  <= addr_held;
       req_wdata <= ahb_hwdata;
+    end
     if (state == WAIT && acked)
       ahb_hrdata <= ack_rdata;
   end

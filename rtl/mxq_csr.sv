@@ -2,11 +2,14 @@
 // as a change of req_toggle; its fields are captured on the first cycle that
 // the synchronized toggle differs from ack_toggle, the access is made on the
 // next, and ack_toggle then follows with the read data and error flag held.
+// While either domain is in reset, and for two cycles after, a request is
+// dropped instead: ack_toggle follows the request with the error flag set.
 module mxq_csr (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        ahb_reset_c,
 
+  input  logic        hs_ready,
   input  logic        req_toggle,
   input  logic        req_write,
   input  logic [9:0]  req_addr,
@@ -50,29 +53,48 @@ module mxq_csr (
   localparam int COUNTERS = 6;
 
   // handshake
-  logic handshake_reset_n;
+  logic hs_ready_seen;
   logic request_seen;
+  logic handshake_reset_n;
+  logic [1:0] settle;
+  logic drop;
   logic capturing;
   logic access;
+  logic perform;
   logic write_q;
   logic [9:0]  address_q;
   logic [31:0] wdata_q;
 
-  assign handshake_reset_n = rst_n & ~ahb_reset_c;
+  mxq_sync u_ready_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (hs_ready),
+    .q     (hs_ready_seen)
+  );
 
   mxq_sync u_req_sync (
     .clk   (clk),
-    .rst_n (handshake_reset_n),
+    .rst_n (1'b1),
     .d     (req_toggle),
     .q     (request_seen)
   );
 
+  assign handshake_reset_n = rst_n & ~ahb_reset_c & hs_ready_seen;
+
+  // A toggle flipped by the hclk side as a short reset of its own ends can
+  // still be in the synchronizer, so dropping goes on for two more cycles.
+  always_ff @(posedge clk) begin
+    settle <= handshake_reset_n ? {settle[0], 1'b1} : 2'b00;
+  end
+
+  assign drop      = !handshake_reset_n || !settle[1];
   assign capturing = request_seen != ack_toggle && !access;
+  assign perform   = access && !drop;
 
   always_ff @(posedge clk) begin
-    if (!handshake_reset_n) begin
+    if (drop) begin
       access     <= 1'b0;
-      ack_toggle <= 1'b0;
+      ack_toggle <= request_seen;
     end else begin
       access     <= capturing;
       ack_toggle <= ack_toggle ^ access;
@@ -96,12 +118,12 @@ module mxq_csr (
   assign mapped = address_q <= ADDR_ERROR_INFO ||
                   (address_q >= ADDR_COUNTER_FIRST && address_q <= ADDR_COUNTER_LAST);
 
-  assign write_control = access && write_q && address_q == ADDR_CONTROL;
-  assign write_clear   = access && write_q && address_q == ADDR_ERROR_STATUS;
+  assign write_control = perform && write_q && address_q == ADDR_CONTROL;
+  assign write_clear   = perform && write_q && address_q == ADDR_ERROR_STATUS;
 
   always_comb begin
     for (int h = 0; h < 2 * COUNTERS; h++)
-      write_half[h] = access && write_q && address_q == ADDR_COUNTER_FIRST + 10'(h);
+      write_half[h] = perform && write_q && address_q == ADDR_COUNTER_FIRST + 10'(h);
   end
 
   // control
@@ -195,7 +217,10 @@ module mxq_csr (
   end
 
   always_ff @(posedge clk) begin
-    if (access) begin
+    if (drop) begin
+      if (request_seen != ack_toggle)
+        ack_error <= 1'b1;
+    end else if (access) begin
       ack_rdata <= read_data;
       ack_error <= !mapped;
     end

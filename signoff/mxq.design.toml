@@ -1125,8 +1125,8 @@ reason = "the slave starts a transfer on HTRANS[1] alone; NONSEQ and SEQ are ser
 # The register handshake between hclk and clk (MXQ plan, Clocks and crossings).
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb.req_toggle", "u_csr.ack_toggle"]
-reason = "each side flips a toggle that crosses through the two stages of mxq_sync (MXQ plan, Clocks and crossings)"
+from = ["u_ahb.req_toggle", "u_csr.ack_toggle", "u_ahb.ready_pipe"]
+reason = "each side flips a toggle, and the hclk side raises and drops hs_ready, through the two stages of mxq_sync (MXQ plan, Clocks and crossings)"
 
 [[crossing]]
 scheme = "reset"
