@@ -152,8 +152,8 @@ eco2-top: eco-top
 	    && mv $(top_results)/5_5_eco2.odb $(top_results)/5_route.odb'
 
 # Third ECO round of the top (flow/mxq/eco3.tcl): setup by threshold voltage, which changes no
-# wire, the removal of one supply cut stack that sign-off's router check marked, and the M8 and M9
-# straps of flow/mxq/grid_straps.tcl, on the extracted wires of the second round's route
+# wire, and the M8 and M9 straps of flow/mxq/grid_straps.tcl, on the extracted wires of the second
+# round's route
 # (5_6_eco2.odb, a copy of its 5_route.odb taken whenever that stage has run again). Its recipe has
 # the second round's shape, but a shared macro would change the second round's command line, which
 # its stamp covers.
