@@ -71,9 +71,9 @@
       "+test=transpose +seed=1",
       "+test=limits",
       "+test=errors +seed=1",
-      "+test=ahb",
+      "+test=ahb +verilator+rand+reset+2 +verilator+seed+83",
       "+test=reset_clk",
-      "+test=reset_ahb"
+      "+test=reset_ahb +verilator+rand+reset+2 +verilator+seed+126"
     ]
   },
   "spec": "doc/interface.rst",

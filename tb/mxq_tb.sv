@@ -359,16 +359,41 @@ module mxq_tb;
   endtask
 
   // clocks
+  // In reset_ahb hclk stands still at power-up until the bench sets hclk_start.
+  logic hclk_start;
+  string clock_test;
+
   initial begin
     clk = 1'b0;
     hclk = 1'b0;
+    hclk_start = 1'b0;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.111;
     clk_half = period_ns / 2.0;
+    if (!$value$plusargs("test=%s", clock_test))
+      clock_test = "";
     fork
       forever #(clk_half) clk = !clk;
-      forever #1.25 hclk = !hclk;
+      begin
+        if (clock_test == "reset_ahb")
+          wait (hclk_start);
+        forever #1.25 hclk = !hclk;
+      end
     join
+  end
+
+  // last clk rising edge and the period seen, to place reset pulses between the edges
+  realtime clk_rise;
+  realtime clk_period_seen;
+
+  initial begin
+    clk_rise = 0.0;
+    clk_period_seen = 0.0;
+  end
+
+  always @(posedge clk) begin
+    clk_period_seen = $realtime - clk_rise;
+    clk_rise = $realtime;
   end
 
   // watchdog and the checks that hold in every cycle
@@ -883,6 +908,444 @@ module mxq_tb;
     $display("CHECK scan_mode: cq_active %0d cycles after rst_n, %0d in scan_mode", normal, direct);
   endtask
 
+  // Power-up with hclk stopped. The clk domain leaves reset first, then hclk runs 12 edges with
+  // hresetn low, and the master reads CONTROL in the first cycle after the release.
+  task automatic power_up_hclk_late();
+    logic [31:0] value;
+    logic error;
+    logic aborted;
+    repeat (12) @(posedge clk);
+    #(clk_half * 0.6);
+    rst_n = 1'b1;
+    wait (cq_active);
+    repeat (8) @(posedge clk);
+    hclk_start = 1'b1;
+    repeat (12) @(posedge hclk);
+    #0.3;
+    hresetn = 1'b1;
+    #0.1;
+    ahb.hold_bus();
+    ahb.transfer(1'b0, REG_CONTROL, 3'd2, 32'd0, value, error, aborted);
+    ahb.release_bus();
+    if (error || value != 32'd1)
+      fail($sformatf("power-up: first read of CONTROL after hresetn gives %08x, error %0d; expected OKAY and 1",
+                     value, error));
+    // a request made up from power-up contents would land within these cycles
+    wait_clk(40);
+    ahb.expect_read(REG_CONTROL, 32'd1, 32'hFFFF_FFFF, "power-up: CONTROL 40 cycles after hresetn");
+    ahb.expect_read(REG_ERROR_STATUS, 32'd0, 32'hFFFF_FFFF, "power-up: ERROR_STATUS");
+    $display("CHECK power-up: hclk started after the clk domain left reset, first read of CONTROL after hresetn");
+  endtask
+
+  realtime pulse_fall;
+
+  // A reset pulse placed against both clocks. It falls offset ns after an hclk rising edge and lasts
+  // width ns. The first clk rising edge after the fall lies in quarter `phase` (0 to 3) of the clk
+  // period, and no edge of either clock is within 10 ps of the fall or the rise. A pulse that would
+  // span no rising edge of its own clock is not applied, since the pins need at least one.
+  task automatic reset_pulse(input logic ahb_reset, input real offset, input real width, input int phase,
+                             output logic applied);
+    realtime fall;
+    realtime rise;
+    realtime edge_time;
+    realtime first;
+    int clk_edges;
+    int hclk_edges;
+    logic clear;
+    int tries;
+    applied = 1'b0;
+    for (tries = 0; tries < 24; tries++) begin
+      @(posedge hclk);
+      fall = $realtime + offset;
+      rise = fall + width;
+      clk_edges = 0;
+      first = 0.0;
+      clear = clk_period_seen > 0.1;
+      for (edge_time = clk_rise; clear && (edge_time < rise + 0.1 || first == 0.0); edge_time += clk_period_seen) begin
+        if (edge_time > fall && edge_time < rise)
+          clk_edges++;
+        if (edge_time > fall && first == 0.0)
+          first = edge_time - fall;
+        if ((edge_time > fall - 0.01 && edge_time < fall + 0.01) || (edge_time > rise - 0.01 && edge_time < rise + 0.01))
+          clear = 1'b0;
+      end
+      hclk_edges = 0;
+      for (edge_time = $realtime + 2.5; edge_time < rise + 0.1; edge_time += 2.5) begin
+        if (edge_time > fall && edge_time < rise)
+          hclk_edges++;
+        if (edge_time > rise - 0.01 && edge_time < rise + 0.01)
+          clear = 1'b0;
+      end
+      if (clear && int'($floor(4.0 * first / clk_period_seen)) == phase)
+        break;
+    end
+    if (tries == 24) begin
+      fail($sformatf("no hclk edge gives a pulse of %0.2f ns at %0.2f ns in clk phase %0d", width, offset, phase));
+      return;
+    end
+    if ((ahb_reset ? hclk_edges : clk_edges) == 0)
+      return;
+    applied = 1'b1;
+    #(offset);
+    pulse_fall = $realtime;
+    if (ahb_reset) begin
+      hresetn = 1'b0;
+      ahb.abort = 1'b1;
+    end else
+      rst_n = 1'b0;
+    #(width);
+    if (ahb_reset)
+      hresetn = 1'b1;
+    else
+      rst_n = 1'b1;
+  endtask
+
+  // hresetn for four hclk edges with the bus idle, so that both sides of the handshake start again
+  task automatic ahb_quiet_reset();
+    ahb.acquire();
+    #0.1;
+    hresetn = 1'b0;
+    repeat (4) @(posedge hclk);
+    #0.3;
+    hresetn = 1'b1;
+    repeat (4) @(posedge hclk);
+    ahb.release_bus();
+  endtask
+
+  // a read that may meet the clk domain in reset, retried while it ends with ERROR
+  task automatic read_when_ready(input logic [11:0] address, output logic [31:0] data);
+    logic error;
+    int tries;
+    tries = 0;
+    do begin
+      ahb.read(address, data, error);
+      tries++;
+    end while (error && tries < 20);
+    if (error)
+      fail($sformatf("register %03x still answers ERROR 20 reads after rst_n", address));
+  endtask
+
+  // cq_irq must keep its level while irq_watch is set
+  logic irq_watch;
+  logic irq_level;
+  string reset_case;
+
+  initial
+    irq_watch = 1'b0;
+
+  always @(posedge clk)
+    if (irq_watch && cq_irq != irq_level) begin
+      fail($sformatf("%s: cq_irq went from %0d to %0d with no register write by the master", reset_case, irq_level,
+                     cq_irq));
+      irq_watch = 1'b0;
+    end
+
+  // pulse shapes: offset after an hclk edge and width, in ns
+  localparam int CLK_RESET_SHAPES = 9;
+  localparam int AHB_RESET_SHAPES = 8;
+  localparam real CLK_RESET_OFFSET [0:CLK_RESET_SHAPES-1] = '{0.05, 0.05, 1.20, 0.05, 1.20, 2.20, 0.30, 0.30, 1.20};
+  localparam real CLK_RESET_WIDTH [0:CLK_RESET_SHAPES-1] = '{1.78, 1.00, 1.00, 2.50, 2.50, 2.50, 4.00, 5.50, 8.00};
+  localparam real AHB_RESET_OFFSET [0:AHB_RESET_SHAPES-1] = '{2.46, 2.30, 2.00, 0.05, 1.25, 2.20, 0.30, 0.30};
+  localparam real AHB_RESET_WIDTH [0:AHB_RESET_SHAPES-1] = '{0.10, 0.40, 1.00, 2.50, 2.50, 2.50, 4.00, 5.50};
+  localparam int CLK_RESET_NARROW = 0;
+  localparam int CLK_RESET_WIDE = 3;
+  localparam int AHB_RESET_NARROW = 0;
+  localparam int AHB_RESET_WIDE = 3;
+
+  // rst_n pulses after a register write that is the first or second access after hresetn, and
+  // during a register write
+  task automatic clk_reset_replay_checks();
+    logic [31:0] value;
+    logic [31:0] data;
+    logic error;
+    logic aborted;
+    logic applied;
+    logic [11:0] address;
+    logic [31:0] written;
+    logic [31:0] reset_value;
+    logic [31:0] reset_mask;
+    real offset;
+    real width;
+    int pulses;
+    pulses = 0;
+
+    // after the write
+    for (int shape = 0; shape < CLK_RESET_SHAPES; shape++)
+      for (int phase = 0; phase < 4; phase++)
+        for (int accesses = 1; accesses <= 2; accesses++) begin
+          offset = CLK_RESET_OFFSET[shape];
+          width = CLK_RESET_WIDTH[shape];
+          address = phase[0] ? REG_DISPATCHED + 12'h4 : REG_CONTROL;
+          written = phase[0] ? 32'h1234 : 32'd0;
+          reset_value = phase[0] ? 32'd0 : 32'd1;
+          reset_case = $sformatf("rst_n of %0.2f ns at %0.2f ns after an hclk edge, clk phase %0d, after a write of %03x as access %0d",
+                                 width, offset, phase, address, accesses);
+          ahb_quiet_reset();
+          if (accesses == 2)
+            ahb.expect_read(REG_ID, 32'h4D58_0100, 32'hFFFF_FFFF, "ID before rst_n");
+          write_register(address, written);
+          wait_clk(6);
+          reset_pulse(1'b0, offset, width, phase, applied);
+          if (!applied)
+            continue;
+          wait_clk(12);
+          read_when_ready(address, value);
+          if (value != reset_value)
+            fail($sformatf("%s: reads %08x 12 cycles later, reset value %08x", reset_case, value, reset_value));
+          wait_clk(40);
+          read_when_ready(address, value);
+          if (value != reset_value)
+            fail($sformatf("%s: reads %08x 52 cycles later, reset value %08x", reset_case, value, reset_value));
+          wait (cq_active);
+          pulses++;
+        end
+
+    // Around the write. A write that ended before the pulse, or ended with ERROR, must leave the reset
+    // value. One that ended with OKAY after the pulse fell may have landed on either side of the reset,
+    // because its request can reach the clk domain after a pulse that the hclk domain never saw.
+    for (int shape = 0; shape < 2; shape++)
+      for (int delay = 0; delay < 8; delay++)
+        for (int accesses = 1; accesses <= 2; accesses++) begin
+          realtime ended;
+          logic [31:0] first_value;
+          offset = CLK_RESET_OFFSET[shape == 0 ? CLK_RESET_NARROW : CLK_RESET_WIDE];
+          width = CLK_RESET_WIDTH[shape == 0 ? CLK_RESET_NARROW : CLK_RESET_WIDE];
+          address = delay[0] ? REG_DISPATCHED + 12'h4 : REG_CONTROL;
+          reset_value = delay[0] ? 32'd0 : 32'd1;
+          written = reset_value ^ 32'h5A5A_0001;
+          reset_mask = delay[0] ? 32'hFFFF_FFFF : 32'd1;
+          ahb_quiet_reset();
+          if (accesses == 2)
+            ahb.expect_read(REG_ID, 32'h4D58_0100, 32'hFFFF_FFFF, "ID before rst_n");
+          ahb.acquire();
+          fork
+            begin
+              ahb.transfer(1'b1, address, 3'd2, written, data, error, aborted);
+              ended = $realtime - 0.2;
+            end
+            begin
+              repeat (delay) @(posedge hclk);
+              reset_pulse(1'b0, offset, width, delay % 4, applied);
+            end
+          join
+          ahb.release_bus();
+          reset_case = $sformatf("rst_n of %0.2f ns %0d hclk edges after the address phase of a write of %03x as access %0d",
+                                 width, delay, address, accesses);
+          if (error)
+            reset_case = {reset_case, ", ended with ERROR"};
+          else if (ended < pulse_fall)
+            reset_case = {reset_case, ", ended before the pulse"};
+          else
+            reset_case = {reset_case, ", ended with OKAY after the pulse fell"};
+          wait_clk(12);
+          read_when_ready(address, first_value);
+          if (first_value != reset_value && (error || ended < pulse_fall || first_value != (written & reset_mask)))
+            fail($sformatf("%s: reads %08x, reset value %08x", reset_case, first_value, reset_value));
+          wait_clk(40);
+          read_when_ready(address, value);
+          if (value != first_value)
+            fail($sformatf("%s: reads %08x 52 cycles later, %08x 40 cycles before", reset_case, value, first_value));
+          write_register(address, reset_value);
+          wait (cq_active);
+          pulses++;
+        end
+    $display("CHECK reset_clk: %0d short rst_n pulses after and during register writes", pulses);
+  endtask
+
+  // hresetn pulses after a W1C of ERROR_STATUS that is the first or second access after the last
+  // hresetn, with the error set again. The first read comes in the first cycle after the release or
+  // 24 cycles later, when a repeated W1C would have landed.
+  task automatic ahb_reset_replay_checks();
+    logic [31:0] value;
+    logic [31:0] data;
+    logic error;
+    logic aborted;
+    logic applied;
+    real offset;
+    real width;
+    int pulses;
+    int cut_short;
+    pulses = 0;
+    cut_short = 0;
+
+    for (int shape = 0; shape < AHB_RESET_SHAPES; shape++)
+      for (int phase = 0; phase < 4; phase++)
+        for (int accesses = 1; accesses <= 2; accesses++)
+          for (int at_once = 0; at_once < 2; at_once++) begin
+            offset = AHB_RESET_OFFSET[shape];
+            width = AHB_RESET_WIDTH[shape];
+            reset_case = $sformatf("hresetn of %0.2f ns at %0.2f ns after an hclk edge, clk phase %0d, W1C as access %0d",
+                                   width, offset, phase, accesses);
+            if (at_once)
+              reset_case = {reset_case, ", first read at once"};
+            else
+              reset_case = {reset_case, ", first read 24 cycles later"};
+            @(posedge clk);
+            force_engine_inject(3'd6);
+            wait_clk(8);
+            ahb_quiet_reset();
+            if (accesses == 2)
+              ahb.expect_read(REG_ID, 32'h4D58_0100, 32'hFFFF_FFFF, "ID before hresetn");
+            write_register(REG_ERROR_STATUS, 32'h8);
+            @(posedge clk);
+            force_engine_inject(3'd6);
+            wait_clk(8);
+            if (!cq_irq)
+              fail($sformatf("%s: cq_irq low with UNEXPECTED_ID set and IRQ_ENABLE 1", reset_case));
+            irq_level = 1'b1;
+            irq_watch = 1'b1;
+            ahb.acquire();
+            reset_pulse(1'b1, offset, width, phase, applied);
+            ahb.abort = 1'b0;
+            if (!at_once)
+              wait_clk(24);
+            ahb.transfer(1'b0, REG_ERROR_STATUS, 3'd2, 32'd0, value, error, aborted);
+            ahb.release_bus();
+            if (error || value[4:0] != 5'h8)
+              fail($sformatf("%s: first read of ERROR_STATUS gives %08x, error %0d; expected OKAY and 8", reset_case,
+                             value, error));
+            wait_clk(30);
+            read_register(REG_ERROR_STATUS, value);
+            if (value[4:0] != 5'h8)
+              fail($sformatf("%s: ERROR_STATUS %08x 30 cycles after the first read, expected 8", reset_case, value));
+            irq_watch = 1'b0;
+            write_register(REG_ERROR_STATUS, 32'h1F);
+            pulses += int'(applied);
+          end
+
+    // during a counter write: the first write after the release is the one that stays
+    for (int shape = 0; shape < 2; shape++)
+      for (int delay = 0; delay < 8; delay++)
+        for (int accesses = 2; accesses <= 3; accesses++) begin
+          offset = AHB_RESET_OFFSET[shape == 0 ? AHB_RESET_NARROW : AHB_RESET_WIDE];
+          width = AHB_RESET_WIDTH[shape == 0 ? AHB_RESET_NARROW : AHB_RESET_WIDE];
+          reset_case = $sformatf("hresetn of %0.2f ns %0d hclk edges after the address phase of a write of 2222 as access %0d",
+                                 width, delay, accesses);
+          ahb_quiet_reset();
+          if (accesses == 3)
+            ahb.expect_read(REG_ID, 32'h4D58_0100, 32'hFFFF_FFFF, "ID before hresetn");
+          write_register(REG_DISPATCHED + 12'h4, 32'h1111);
+          ahb.acquire();
+          fork
+            ahb.transfer(1'b1, REG_DISPATCHED + 12'h4, 3'd2, 32'h2222, data, error, aborted);
+            begin
+              repeat (delay) @(posedge hclk);
+              reset_pulse(1'b1, offset, width, delay % 4, applied);
+            end
+          join
+          cut_short += int'(aborted);
+          ahb.abort = 1'b0;
+          ahb.idle_bus();
+          ahb.hold_address = 1'b1;
+          ahb.transfer(1'b1, REG_DISPATCHED + 12'h4, 3'd2, 32'h3333, data, error, aborted);
+          ahb.hold_address = 1'b0;
+          ahb.release_bus();
+          if (error)
+            fail($sformatf("%s: the first write after the release, of 3333, ends with ERROR", reset_case));
+          wait_clk(40);
+          read_register(REG_DISPATCHED + 12'h4, value);
+          if (value != 32'h3333)
+            fail($sformatf("%s: DISPATCHED_HI reads %08x after a write of 3333", reset_case, value));
+          pulses++;
+        end
+    write_register(REG_DISPATCHED + 12'h4, 32'd0);
+    if (cut_short == 0)
+      fail("no hresetn pulse met the data phase of a counter write");
+    $display("CHECK reset_ahb: %0d short hresetn pulses after a W1C and during counter writes, %0d of them in a data phase, %0d address phases held after them",
+             pulses, cut_short, ahb.held_address_phases);
+  endtask
+
+  // hresetn falls again while a transfer taken in the first cycle after its release waits for the
+  // synchronized release, with rst_n high or falling just before that transfer is taken
+  task automatic ahb_reset_retaken_checks();
+    logic [31:0] value;
+    logic [31:0] again;
+    logic [31:0] expected;
+    logic error;
+    logic aborted;
+    real offset;
+    for (int clk_too = 0; clk_too < 2; clk_too++)
+      for (int write_access = 0; write_access < 2; write_access++)
+        for (int late = 0; late < 3; late++) begin
+          offset = late == 0 ? 0.3 : late == 1 ? 1.2 : 2.2;
+          if (write_access)
+            reset_case = $sformatf("write of CONTROL = 0 taken in reset, hresetn again %0.1f ns later", offset);
+          else
+            reset_case = $sformatf("read of ID taken in reset, hresetn again %0.1f ns later", offset);
+          if (clk_too)
+            reset_case = {reset_case, ", rst_n falling before it was taken"};
+          write_register(REG_CONTROL, 32'd1);
+          @(posedge clk);
+          force_engine_inject(3'd6);
+          wait_clk(8);
+          if (!cq_irq)
+            fail($sformatf("%s: cq_irq low with UNEXPECTED_ID set and IRQ_ENABLE 1", reset_case));
+          ahb.acquire();
+          #0.1;
+          hresetn = 1'b0;
+          repeat (4) @(posedge hclk);
+          #0.3;
+          hresetn = 1'b1;
+          #0.1;
+          fork
+            begin
+              ahb.transfer(write_access[0], write_access ? REG_CONTROL : REG_ID, 3'd2, 32'd0, value, error, aborted);
+              ahb.abort = 1'b0;
+              ahb.idle_bus();
+            end
+            begin
+              #1.9;
+              if (clk_too)
+                rst_n = 1'b0;
+              #(0.2 + offset);
+              hresetn = 1'b0;
+              ahb.abort = 1'b1;
+              // idle from the second hclk edge of the reset
+              repeat (2) @(posedge hclk);
+              for (int edges = 2; edges < 12; edges++) begin
+                #0.1;
+                if (!ahb_hreadyout || ahb_hresp) begin
+                  fail($sformatf("%s: hreadyout %0d and hresp %0d after hclk edge %0d of hresetn", reset_case,
+                                 ahb_hreadyout, ahb_hresp, edges));
+                  break;
+                end
+                @(posedge hclk);
+              end
+            end
+            if (clk_too) begin
+              #6.0;
+              @(posedge clk);
+              #(clk_half * 0.6);
+              rst_n = 1'b1;
+              wait (cq_active);
+              repeat (3) @(posedge hclk);
+            end
+          join
+          irq_level = cq_irq;
+          expected = clk_too || !write_access ? 32'd1 : 32'(irq_level);
+          if (expected == 32'd1 && !irq_level && !clk_too)
+            fail($sformatf("%s: cq_irq fell in reset", reset_case));
+          irq_watch = !clk_too;
+          @(posedge hclk);
+          #0.3;
+          hresetn = 1'b1;
+          #0.1;
+          ahb.transfer(1'b0, REG_CONTROL, 3'd2, 32'd0, value, error, aborted);
+          ahb.release_bus();
+          if (error || value != expected)
+            fail($sformatf("%s: first read of CONTROL after the release gives %08x, error %0d; expected OKAY and %0d",
+                           reset_case, value, error, expected));
+          wait_clk(40);
+          read_register(REG_CONTROL, again);
+          if (again != expected)
+            fail($sformatf("%s: CONTROL %08x 40 cycles after the release, expected %0d", reset_case, again, expected));
+          irq_watch = 1'b0;
+          write_register(REG_ERROR_STATUS, 32'h1F);
+        end
+    write_register(REG_CONTROL, 32'd1);
+    $display("CHECK reset_ahb: hresetn again while a transfer taken in reset waits, with and without rst_n");
+  endtask
+
   // run
   initial begin
     logic [31:0] value;
@@ -943,13 +1406,17 @@ module mxq_tb;
     $display("test %s seed %0d period %0.3f ns", test, seed, period_ns);
 
     // both resets, released apart from the clock edges
-    repeat (12) @(posedge clk);
-    #0.4;
-    hresetn = 1'b1;
-    repeat (3) @(posedge clk);
-    #(clk_half * 0.6);
-    rst_n = 1'b1;
-    wait (cq_active);
+    if (test == "reset_ahb")
+      power_up_hclk_late();
+    else begin
+      repeat (12) @(posedge clk);
+      #0.4;
+      hresetn = 1'b1;
+      repeat (3) @(posedge clk);
+      #(clk_half * 0.6);
+      rst_n = 1'b1;
+      wait (cq_active);
+    end
     repeat (40) @(posedge clk);
 
     if (test == "ahb")
@@ -1055,6 +1522,12 @@ module mxq_tb;
     if (test == "ahb") begin
       register_checks_clk_reset();
       scan_mode_reset_check();
+    end
+    if (test == "reset_clk")
+      clk_reset_replay_checks();
+    if (test == "reset_ahb") begin
+      ahb_reset_replay_checks();
+      ahb_reset_retaken_checks();
     end
 
     // The L2 model answers no sooner than 16 cycles, so one stage moves at most 1024 / (16 + 32) bytes

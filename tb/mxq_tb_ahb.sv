@@ -19,10 +19,13 @@ module mxq_tb_ahb (
   int errors;
   int transfers;
   int error_responses;
+  int held_address_phases;
   logic busy;
   logic abort;
   logic in_data_phase;
-  logic [1:0] reset_edges;
+  logic hold_address;
+  int reset_edges;
+  logic taken_at_second;
 
   task automatic fail(input string message);
     errors++;
@@ -40,10 +43,13 @@ module mxq_tb_ahb (
     errors = 0;
     transfers = 0;
     error_responses = 0;
+    held_address_phases = 0;
     busy = 1'b0;
     abort = 1'b0;
     in_data_phase = 1'b0;
-    reset_edges = 2'd0;
+    hold_address = 1'b0;
+    reset_edges = 0;
+    taken_at_second = 1'b0;
   end
 
   // The bench drives and samples 0.2 ns after each hclk edge, so what it samples is what the
@@ -52,6 +58,11 @@ module mxq_tb_ahb (
     step();
     while (busy)
       step();
+    busy = 1'b1;
+  endtask
+
+  // the bus without waiting for an hclk edge
+  task automatic hold_bus();
     busy = 1'b1;
   endtask
 
@@ -85,6 +96,15 @@ module mxq_tb_ahb (
     ahb_haddr = address;
     ahb_hwrite = write;
     ahb_hsize = size;
+    // After a reset the slave can still show the data phase that the reset cut short, so the
+    // master holds its address phase until hreadyout is high, as AHB-Lite requires.
+    waited = 0;
+    while (hold_address && !ahb_hreadyout && waited < TIMEOUT) begin
+      step();
+      waited++;
+    end
+    if (waited > 0)
+      held_address_phases++;
     if (!ahb_hreadyout)
       fail($sformatf("address phase of %03x not taken: hreadyout low", address));
     step();
@@ -168,15 +188,25 @@ module mxq_tb_ahb (
       fail($sformatf("%s: read %08x, expected %08x under %08x", name, data, value, mask));
   endtask
 
-  // a slave in reset holds hreadyout high and hresp low
+  // idle from the second hclk edge of hresetn
+  // The slave holds hreadyout high and hresp low after that edge, also when the pin has risen
+  // before it, and after every later edge while the pin stays low. The one exception is a transfer
+  // that the master starts after a short pulse and that is taken at the second edge. A pulse that
+  // spans no hclk edge is not a reset and is not checked.
+  always @(negedge hresetn)
+    reset_edges = 0;
+
   always @(posedge hclk) begin
-    if (!hresetn) begin
-      if (reset_edges == 2'd2 && (!ahb_hreadyout || ahb_hresp))
-        fail("hreadyout low or hresp high in reset");
-      if (reset_edges != 2'd2)
-        reset_edges = reset_edges + 2'd1;
-    end else
-      reset_edges = 2'd0;
+    if (reset_edges == 0 && hresetn)
+      reset_edges = 3;
+    if (reset_edges == 1)
+      taken_at_second = hresetn && ahb_hsel && ahb_htrans[1] && ahb_hreadyout;
+    if ((reset_edges == 2 && !taken_at_second) || (reset_edges > 2 && !hresetn))
+      if (!ahb_hreadyout || ahb_hresp)
+        fail($sformatf("hreadyout %0d and hresp %0d after hclk edge %0d of hresetn", ahb_hreadyout, ahb_hresp,
+                       reset_edges));
+    if (reset_edges < 3 || !hresetn)
+      reset_edges++;
   end
 
 endmodule
