@@ -1400,6 +1400,9 @@ module mxq_tb;
       finals[i] = '0;
     $readmemh({folder, "/checks.hex"}, checks);
     $readmemh({folder, "/final.hex"}, finals);
+    // The partner models clear their state in initial blocks of their own, whose order at time 0
+    // is the simulator's choice, so the scenario is loaded 1 ps later.
+    #0.001;
     cores.load(folder, 32'(seed), random_timing);
     l2.load(folder, 32'(seed));
     engine.load(folder, 32'(seed), random_timing);
