@@ -214,19 +214,19 @@ chain (``scan_in``,          clock    flops a chain  inverting     pins
 ============================ ======== ============== ============ ==============================
 0 to 15                      ``clk``  1,356          1,356        north edge, 4k to 4k+3 above
                                                                   slice ``k``
-16 to 19                     ``clk``  2,557          2,557        west edge
-20                           ``hclk`` 80             80           west edge
+16 to 18                     ``clk``  2,558          2,558        west edge
+19                           ``clk``  2,556          2,556        west edge
+20                           ``hclk`` 98             98           west edge
 ============================ ======== ============== ============ ==============================
 
 Chains 0 to 15 are the slices' own: bit ``4k + j`` of the block's scan ports is chain ``j`` of
-slice ``k`` (``scan_in[3:0]``, ``scan_out[3:0]`` at the slice, on its north edge). With an odd
-number of inverting stages, chains 16 to 19 return the complement of their input, and every other
-chain returns it unchanged, after as many ``clk`` or ``hclk`` edges as the chain holds flops. The flop counts are those that the
-stitching reports at placement (the slice's of mxq_slice-final-5, the top's of the placement of the
-present floorplan), and the inverting stages those that the scan shift check traced through the
-hand-off netlists of mxq_slice-final-5 and mxq-final-1, and again through the final netlists of
-mxq_slice-final-5 and mxq-final-6 (mxq-signoff-5). The same check shifted a pattern through
-the slice's four chains in the hand-off netlist and passed.
+slice ``k`` (``scan_in[3:0]``, ``scan_out[3:0]`` at the slice, on its north edge). Every chain has
+an even number of inverting stages, so it returns its input unchanged after as many ``clk`` or
+``hclk`` edges as it holds flops. The flop counts are those that the stitching reports at placement
+(the slice's of mxq_slice-final-5, the top's of the placement of the present RTL). The scan shift
+check traced the slice's inverting stages through the hand-off and final netlists of
+mxq_slice-final-5 and shifted a pattern through its four chains. The top's stages are one for each
+flop of the stitching, and the check has not yet traced them on the layout of the present RTL.
 
 Power
 -----
