@@ -8,7 +8,7 @@ and lets it read and write tile rows over four lanes. A scoreboard on the 32 til
 two sides, so loads run ahead of compute. The block is a top level `mxq` with four hardened
 `mxq_slice` partitions and 19 SRAM macros, on ASAP7 at 900 MHz.
 
-![routed mxq with its four slices, before its kit-update ECO and not signed off (run mxq-final-6)](runs/mxq.png)
+![routed mxq with its four slices, of the RTL of commit 7428944, before its kit-update ECO and not signed off (run mxq-final-6)](runs/mxq.png)
 
 The specification is in doc/: the plan (doc/plan.rst), the interface specification
 (doc/interface.rst), the design review (doc/design_review.rst) and the integration notes
@@ -16,7 +16,15 @@ The specification is in doc/: the plan (doc/plan.rst), the interface specificati
 
 ## Status
 
-The block is **not signed off**. The slice is signed off before and after the kit-update ECO, on
+The block is **not signed off**. The top's RTL changed after its last layout: the register
+handshake between hclk and clk no longer rewinds its toggles on a reset, so a short reset of either
+domain cannot replay a register access, and the AHB slave is idle from the second hclk edge of
+`hresetn` whatever state it powered up in (commit 54621ea, plan section "Clocks and crossings").
+The slice's RTL did not change. Every figure of the top below, its picture and its sign-off rows
+are of the RTL of commit 7428944, and the top must be laid out and signed off again on the current
+RTL; until then the top's layout rows are open.
+
+The slice is signed off before and after the kit-update ECO, on
 the GDS that the top reads. The top's last sign-off run, `signoff run signoff/mxq.toml` on
 mxq-final-6 (mxq-signoff-5, on the database of the flow of commit bdffbd2), ended in **SIGNOFF
 FAIL**. Setup, hold, routing, DRC and LVS pass there; routing, DRC and slack failed only on their
@@ -41,8 +49,10 @@ What changed for closure, in the flow of the commit that carries this file:
   run's power (35.0 mW) and the grid had been sized for the top's cells alone. Each bump is taken
   as a 16 um pad that feeds the straps beneath it (doc/integration.rst, Power;
   `signoff/scripts/bump_sources.py` writes the feed points).
-- The VDD cut stack beside `_12310_` that the sign-off's routing check and DRC marked is removed
-  in the third round.
+- The VDD cut stack beside `_12310_` that the sign-off's routing check and DRC marked on the
+  layout of commit 7428944 was removed in its third round. That block now stands in
+  `flow/mxq/eco3_cut_stack.tcl`, outside the build and CI. It belongs to the layout of commit
+  7428944, whose `flow/mxq/eco3.tcl` runs it.
 - The slices stand on a lane strip of 12 top rows above the die's south edge, 135.0 um apart. Each
   lane port stands on the die's edge straight under its slice pin, with a port buffer of the top's
   own in the strip, so every port of the top has a cell and a wire of its own. The core is a row
@@ -114,9 +124,9 @@ flow of commit bdffbd2 on the second ECO round of mxq-final-5 and the database o
 | transposed bytes per cycle at least 32 | 34.93 on the stream of transposed moves (30.06 in the mixed workload, no goal) | bench `workload` | met |
 | kit-update ECO and hand-off | slice: SIGNOFF PASS on the updated kit (setup +70.1 ps, hold +14.5 ps); top: the ECO on mxq-final-6 reads setup -11.5 ps at SS and 49 slew misses, and leaves two clock nets open (`signoff/mxq_eco.toml`: SIGNOFF FAIL); its own change check passes (1.14% changed); `make handoff` wrote both states (37 files) | mxq_slice-kit-eco-1, mxq-kit-eco-2 | slice met, top **missed** |
 
-Function and logic, from `signoff run --only lock,design,bench,coverage,mutants` on the working
-RTL: design and bench pass (16 runs at the top), coverage is 100% of lines (1,063) and branches
-(421), and the mutant check passes (29 of 30 overall and 20 of 20 in control logic; tb/README.rst
+Function and logic, from `signoff run signoff/mxq.toml --only lock,design,bench,coverage,mutants`
+on the RTL and testbench of commit 21e8c65: design and bench pass (16 runs at the top), coverage is
+100% of lines (1,072) and branches (431), and the mutant check passes (29 of 30 overall and 20 of 20 in control logic; tb/README.rst
 lists the survivor, an equivalent mutant). `make bench-bad-engine` shows the lane-write assertion
 firing on an engine that writes after a reset. The Murphi models pass (`make model`, 2.79 and 2.38
 million states). The pipeline model holds the accumulation chains, the aging of TSTORE rows against
@@ -128,7 +138,10 @@ mxq_slice-final-5, both at SS and FF): the floorplan rules, the Vt mix, flat tim
 +1.64 ps at SS, hold +3.35 ps at FF) and the flat clock tree (insertion 584.9 ps at SS and 384.6 ps
 at FF, skew 53.9 and 38.5 ps) pass. The scan shift check through all 21 chains of the top and the
 slice's four (`make check-scan`) and the four-state check (`make check-xprop`) pass. Each check
-fails on its bad input (`make own-checks-bad`, run again on these databases: 6 of 6).
+fails on its bad input (`make own-checks-bad`, run again on these databases: 6 of 6). On the
+current RTL the four-state check passes (574 samples, every register read answered), and
+`signoff run` with `--only crossings,rtl,structure` on the top's placed database of the current
+RTL passes its crossing, RTL-equivalence and structure checks; the other checks wait for its route.
 
 Known weaknesses, besides the open rows above:
 - The top's setup passes by 1.6 ps and its flat hold at FF by 3.35 ps. The third ECO round's
@@ -153,8 +166,17 @@ Known weaknesses, besides the open rows above:
   of the time against 82.4% before, but the chain takes about as long (590 against 596 cycles),
   because the later fills land in the bank the engine reads.
 - The engine figure meets its goal narrowly (56.42); with other workload seeds it falls to 55.5.
-- The store-wait test's limit adds 12 cycles for the push-to-first-row gap, which the
-  specification does not give.
+- The sequencer's `drain_bound` and `bank_bound` assertions fire above 66 and 98 waiting cycles,
+  one inside the specification's 67 and 99 (interface specification, "L2 port").
+- A transfer that the AHB slave takes in the cycle in which `hresetn` rises, with the pin's
+  release reaching the synchronizer's first stage only one edge late (a release inside that
+  flop's setup window), is held for one reset edge and then aborted, so the master sees OKAY with
+  no access made. A bench with that stage forced late showed it; the documents place the release
+  at the second edge after the pin rises, where the slave holds the transfer to the end of reset.
+- The random power-up states that catch the AHB slave without a reset come from two Verilator
+  seeds (83 for `ahb`, 126 for `reset_ahb`). A sweep of seeds 1 to 300 on the RTL of commit
+  7428944 found that state for 126 and 242 only, and another Verilator version or a new flop can
+  move it. The short-reset checks do not depend on the seed.
 - Four-input AOI and OAI cells, fractional clock inverters and SLVT scan flops, which the kit
   update bans, are still used before the ECO (29 in the slice, 781 in the top); the ECO replaces
   them.
@@ -173,7 +195,8 @@ Known weaknesses, besides the open rows above:
   the same shape. Folding them changes the stamped inputs or command lines of stages that took
   over an hour each, so it waits for the next full run of the top.
 
-What is open, in order: the top's 8 slew misses (a route of those nets that the kept wires leave no
+What is open, in order: the top's layout and sign-off on the current RTL, which replace every
+figure of the top above; the top's 8 slew misses (a route of those nets that the kept wires leave no
 room for); the row throughput goal; the record; the top's kit-update ECO to sign-off (setup -11.5 ps, 49 slew misses, and two clock nets that it leaves open where a replaced clock inverter moved under a kept wire, runs/mxq-kit-eco-2.rst);
 the hand-off views, which `make handoff` builds but which rest on a top that is not signed off; the slice view's input slew limit (K14); a `make signoff` from a
 clean checkout and the release.
