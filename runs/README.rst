@@ -195,5 +195,5 @@ mxq-kit-eco-2         kit-update   -11.5     -21      +6.1      n/a       0     
                       threshold
                       voltage
                       step
-mxq-place-15          placement    -53.1     -477     -13.8     n/a       n/a    7,705
+mxq-place-16          placement    -53.1     -477     -13.8     n/a       n/a    7,705
 ====================  ===========  ========  =======  ========  ========  =====  ==========

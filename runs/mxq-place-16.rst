@@ -1,10 +1,10 @@
-mxq, fifteenth placement: the register handshake mended
+mxq, sixteenth placement: the register handshake mended
 =======================================================
 
 The top placed from an empty build folder (``make final-top``, 8 threads) on the RTL of commit
 54621ea, whose register handshake no longer rewinds its toggles on a reset and whose AHB slave
 leaves any power-up state on the second edge of ``hresetn``. Floorplan, pins, lane strip and
-scripts are those of ``mxq-place-14``. The slice was rebuilt first in the same build folder and gave
+scripts are those of the flow of ``mxq-final-6`` (placement ``mxq-place-15``). The slice was rebuilt first in the same build folder and gave
 the figures of ``mxq_slice-final-5`` again (setup +95.9 ps at SS, hold +13.5 ps at FF, 48,628 cells).
 
 Report lines (``place_summary.txt``)::
@@ -21,13 +21,13 @@ chain 20 (2,557 and 80 before). The hclk side gained the hold and ready pipeline
 address phase, the clk side two cycles of settling.
 
 =========================  ================  ================
-figure (placement)         mxq-place-14      mxq-place-15
+figure (placement)         mxq-place-15      mxq-place-16
 =========================  ================  ================
-setup WNS                  -62.3 ps          -53.1 ps
-setup TNS                  -479.5 ps         -477.3 ps
+setup WNS                  -63.3 ps          -53.1 ps
+setup TNS                  -485.5 ps         -477.3 ps
 hold WNS (ideal clocks)    -13.2 ps          -13.8 ps
-slew misses                97                97
-cells                      51,223            51,661
+slew misses                99                97
+cells                      51,636            51,661
 =========================  ================  ================
 
 On this database, with the sign-off configuration's database pointed at it, ``signoff run

@@ -89,7 +89,7 @@ What changed for closure, in the flow of the commit that carries this file:
   specification defines it (34.93 against at least 32).
 
 `mxq_slice` (mxq_slice-final-5, runs/mxq_slice-final-5.rst), rebuilt from an empty build folder
-three times with the same figures (the third in mxq-place-15): setup +95.9 ps at SS and hold +13.5 ps at FF in the flow's final
+three times with the same figures (the third in mxq-place-16): setup +95.9 ps at SS and hold +13.5 ps at FF in the flow's final
 report, no router or DRC marker. `signoff run signoff/mxq_slice.toml` on the GDS that the top
 reads ended in **SIGNOFF PASS** (29 checks passed, 5 not applicable), with setup +95.9 ps at SS and
 hold +13.5 ps at FF in both modes, worst slew 293.2 ps, IR drop 0.28% and 35.0 mW on the
