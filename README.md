@@ -93,7 +93,8 @@ three times with the same figures (the third in mxq-place-16): setup +95.9 ps at
 report, no router or DRC marker. `signoff run signoff/mxq_slice.toml` on the GDS that the top
 reads ended in **SIGNOFF PASS** (29 checks passed, 5 not applicable), with setup +95.9 ps at SS and
 hold +13.5 ps at FF in both modes, worst slew 293.2 ps, IR drop 0.28% and 35.0 mW on the
-workload. Its figures are in runs/signoff.csv.
+workload. Its figures are in runs/signoff.csv. The same run on the rebuild of mxq-place-16, with
+the testbench of commit c539d13, ended in **SIGNOFF PASS** again with the same figures.
 
 The slice's kit-update ECO (`make eco-kit-slice`, runs/mxq_slice-kit-eco-1.rst) on a copy of
 that frozen database, run again with the kit scripts of commit 4b1cc59: the 29 banned instances
