@@ -196,7 +196,9 @@ mxq-kit-eco-2         kit-update   -11.5     -21      +6.1      n/a       0     
                       voltage
                       step
 mxq-place-16          placement    -53.1     -477     -13.8     n/a       n/a    7,705
-mxq-route-15          clock tree,  +20.9     0.0      -3.2      0         n/a    n/a
+mxq-route-15          clock tree,  -70.2     -3051    -6.4      0         0      9,553
                       global
+                      and
+                      detailed
                       route
 ====================  ===========  ========  =======  ========  ========  =====  ==========

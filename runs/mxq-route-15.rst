@@ -51,5 +51,15 @@ global route: hold WNS     -2.9 ps           -3.2 ps
 global route: overflow     0                 0
 =========================  ================  ================
 
-Detailed routing started from this database. Its figures, the ECO rounds and sign-off are not in
-this record.
+Detailed routing from this database ended with no marker (32,949 after the first pass, 16 after
+the fifth, 0 at the end). The route stage's report on the extracted wires (``route_summary.txt``)::
+
+    setup WNS -70.2 ps  TNS -3051.3 ps  (slow corner)
+    hold WNS -6.4 ps  TNS -138.4 ps  (fast corner, propagated clocks)
+    limit violations: slew 939, capacitance 0
+    clock insertion at SS, late: min 331.6  max 570.2  mean 551.1 ps  skew 238.7 ps  (10245 sinks)
+    cells 67519  cell area 9553.0 um2
+
+against setup -62.5 ps, hold -6.9 ps and 820 slew misses in ``mxq-route-14``, whose ECO rounds took
+setup to +1.6 ps in ``mxq-final-6``. The ECO rounds of this run and its sign-off are not in this
+record.
