@@ -201,4 +201,9 @@ mxq-route-15          clock tree,  -70.2     -3051    -6.4      0         0     
                       and
                       detailed
                       route
+mxq-final-7           first ECO    -31.2     -378     -5.5      n/a       16     10,408
+                      round
+                      (later
+                      rounds
+                      running)
 ====================  ===========  ========  =======  ========  ========  =====  ==========
