@@ -17,10 +17,10 @@ The stage's report on the extracted wires (``eco_summary.txt``)::
     cells 70761  cell area 10408.1 um2
     detailed route: 16 violations in 5_4_eco_drc.rpt
 
-Of the 16 markers, 14 are spacing and 2 shorts. Twelve lie between a clock trunk net and a rail
-and two between a trunk net and a signal net, in the router's own view, written before the trunk
-is put back as the route stage made it; two lie between VSS and a signal net. The first round of
-``mxq-final-4`` ended with 11 such markers, which its second round cleared.
+Of the 16 markers, 14 are spacing and 2 shorts. Ten lie between a clock trunk net and a rail and
+four between a trunk net and another net, in the router's own view, written before the trunk is
+put back as the route stage made it. Two lie between VSS and a signal net. The first round of
+``mxq-final-4`` ended with 11 markers of the first kind.
 
 =========================  ================  ================
 figure (first round)       mxq-final-4       mxq-final-7
