@@ -22,7 +22,12 @@ domain cannot replay a register access, and the AHB slave is idle from the secon
 `hresetn` whatever state it powered up in (commit 54621ea, plan section "Clocks and crossings").
 The slice's RTL did not change. Every figure of the top below, its picture and its sign-off rows
 are of the RTL of commit 7428944, and the top must be laid out and signed off again on the current
-RTL; until then the top's layout rows are open.
+RTL; until then the top's layout rows are open. On the current RTL the top is placed and routed
+from an empty build folder (mxq-place-16, mxq-route-15: global route without overflow, detailed
+route without markers, setup -70.2 ps and hold -6.4 ps on the extracted wires before the ECO
+rounds). Its first ECO round reads setup -31.2 ps and hold -5.5 ps with 16 router markers, most of
+them on the clock trunk (mxq-final-7). Its second and third rounds, final stage, picture and
+sign-off have not finished.
 
 The slice is signed off before and after the kit-update ECO, on
 the GDS that the top reads. The top's last sign-off run, `signoff run signoff/mxq.toml` on
@@ -196,9 +201,12 @@ Known weaknesses, besides the open rows above:
   the same shape. Folding them changes the stamped inputs or command lines of stages that took
   over an hour each, so it waits for the next full run of the top.
 
-What is open, in order: the top's layout and sign-off on the current RTL, which replace every
-figure of the top above; the top's 8 slew misses (a route of those nets that the kept wires leave no
-room for); the row throughput goal; the record; the top's kit-update ECO to sign-off (setup -11.5 ps, 49 slew misses, and two clock nets that it leaves open where a replaced clock inverter moved under a kept wire, runs/mxq-kit-eco-2.rst);
+What is open, in order: the top's layout and sign-off on the current RTL (the second and third ECO
+rounds, the final stage and `signoff run signoff/mxq.toml`), which replace every figure of the top
+above; the top's slew misses (8 in mxq-signoff-5, where the kept wires left no room to route those
+nets); the row throughput goal; the record; the top's kit-update ECO, which must run again on the
+new layout, to sign-off (on mxq-final-6 it read setup -11.5 ps, 49 slew misses, and two clock nets
+that it left open where a replaced clock inverter moved under a kept wire, runs/mxq-kit-eco-2.rst);
 the hand-off views, which `make handoff` builds but which rest on a top that is not signed off; the slice view's input slew limit (K14); a `make signoff` from a
 clean checkout and the release.
 
