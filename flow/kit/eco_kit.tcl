@@ -146,9 +146,9 @@ utl::info FLW 811 "instances against the frozen database: $added added, $resized
 # The detailed route runs in a session of its own (eco_kit_route.tcl): with the timing data of this
 # session loaded, it took 17.4 GB.
 if {$top} {
-  kit_global_route_wireless [kit_signal_nets $changed]
+  kit_global_route_wireless [kit_changed_nets $changed]
 } else {
-  kit_global_route [kit_signal_nets $changed]
+  kit_global_route [kit_changed_nets $changed]
 }
 kit_check_held $held "repairs and global route"
 write_db $::env(RESULTS_DIR)/5_4_kit_placed.odb

@@ -119,6 +119,20 @@ proc kit_signal_nets {insts} {
   return [lsort -unique $nets]
 }
 
+# Nets to route again after the given instances changed: their signal nets, and their clock nets,
+# since a replaced clock inverter (CKINVDCx5p33 to the wider CKINVDCx8) is legalized elsewhere and
+# its pins leave the clock net's kept wire (two open clock nets in mxq-kit-eco-2).
+proc kit_changed_nets {insts} {
+  set nets {}
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { lappend nets $net }
+    }
+  }
+  return [lsort -unique $nets]
+}
+
 # Legalizes the given instances alone: every other placed instance is locked meanwhile.
 proc kit_legalize {changed} {
   set moving [dict create]

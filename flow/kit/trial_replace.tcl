@@ -19,7 +19,7 @@ kit_legalize $changed
 # The placed database, before any wire changes, serves the ECO checks when routing is cut short.
 write_db $::env(KIT_PLACED)
 
-kit_global_route [kit_signal_nets $changed]
+kit_global_route [kit_changed_nets $changed]
 kit_detailed_route $::env(KIT_REPORT)/trial_drc.rpt $::env(KIT_FASTROUTE_TCL)
 
 # fill and supplies
