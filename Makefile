@@ -162,7 +162,7 @@ eco3-top: eco2-top
 	if [ ! -f $(top_results)/5_6_eco2.odb ] || [ $(top_stamps)/eco2.sha -nt $(top_results)/5_6_eco2.odb ]; then \
 	  cp $(top_results)/5_route.odb $(top_results)/5_6_eco2.odb && rm -f $(top_stamps)/eco3.sha; fi
 	$(STAGE) --stamp $(top_stamps)/eco3.sha \
-	  --inputs $(top_stamps)/eco2.sha $(PROJECT)/flow/mxq/eco3.tcl $(PROJECT)/flow/mxq/eco3_extract.tcl $(PROJECT)/flow/mxq/grid_straps.tcl \
+	  --inputs $(top_stamps)/eco2.sha $(PROJECT)/flow/mxq/eco3.tcl $(PROJECT)/flow/mxq/eco3_extract.tcl $(PROJECT)/flow/mxq/legal_names.tcl $(PROJECT)/flow/mxq/grid_straps.tcl \
 	    $(COMMON)/vt_setup.tcl $(COMMON)/connect.tcl \
 	  --outputs $(top_results)/5_route.odb \
 	  -- sh -c 'rm -f $(top_objects)/eco3_timing.spef $(top_results)/5_6_eco3.odb \
