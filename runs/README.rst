@@ -203,7 +203,8 @@ mxq-route-15          clock tree,  -70.2     -3051    -6.4      0         0     
                       route
 mxq-final-7           first ECO    -31.2     -378     -5.5      n/a       16     10,408
                       round
-                      (later
-                      rounds
-                      running)
+mxq-final-7           final        +8.7      0        +6.9      n/a       0      10,680
+                      (third
+                      round of
+                      0cce2dc)
 ====================  ===========  ========  =======  ========  ========  =====  ==========

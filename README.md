@@ -8,7 +8,7 @@ and lets it read and write tile rows over four lanes. A scoreboard on the 32 til
 two sides, so loads run ahead of compute. The block is a top level `mxq` with four hardened
 `mxq_slice` partitions and 19 SRAM macros, on ASAP7 at 900 MHz.
 
-![routed mxq with its four slices, of the RTL of commit 7428944, before its kit-update ECO and not signed off (run mxq-final-6)](runs/mxq.png)
+![routed mxq with its four slices, on the current RTL, before its kit-update ECO (run mxq-final-7, third ECO round of commit 0cce2dc)](runs/mxq.png)
 
 The specification is in doc/: the plan (doc/plan.rst), the interface specification
 (doc/interface.rst), the design review (doc/design_review.rst) and the integration notes
@@ -26,8 +26,9 @@ RTL; until then the top's layout rows are open. On the current RTL the top is pl
 from an empty build folder (mxq-place-16, mxq-route-15: global route without overflow, detailed
 route without markers, setup -70.2 ps and hold -6.4 ps on the extracted wires before the ECO
 rounds). Its first ECO round reads setup -31.2 ps and hold -5.5 ps with 16 router markers, most of
-them on the clock trunk (mxq-final-7). Its second and third rounds, final stage, picture and
-sign-off have not finished.
+them on the clock trunk, and its final report after the third round setup +8.7 ps at SS, hold
++6.9 ps at FF, no router marker and 16 slew misses (mxq-final-7; the picture above). Its
+sign-off has not finished.
 
 The slice is signed off before and after the kit-update ECO, on
 the GDS that the top reads. The top's last sign-off run, `signoff run signoff/mxq.toml` on
