@@ -88,14 +88,14 @@ TT         127.7                   155.6
 FF         104.5                   126.7
 ========== ======================= =======================
 
-The top's views are made by ``make handoff-base`` from the routed database of mxq-final-6. Its
-final report gives ``clk`` arrivals at the top's own sinks from 342.4 ps (the queue macros) to
-584.9 ps at SS, 562.8 ps on average.
+The top's views are made by ``make handoff-base`` from the routed database of mxq-final-7. Its
+final report gives ``clk`` arrivals at the top's own sinks from 329.7 ps (the queue macros) to
+565.6 ps at SS, 547.3 ps on average.
 
 The limit of 595 ps and 100 ps is checked flat, through the slices' own trees. On the present
 floorplan, a trial of the tree on global routes (mxq-cts-10) read 538.1 ps of insertion and 43.0 ps
-of skew at SS, and 326.5 and 34.5 ps at FF. The routed mxq-final-6 reads 584.9 ps and 53.9 ps at SS,
-and 384.6 and 38.5 ps at FF (mxq-signoff-5).
+of skew at SS, and 326.5 and 34.5 ps at FF. The routed mxq-final-7 reads 565.6 ps and 47.3 ps at SS,
+and 367.3 and 33.7 ps at FF (``make check-clock-tree``).
 The plan derives the split of the 595 ps between the trunk and the slices (section "Clock
 insertion").
 
@@ -303,9 +303,10 @@ Then comes one line a file, with its path in the folder, its kind, level, state,
 size in bytes, SHA-256 and the database or file that it was made from. ``build/handoff/work`` holds
 the logs and the top's view sessions and is not part of the hand-off.
 
-The views before the ECO come from mxq_slice-final-5 and mxq-final-6, those after it from the
-kit-update ECO of each level (the slice's of mxq_slice-kit-eco-1, the top's of mxq-kit-eco-2, which
-is not signed off). ``make handoff`` wrote both states, 37 files, on the databases of those runs.
+The views before the ECO come from mxq_slice-final-5 (rebuilt with the same figures) and
+mxq-final-7, those after it from the kit-update ECO of each level (the slice's of
+mxq_slice-kit-eco-2, the top's of mxq-kit-eco-3, which is not signed off). ``make handoff`` wrote
+both states, 37 files, on the databases of those runs.
 
 The macros ``fakeram_256x64`` and ``fakeregfile_64x64`` have a typical timing view only. They are
 derated by 10% instead of 5%, and figures that rest on them are estimates.

@@ -16,49 +16,56 @@ The specification is in doc/: the plan (doc/plan.rst), the interface specificati
 
 ## Status
 
-The block is **not signed off**. The top's RTL changed after its last layout: the register
-handshake between hclk and clk no longer rewinds its toggles on a reset, so a short reset of either
-domain cannot replay a register access, and the AHB slave is idle from the second hclk edge of
-`hresetn` whatever state it powered up in (commit 54621ea, plan section "Clocks and crossings").
-The slice's RTL did not change. Every figure of the top below, its picture and its sign-off rows
-are of the RTL of commit 7428944, and the top must be laid out and signed off again on the current
-RTL; until then the top's layout rows are open. On the current RTL the top is placed and routed
-from an empty build folder (mxq-place-16, mxq-route-15: global route without overflow, detailed
-route without markers, setup -70.2 ps and hold -6.4 ps on the extracted wires before the ECO
-rounds). Its first ECO round reads setup -31.2 ps and hold -5.5 ps with 16 router markers, most of
-them on the clock trunk, and its final report after the third round setup +8.7 ps at SS, hold
-+6.9 ps at FF, no router marker and 16 slew misses (mxq-final-7; the picture above). Its
-sign-off has not finished.
+The block is **not signed off**. The top's sign-off on the current RTL, `signoff run
+signoff/mxq.toml` on the routed top of mxq-final-7 (mxq-signoff-6, on the database of the flow of
+commit 0cce2dc), ended in **SIGNOFF OPEN**: 27 checks passed, among them setup (+21.8 ps at SS),
+hold (+6.9 ps at FF), routing, DRC, LVS, IR (VDD 1.68%, VSS 1.75%) and the slice's level, and no
+check failed. Three stay open, each on its pending row: 16 pins over the 320 ps slew limit at SS
+(worst 492.3 ps), the row throughput goal (53.39 against 56), and the record, which waits for a
+run whose checks all pass.
 
-The slice is signed off before and after the kit-update ECO, on
-the GDS that the top reads. The top's last sign-off run, `signoff run signoff/mxq.toml` on
-mxq-final-6 (mxq-signoff-5, on the database of the flow of commit bdffbd2), ended in **SIGNOFF
-FAIL**. Setup, hold, routing, DRC and LVS pass there; routing, DRC and slack failed only on their
-pending rows, which nothing fails under any more and which are removed since. What stays open: 8
-slew misses (worst 411.1 ps against 320 ps), the row throughput goal (53.39 against 56), and the
-record, which waits for a run whose checks pass. The VDD drop reads 1.68% against 2%. The VSS
-figure did not run in mxq-signoff-5, since one feed point lay above the VSS straps' span; with the
-feed points corrected (commit c06899f), `signoff run signoff/mxq.toml --only ir` on the same
-database reads VDD 1.68% and VSS 1.75%. The project's flat timing, flat clock tree, floorplan,
-Vt, scan and four-state checks pass on the routed pair. The kit-update ECO of the top, its sign-off, the hand-off views and the release are
+The current RTL is that of commit 54621ea: the register handshake between hclk and clk no longer
+rewinds its toggles on a reset, so a short reset of either domain cannot replay a register access,
+and the AHB slave is idle from the second hclk edge of `hresetn` whatever state it powered up in
+(plan section "Clocks and crossings"). The slice's RTL did not change. The top was laid out again
+on it from an empty build folder: mxq-place-16, mxq-route-15 (global route without overflow,
+detailed route without markers) and the three ECO rounds and final stage of mxq-final-7 (final
+report: setup +8.7 ps at SS, hold +6.9 ps at FF, no router marker, 16 slew misses). The picture
+above is that layout. Every figure of the top below is of this layout unless a row names another
+run. The layout of the RTL of commit 7428944 (mxq-final-6, mxq-signoff-5) is superseded.
+
+The slice is signed off before and after the kit-update ECO, on the GDS that the top reads. The
+project's flat clock tree, floorplan, Vt, scan and four-state checks pass on the routed pair; its
+flat timing **fails** on one endpoint into a slice (setup -21.26 ps at SS, below). The kit-update ECO of the top, the hand-off views and the release are
 described under "What is open".
 
 What changed for closure, in the flow of the commit that carries this file:
 - A third ECO round of the top (`eco3-top`, `flow/mxq/eco3.tcl`, design review K19) repairs
   setup by threshold voltage alone on the extracted wires of the second round's route, so no wire
-  changes and its figure is the one that the final stage extracts: 576 cells to SLVT took setup
-  from -61.6 ps to +1.6 ps at SS in the final report (mxq-final-6). The same step ends the top's
-  kit-update ECO (`flow/kit/eco_kit_vt.tcl`). A version that also buffered the slew nets and
-  routed them among the kept wires could not finish its route (runs/mxq-final-6.rst).
+  changes and its figure is the one that the final stage extracts. It reads those wires before
+  the project's SDC, as the sign-off does, so that each port budget counts from the register
+  nearest the mean clock arrival on them, then repairs hold by slower twins where it misses
+  (`read_routed_timing` and `hold_by_threshold` in `flow/common/vt_setup.tcl`): 247 cells to SLVT
+  took setup from -66.9 ps to +22.0 ps on its reading, hold reading +6.9 ps (mxq-final-7). The
+  same step ends the top's kit-update ECO (`flow/kit/eco_kit_vt.tcl`). A version that also
+  buffered the slew nets and routed them among the kept wires could not finish its route
+  (runs/mxq-final-6.rst).
+- The third round also renames the names with a bus bracket that is not escaped
+  (`flow/mxq/legal_names.tcl`): the first round names the buffer of a bare input port after the
+  port, and the SPEF reader found no such net, so that net went untimed and sign-off refused the
+  SPEF (runs/mxq-final-7.rst).
+- The kit-update ECO routes again the clock nets of the cells that it changes as well as their
+  signal nets (`kit_changed_nets` in `flow/kit/replace.tcl`), so a replaced clock inverter that
+  legalization moves keeps its clock nets connected.
 - The top's grid on M8 and M9 carries four times the floorplan's straps, added in the third round
   (`flow/mxq/grid_straps.tcl`, design review K18), since sign-off counts each slice at its own
   run's power (35.0 mW) and the grid had been sized for the top's cells alone. Each bump is taken
   as a 16 um pad that feeds the straps beneath it (doc/integration.rst, Power;
   `signoff/scripts/bump_sources.py` writes the feed points).
 - The VDD cut stack beside `_12310_` that the sign-off's routing check and DRC marked on the
-  layout of commit 7428944 was removed in its third round. That block now stands in
+  layout of commit 7428944 was removed in that layout's third round. That block now stands in
   `flow/mxq/eco3_cut_stack.tcl`, outside the build and CI. It belongs to the layout of commit
-  7428944, whose `flow/mxq/eco3.tcl` runs it.
+  7428944, whose `flow/mxq/eco3.tcl` runs it; the current layout has no such spot.
 - The slices stand on a lane strip of 12 top rows above the die's south edge, 135.0 um apart. Each
   lane port stands on the die's edge straight under its slice pin, with a port buffer of the top's
   own in the strip, so every port of the top has a cell and a wire of its own. The core is a row
@@ -102,37 +109,38 @@ hold +13.5 ps at FF in both modes, worst slew 293.2 ps, IR drop 0.28% and 35.0 m
 workload. Its figures are in runs/signoff.csv. The same run on the rebuild of mxq-place-16, with
 the testbench of commit c539d13, ended in **SIGNOFF PASS** again with the same figures.
 
-The slice's kit-update ECO (`make eco-kit-slice`, runs/mxq_slice-kit-eco-1.rst) on a copy of
-that frozen database, run again with the kit scripts of commit 4b1cc59: the 29 banned instances
-replaced, 10 slew buffers, 0.02% of the instances changed beyond the replacements, setup +70.1 ps
-and hold +14.5 ps on the updated kit. `signoff run signoff/mxq_slice_eco.toml` on it ended in
-**SIGNOFF PASS** (30 passed, 4 not applicable), and the ECO's own checks pass and fail each of
-their four bad inputs (`make eco-check-slice-kit eco-check-bad`), both repeated in this run.
+The slice's kit-update ECO (`make eco-kit-slice`, runs/mxq_slice-kit-eco-2.rst) on a copy of
+that frozen database, run with the kit scripts of commit 7abb30f, which route the clock nets of the
+replaced clock inverters again: the 29 banned instances replaced, 10 slew buffers, 0.02% of the
+instances changed beyond the replacements, setup +70.1 ps and hold +13.3 ps on the updated kit.
+`signoff run signoff/mxq_slice_eco.toml` on it ended in **SIGNOFF PASS** (30 passed, 4 not
+applicable), and the ECO's own checks pass and fail each of their four bad inputs (`make
+eco-check-slice-kit eco-check-bad`).
 
 The figures below come from the runs named (records in runs/). The slice's are from
-mxq_slice-final-5; the top's routed figures are from mxq-final-6 and mxq-signoff-5, made with the
-flow of commit bdffbd2 on the second ECO round of mxq-final-5 and the database of mxq-route-14.
+mxq_slice-final-5; the top's routed figures are from mxq-final-7 and mxq-signoff-6, made with the
+flow of commit 0cce2dc on the database of mxq-route-15 (mxq-place-16).
 
 | target (the specification's) | measured | run | state |
 |---|---|---|---|
 | 900 MHz, SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty: slice | setup +95.9 ps (sign-off, both modes) | mxq_slice-final-5 | **met** |
 | hold at FF, 10 ps uncertainty: slice | +13.5 ps (sign-off) | mxq_slice-final-5 | **met** |
-| the same: top | setup +1.6 ps at SS, hold +7.8 ps at FF (sign-off, both modes); flat +1.64 ps and +3.35 ps (`make check-flat-timing`) | mxq-signoff-5 | met, with little room |
-| routed without router markers, DRC and LVS clean | slice clean; top: 0 markers in the sign-off's routing check, DRC clean on the 216 of 1,080 windows that the deck ran, LVS clean | mxq_slice-final-5, mxq-signoff-5 | met |
-| slew at most 320 ps | slice 293.2 ps; top 8 pins over at SS (worst 411.1 ps) | mxq_slice-final-5, mxq-signoff-5 | slice met, top **missed** |
-| clock insertion at most 595 ps, skew 100 ps, flat, at SS and FF | 584.9 ps at SS, 384.6 ps at FF; skew 53.9 and 38.5 ps (`make check-clock-tree`) | mxq-signoff-5 | met |
-| SLVT at most 25% of cells | slice 18.9%, top 9.5% (routed) | mxq_slice-final-5, mxq-final-6 | met |
+| the same: top | setup +21.8 ps at SS, hold +6.9 ps at FF (sign-off, both modes); flat func setup -21.26 ps at SS on one endpoint, hold +6.87 ps at FF (`make check-flat-timing`) | mxq-signoff-6, mxq-final-7 | met in sign-off; flat setup **missed** |
+| routed without router markers, DRC and LVS clean | slice clean; top: 0 markers in the sign-off's routing check, DRC clean on the 216 of 1,080 windows that the deck ran, LVS clean | mxq_slice-final-5, mxq-signoff-6 | met |
+| slew at most 320 ps | slice 293.2 ps; top 16 pins over at SS, 5 at TT and FF (worst 492.3 ps) | mxq_slice-final-5, mxq-signoff-6 | slice met, top **missed** |
+| clock insertion at most 595 ps, skew 100 ps, flat, at SS and FF | 565.6 ps at SS, 367.3 ps at FF; skew 47.3 and 33.7 ps (`make check-clock-tree`) | mxq-final-7 | met |
+| SLVT at most 25% of cells | slice 18.9%, top 8.8% (routed) | mxq_slice-final-5, mxq-final-7 | met |
 | slices start at 53% utilization | 53.0% | mxq_slice-final-5 | met |
 | channels between slices at most 12 um | 10.33, 10.19 and 10.33 um | mxq-place-13 | met |
 | die area (goal): slice 15,561 um2, top 105,560 um2 | 15,560 and 105,559 um2 (the outlines fixed at RTL freeze) | both levels | met |
-| static IR drop 3% per rail (1% slice, 2% top) | slice 0.28%; top 1.68% on VDD and 1.75% on VSS, each slice at its own run's 35.0 mW | mxq_slice-final-5, mxq-signoff-5 | met |
+| static IR drop 3% per rail (1% slice, 2% top) | slice 0.28%; top 1.68% on VDD and 1.75% on VSS, each slice at its own run's 35.0 mW | mxq_slice-final-5, mxq-signoff-6 | met |
 | row bytes per cycle at least 56 | 53.39 (53.86 before the store-wait bound) | bench `workload` | **missed** after four attempts, runs/bench-workload.rst |
 | engine bytes per cycle at least 56 | 56.42 | bench `workload` | met |
 | transposed bytes per cycle at least 32 | 34.93 on the stream of transposed moves (30.06 in the mixed workload, no goal) | bench `workload` | met |
-| kit-update ECO and hand-off | slice: SIGNOFF PASS on the updated kit (setup +70.1 ps, hold +14.5 ps); top: the ECO on mxq-final-6 reads setup -11.5 ps at SS and 49 slew misses, and leaves two clock nets open (`signoff/mxq_eco.toml`: SIGNOFF FAIL); its own change check passes (1.14% changed); `make handoff` wrote both states (37 files) | mxq_slice-kit-eco-1, mxq-kit-eco-2 | slice met, top **missed** |
+| kit-update ECO and hand-off | slice: SIGNOFF PASS on the updated kit (setup +70.1 ps, hold +13.3 ps); top: the ECO on mxq-final-7 reads setup -4.2 ps at SS on one endpoint, 20 slew misses and 1 capacitance miss, with no open net (`signoff/mxq_eco.toml`: SIGNOFF FAIL); its own change check passes (1.32% changed); `make handoff` wrote both states (37 files) | mxq_slice-kit-eco-2, mxq-kit-eco-3 | slice met, top **missed** |
 
-Function and logic, from `signoff run signoff/mxq.toml --only lock,design,bench,coverage,mutants`
-on the RTL and testbench of commit 21e8c65: design and bench pass (16 runs at the top), coverage is
+Function and logic, from mxq-signoff-6 (the RTL and testbench of commit 21e8c65, unchanged since):
+design and bench pass (16 runs at the top), coverage is
 100% of lines (1,072) and branches (431), and the mutant check passes (29 of 30 overall and 20 of 20 in control logic; tb/README.rst
 lists the survivor, an equivalent mutant). `make bench-bad-engine` shows the lane-write assertion
 firing on an engine that writes after a reset. The Murphi models pass (`make model`, 2.79 and 2.38
@@ -140,20 +148,35 @@ million states). The pipeline model holds the accumulation chains, the aging of 
 fills at a scaled-down limit and the credits that the model's own loads keep, but not the aging of
 drains or TZERO rows, nor a read stream that keeps the last credit.
 
-The project's own checks on the routed pair of mxq-signoff-5 (mxq-final-6 with the slice of
-mxq_slice-final-5, both at SS and FF): the floorplan rules, the Vt mix, flat timing (func setup
-+1.64 ps at SS, hold +3.35 ps at FF) and the flat clock tree (insertion 584.9 ps at SS and 384.6 ps
-at FF, skew 53.9 and 38.5 ps) pass. The scan shift check through all 21 chains of the top and the
-slice's four (`make check-scan`) and the four-state check (`make check-xprop`) pass. Each check
-fails on its bad input (`make own-checks-bad`, run again on these databases: 6 of 6). On the
-current RTL the four-state check passes (574 samples, every register read answered), and
-`signoff run` with `--only crossings,rtl,structure` on the top's placed database of the current
-RTL passes its crossing, RTL-equivalence and structure checks; the other checks wait for its route.
+The project's own checks on the routed pair of mxq-signoff-6 (mxq-final-7 with the slice of the
+same build, both at SS and FF): the floorplan rules, the Vt mix (slice 18.9%, top 8.7% SLVT), the
+flat clock tree (insertion 565.6 ps at SS and 367.3 ps at FF, skew 47.3 and 33.7 ps) and the
+four-state check (574 samples, every register read answered) pass. Flat timing **fails** on one
+endpoint: func setup at SS reads -21.26 ps from the L2 interface's `beat_q[116]` of band 0 to
+`u_slice3/beat_q[116]` (hold +6.87 ps at FF, shift passes). The third ECO round's session, which times the
+slice through its Liberty view as the sign-off does, reads +30.86 ps at that slice pin
+(`5_6_eco3_setup.rpt`): the flat run needs the beat at the pin 49 ps earlier, through the slice's
+own input and hold buffers (195 ps) and its clock. The scan shift check through all 21 chains of the top and the slice's four passes (`make
+check-scan`). Each check fails on its bad input (`make own-checks-bad`, run again on these databases: 6 of 6).
 
 Known weaknesses, besides the open rows above:
-- The top's setup passes by 1.6 ps and its flat hold at FF by 3.35 ps. The third ECO round's
-  threshold-voltage repair stopped on a clock gate copy's enable, whose path has no LVT or RVT cell
-  left that hold allows it to swap; a further gain there needs sizing or a shorter wire, which means a route.
+- The top's hold at FF passes by 6.9 ps in sign-off and 6.87 ps flat. The third round's
+  hold step (`hold_by_threshold`) swapped no cell in mxq-final-7, since hold already read +6.9 ps
+  there; it has not yet been seen to repair a miss.
+- The slice's Liberty view times a slice input's setup more kindly than flat timing of both
+  netlists: at `u_slice3/acc_wdata[116]` by 49 ps in mxq-final-7 (the view +30.86 ps, flat
+  -21.26 ps), on a path through the slice's input and hold buffers. Every repair of the top times
+  the slice through its view, so none of them saw that path; only `make check-flat-timing` does.
+  The cause inside the view (clock latency, derates or input slew of its setup arcs) has not been
+  traced.
+- Only the third ECO round and the kit-update ECO's last step read the port budgets as the
+  sign-off does. The first and second rounds time against the reference register that the tree
+  stage chose (kept in `5_route.sdc`), and the flow's stage reports (`report_stage.tcl`) choose
+  theirs before reading the wires, so their port-path figures can differ from the sign-off's by
+  that register's arrival: 34 ps at SS on the first reading of mxq-final-7.
+- The first ECO round still names a bare input port's buffer after the port, with a bracket that
+  is not escaped (`flow/common/eco.tcl`); the third round renames it. A change to `eco.tcl` would
+  call for the first round again, an hour and a half at the top, so it waits for the next full run.
 - Every ECO route of the top that keeps other wires has failed: around the changed nets it stops
   with DRT-1231 on a pin that no change touched, or leaves markers it cannot clear (1,692 in the
   third round's second attempt). Each ECO round and the kit-update ECO therefore route every
@@ -164,11 +187,9 @@ Known weaknesses, besides the open rows above:
   rests on 16 um bump pads, an assumption that chip integration must confirm (doc/integration.rst).
 - The grid's added M8 and M9 straps are laid by the third ECO round, not by the floorplan, since
   M8 and M9 carry no signal; the floorplan's own grid alone would read 5.37% again.
-- The top's kit-update ECO routes again only the signal nets of the cells that it changes, and
-  its detailed route keeps every clock net's wire. The replaced clock inverters (`CKINVDCx5p33` to
-  the wider `CKINVDCx8`) are placed anew, so two dummy loads of the L2 interface's response clock
-  (`clkload502`, `clkload504`) moved away from their kept wires: two open clock nets in
-  mxq-kit-eco-2, which its held-net check does not cover (those nets are not held).
+- The kit-update ECO's held-net check covers the nets that the level holds, not every clock net:
+  the two open clock nets of mxq-kit-eco-2 (replaced inverters moved away from kept wires) were
+  found by the sign-off's LVS and routing checks, not by it. Those nets are now routed again.
 - The accumulation-chain test checks order only. In its chain the engine holds an operation 94.1%
   of the time against 82.4% before, but the chain takes about as long (590 against 596 cycles),
   because the later fills land in the bank the engine reads.
@@ -185,7 +206,7 @@ Known weaknesses, besides the open rows above:
   7428944 found that state for 126 and 242 only, and another Verilator version or a new flop can
   move it. The short-reset checks do not depend on the seed.
 - Four-input AOI and OAI cells, fractional clock inverters and SLVT scan flops, which the kit
-  update bans, are still used before the ECO (29 in the slice, 781 in the top); the ECO replaces
+  update bans, are still used before the ECO (29 in the slice, 609 in the top); the ECO replaces
   them.
 - The flat checks refuse sessions extracted with other rules or Liberty than they were given; that
   refusal was seen by hand but has no bad-input target, since it needs the routed sessions.
@@ -202,14 +223,15 @@ Known weaknesses, besides the open rows above:
   the same shape. Folding them changes the stamped inputs or command lines of stages that took
   over an hour each, so it waits for the next full run of the top.
 
-What is open, in order: the top's layout and sign-off on the current RTL (the second and third ECO
-rounds, the final stage and `signoff run signoff/mxq.toml`), which replace every figure of the top
-above; the top's slew misses (8 in mxq-signoff-5, where the kept wires left no room to route those
-nets); the row throughput goal; the record; the top's kit-update ECO, which must run again on the
-new layout, to sign-off (on mxq-final-6 it read setup -11.5 ps, 49 slew misses, and two clock nets
-that it left open where a replaced clock inverter moved under a kept wire, runs/mxq-kit-eco-2.rst);
-the hand-off views, which `make handoff` builds but which rest on a top that is not signed off; the slice view's input slew limit (K14); a `make signoff` from a
-clean checkout and the release.
+What is open, in order: the top's slew misses (16 in mxq-signoff-6: repeater and store merge nets
+that the second ECO round's detailed route laid longer than its repair estimated, and that the kept
+wires of every later round have left no room to route again); the row throughput goal; the
+record; the flat setup miss at `u_slice3/beat_q[116]` (above), which the sign-off's view of the
+slice does not show; the top's kit-update ECO (mxq-kit-eco-3: setup -4.2 ps at SS on one endpoint,
+20 slew misses and 1 capacitance miss at SS, `signoff/mxq_eco.toml`: SIGNOFF FAIL on those and
+the record, with LVS, routing, DRC and IR passing); the hand-off views, which `make handoff` builds but which rest on a top that is not
+signed off; the slice view's input slew limit (K14); a `make signoff` from a clean checkout and the
+release.
 
 ## Layout of the repository
 
