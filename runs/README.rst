@@ -207,4 +207,9 @@ mxq-final-7           final        +8.7      0        +6.9      n/a       0     
                       (third
                       round of
                       0cce2dc)
+mxq_slice-kit-eco-2   kit ECO,     +70.1     0.0      +13.3     n/a       0      n/a
+                      sign-off
+mxq-kit-eco-3         kit-update   -4.2      -4       +8.1      n/a       0      10,799
+                      ECO on
+                      mxq-final-7
 ====================  ===========  ========  =======  ========  ========  =====  ==========
