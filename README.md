@@ -167,8 +167,11 @@ Known weaknesses, besides the open rows above:
   netlists: at `u_slice3/acc_wdata[116]` by 49 ps in mxq-final-7 (the view +30.86 ps, flat
   -21.26 ps), on a path through the slice's input and hold buffers. Every repair of the top times
   the slice through its view, so none of them saw that path; only `make check-flat-timing` does.
-  The cause inside the view (clock latency, derates or input slew of its setup arcs) has not been
-  traced.
+  The view's setup and hold constraints on that pin are scalars (setup -21.7 ps for a rise in
+  `mxq_slice_slow.lib`), so the edge's slew at the pin is not in them; flat, the edge arrives with
+  127 ps of slew after 41 ps of wire from a `BUFx16f`, and the first hold buffer inside the slice
+  takes 67 ps. How much of the 49 ps that slew explains, against clock latency and derates inside
+  the slice, has not been measured.
 - Only the third ECO round and the kit-update ECO's last step read the port budgets as the
   sign-off does. The first and second rounds time against the reference register that the tree
   stage chose (kept in `5_route.sdc`), and the flow's stage reports (`report_stage.tcl`) choose
