@@ -45,6 +45,10 @@ results = $(BUILD)/$(1)/results/asap7/$(1)/$(FLOW_VARIANT)
 # top before the slice is routed, with -o abstract-slice on the command line.
 SLICE_VIEWS ?= $(call results,mxq_slice)
 slice_views = $(addprefix $(SLICE_VIEWS)/,mxq_slice.lef mxq_slice_slow.lib mxq_slice_fast.lib)
+# The same views with each input constraint a table of the arriving slew (tables-slice), beside the
+# slice's LEF and GDS
+SLICE_TABLES ?= $(call results,mxq_slice)/views
+slice_tables = $(addprefix $(SLICE_TABLES)/,mxq_slice.lef mxq_slice_slow.lib mxq_slice_fast.lib mxq_slice_typical.lib)
 reports = $(BUILD)/$(1)/reports/asap7/$(1)/$(FLOW_VARIANT)
 stamps = $(BUILD)/$(1)/stamps/$(FLOW_VARIANT)
 config = $(PROJECT)/flow/$(1)/config.mk $(PROJECT)/flow/common/settings.mk
@@ -54,9 +58,11 @@ layout = $(PROJECT)/flow/$(1)/layout.mk $(PROJECT)/flow/common/layout.mk
 report = $$(STAGE) --stamp $(call stamps,$(1))/report_$(2).sha \
 	  --inputs $(call stamps,$(1))/$(2).sha $(COMMON)/targets.mk $(COMMON)/report_stage.tcl $(COMMON)/layout_image.py \
 	  --outputs $(call reports,$(1))/$(2)_summary.txt $(call reports,$(1))/$(2).png \
-	  -- $(call orfs,$(1)) run-report-stage MXQ_STAGE=$(2)
+	  -- $(call orfs,$(1)) $(3) run-report-stage MXQ_STAGE=$(2)
 
-# $(1) block, $(2) name used in the targets, $(3) prerequisite, $(4) further inputs of synthesis
+# $(1) block, $(2) name used in the targets, $(3) prerequisite, $(4) further inputs of synthesis,
+# $(5) the last ECO stage if not eco, $(6) the final stage's further inputs, $(7) its further ORFS
+# arguments
 define block_flow
 .PHONY: synth-$(2) floorplan-$(2) place-$(2) cts-$(2) route-$(2) eco-$(2) final-$(2)
 
@@ -122,14 +128,17 @@ eco-$(2): route-$(2)
 
 final-$(2): $(or $(5),eco)-$(2)
 	$$(STAGE) --stamp $(call stamps,$(1))/final.sha \
-	  --inputs $(call stamps,$(1))/$(or $(5),eco).sha $(COMMON)/route.mk \
+	  --inputs $(call stamps,$(1))/$(or $(5),eco).sha $(COMMON)/route.mk $(6) \
 	  --outputs $(call results,$(1))/6_final.odb $(call results,$(1))/6_final.gds \
-	  -- $(call orfs,$(1)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
-	$(call report,$(1),final)
+	  -- $(call orfs,$(1)) $(7) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	$(call report,$(1),final,$(7))
 endef
 
 $(eval $(call block_flow,mxq_slice,slice))
-$(eval $(call block_flow,mxq,top,abstract-slice,$(slice_views),eco3))
+# The top's stages up to the second ECO round read the slice's views with one scalar constraint an
+# input (SLICE_VIEWS); the third round and the final stage read those with slew tables
+# (SLICE_TABLES), which the next full run of the top is to read from its first stage.
+$(eval $(call block_flow,mxq,top,abstract-slice,$(slice_views),eco3,$(slice_tables),SLICE_RESULTS=$(SLICE_TABLES)))
 
 # Second ECO round of the top (flow/mxq/eco2.tcl): repairs on the extracted wires of the first
 # round's route (5_4_eco1.odb, a copy of the ECO stage's 5_route.odb taken whenever that stage has
@@ -179,6 +188,28 @@ abstract-slice: final-slice
 	  --outputs $(call results,mxq_slice)/mxq_slice.lef $(call results,mxq_slice)/mxq_slice_slow.lib \
 	    $(call results,mxq_slice)/mxq_slice_fast.lib $(call results,mxq_slice)/mxq_slice_typical.lib \
 	  -- $(call orfs,mxq_slice) run-abstract
+
+# The slice's views with each input constraint a table of the arriving slew: abstract.tcl writes, one
+# corner a session, the frame and each data input's setup and hold constraints at each slew of
+# VIEW_SLEWS from its own checks, and slew_tables.py puts them into tables, with the design's slew
+# limit where the slice stands (VIEW_LIMIT, ps) on each input.
+# $(1) ORFS call, $(2) folder of the views, $(3) folder of the frames and checks
+VIEW_SLEWS := 2 40 80 160 240 320 480
+VIEW_LIMIT := 320
+view_tables = rm -rf $(3) && mkdir -p $(2) $(3) \
+	  $(foreach corner,slow fast typical,&& $(1) run RUN_SCRIPT=$(COMMON)/abstract.tcl RUN_LOG_NAME_STEM=abstract_tables_$(corner) \
+	    MXQ_VIEW_CORNER=$(corner) MXQ_VIEW_SLEWS="$(VIEW_SLEWS)" MXQ_VIEW_SLEW_DIR=$(3) \
+	  && $(PYTHON) $(PROJECT)/flow/scripts/slew_tables.py --out $(2)/mxq_slice_$(corner).lib --max-transition $(VIEW_LIMIT) \
+	    --frame $(3)/mxq_slice_$(corner)_frame.lib --checks $(3)/mxq_slice_$(corner)_checks.txt)
+
+.PHONY: tables-slice
+tables-slice: abstract-slice
+	$(STAGE) --stamp $(call stamps,mxq_slice)/tables.sha \
+	  --inputs $(call stamps,mxq_slice)/abstract.sha $(COMMON)/abstract.tcl $(PROJECT)/flow/scripts/slew_tables.py \
+	  --outputs $(slice_tables) $(SLICE_TABLES)/6_final.gds \
+	  -- sh -c '$(call view_tables,$(call orfs,mxq_slice),$(SLICE_TABLES),$(BUILD)/mxq_slice/objects/asap7/mxq_slice/$(FLOW_VARIANT)/slews) \
+	    && cp $(call results,mxq_slice)/mxq_slice.lef $(SLICE_TABLES)/mxq_slice.lef \
+	    && ln -sf ../6_final.gds $(SLICE_TABLES)/6_final.gds'
 
 # The routed slice's picture for the README and the run records (generated, committed)
 .PHONY: picture-slice

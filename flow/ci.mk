@@ -5,7 +5,7 @@ SIGNOFF_THREADS := 4
 SLICE_RESULTS := $(call results,mxq_slice)
 TOP_RESULTS := $(call results,mxq)
 
-.PHONY: ci model-test signoff-function-slice signoff-function-top check-place-slice \
+.PHONY: ci model-test check-slew-tables signoff-function-slice signoff-function-top check-place-slice \
 	signoff-early-slice signoff-early-top check-plan-slice check-plan-top check-plan-bad
 
 ci:
@@ -35,6 +35,19 @@ bench-bad-engine:
 	grep -q "^engine: lane .* before the reset" $(BAD_ENGINE)/run.log
 	grep -q "Assertion failed.*lane_write_held" $(BAD_ENGINE)/run.log
 	! grep -q "^BENCH PASS" $(BAD_ENGINE)/run.log
+
+# The slice view's slew tables (flow/scripts/slew_tables.py): a frame and a checks file give the
+# reference view, and checks with no constraint in the frame are refused.
+SLEW_CASES := $(PROJECT)/tests/cases/slew_tables
+.PHONY: check-slew-tables
+check-slew-tables:
+	rm -rf $(BUILD)/slew_tables && mkdir -p $(BUILD)/slew_tables
+	$(PYTHON) $(PROJECT)/flow/scripts/slew_tables.py --out $(BUILD)/slew_tables/good.lib --max-transition 320 \
+	  --frame $(SLEW_CASES)/blk_slow_frame.lib --checks $(SLEW_CASES)/blk_slow_checks.txt
+	cmp $(SLEW_CASES)/expected.lib $(BUILD)/slew_tables/good.lib
+	! $(PYTHON) $(PROJECT)/flow/scripts/slew_tables.py --out $(BUILD)/slew_tables/bad.lib --max-transition 320 \
+	  --frame $(SLEW_CASES)/blk_slow_frame.lib --checks $(SLEW_CASES)/bad_blk_slow_checks.txt 2> $(BUILD)/slew_tables/bad.log
+	grep -q "4 checks have no constraint in the frame, such as d\[1\] hold fall" $(BUILD)/slew_tables/bad.log
 
 # RTL, bench and mutants, at each level
 signoff-function-slice:

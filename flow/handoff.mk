@@ -13,7 +13,7 @@ handoff_variant_before := base
 handoff_variant_after := kit
 handoff_final_made_before := make final-slice or final-top
 handoff_final_made_after := the kit-update ECO of that level (flow/kit/kit.mk)
-handoff_views_made_before := make abstract-slice
+handoff_views_made_before := make tables-slice
 handoff_views_made_after := the slice's views after its kit-update ECO (flow/kit/kit.mk)
 HANDOFF_PLATFORM_before ?= $(FLOW_HOME)/platforms/asap7
 HANDOFF_PLATFORM_after ?= $(BUILD)/kit/asap7
@@ -22,7 +22,11 @@ HANDOFF_PLATFORM_after ?= $(BUILD)/kit/asap7
 handoff_results = $(or $(HANDOFF_RESULTS_$(1)_$(2)),$(BUILD)/$(1)/results/asap7/$(1)/$(handoff_variant_$(2)))
 handoff_top_work = $(HANDOFF_WORK)/$(1)/mxq_views
 handoff_top_views = $(call handoff_top_work,$(1))/results/asap7/mxq/$(handoff_variant_$(1))
-handoff_views = $(if $(filter mxq,$(1)),$(call handoff_top_views,$(2)),$(call handoff_results,$(1),$(2)))
+# The slice's views with slew tables: before the kit update in the views folder beside its results
+# (make tables-slice), after it in the results themselves (flow/kit/kit.mk)
+handoff_slice_views_before = $(call handoff_results,mxq_slice,before)/views
+handoff_slice_views_after = $(call handoff_results,mxq_slice,after)
+handoff_views = $(if $(filter mxq,$(1)),$(call handoff_top_views,$(2)),$(handoff_slice_views_$(2)))
 
 # $(1) level, $(2) state: the files, each as kind:corner or mode:copied from:name:made from
 define handoff_files
@@ -60,7 +64,7 @@ define handoff_inputs
 handoff-inputs-$(1):
 	@missing=0; \
 	for input in $(foreach level,$(sort $(HANDOFF_LEVELS) mxq_slice),$(addprefix $(call handoff_results,$(level),$(1))/,6_final.odb 6_final.gds 6_final.v)) \
-	  $(addprefix $(call handoff_results,mxq_slice,$(1))/,mxq_slice.lef mxq_slice_slow.lib mxq_slice_typical.lib mxq_slice_fast.lib) \
+	  $(addprefix $(handoff_slice_views_$(1))/,mxq_slice.lef mxq_slice_slow.lib mxq_slice_typical.lib mxq_slice_fast.lib) \
 	  $(HANDOFF_PLATFORM_$(1))/config.mk $(HANDOFF_PLATFORM_$(1))/rcx_patterns.rules \
 	  $(foreach level,$(HANDOFF_LEVELS),$(PROJECT)/constraints/$(level).func.sdc $(PROJECT)/constraints/$(level).shift.sdc) \
 	  $(PROJECT)/flow/kit/kit_update.py $(PROJECT)/signoff/scripts/extract.tcl $(PROJECT)/flow/common/abstract.tcl; do \
@@ -74,8 +78,8 @@ handoff-inputs-$(1):
 	  echo "handoff: missing $$$$input, from $$$$made" >&2; missing=$$$$((missing + 1)); \
 	done; \
 	test $$$$missing -eq 0 || { echo "handoff: state $(1) stops on $$$$missing missing inputs" >&2; exit 1; }
-	@slice=$(call handoff_results,mxq_slice,$(1)); \
-	if [ $$$$slice/mxq_slice.lef -ot $$$$slice/6_final.odb ]; then \
+	@slice=$(handoff_slice_views_$(1)); \
+	if [ $$$$slice/mxq_slice.lef -ot $$$$slice/6_final.gds ]; then \
 	  echo "handoff: $$$$slice holds views older than its database, from $(handoff_views_made_$(1))" >&2; exit 1; \
 	fi
 $(if $(filter mxq,$(HANDOFF_LEVELS)),$(call handoff_top_age,$(1)))
@@ -102,7 +106,7 @@ endef
 # $(1) state
 define handoff_top_rule
 $(call handoff_top_work,$(1))/views.done: $(wildcard $(call handoff_results,mxq,$(1))/6_final.odb \
-    $(addprefix $(call handoff_results,mxq_slice,$(1))/,mxq_slice_slow.lib mxq_slice_typical.lib mxq_slice_fast.lib)) \
+    $(addprefix $(handoff_slice_views_$(1))/,mxq_slice_slow.lib mxq_slice_typical.lib mxq_slice_fast.lib)) \
   $(HANDOFF)/$(1)/mxq/mxq.spef $(PROJECT)/flow/common/abstract.tcl $(PROJECT)/flow/common/targets.mk \
   $(PROJECT)/constraints/mxq.func.sdc | handoff-inputs-$(1)
 	rm -rf $(call handoff_top_work,$(1))
@@ -111,8 +115,8 @@ $(call handoff_top_work,$(1))/views.done: $(wildcard $(call handoff_results,mxq,
 	ln -s $(call handoff_results,mxq,$(1))/6_final.odb $(call handoff_top_views,$(1))/6_final.odb
 	ln -s $(HANDOFF)/$(1)/mxq/mxq.spef $(call handoff_top_views,$(1))/6_final.spef
 	$(call orfs,mxq) WORK_HOME=$(call handoff_top_work,$(1)) FLOW_VARIANT=$(handoff_variant_$(1)) \
-	  PLATFORM_DIR=$(HANDOFF_PLATFORM_$(1)) SLICE_RESULTS=$(call handoff_results,mxq_slice,$(1)) NUM_CORES=$(HANDOFF_THREADS) \
-	  TYPICAL_LIB_FILES='$$$$(TC_NLDM_LIB_FILES) $$$$(MACRO_LIBS) $(call handoff_results,mxq_slice,$(1))/mxq_slice_typical.lib' \
+	  PLATFORM_DIR=$(HANDOFF_PLATFORM_$(1)) SLICE_RESULTS=$(handoff_slice_views_$(1)) NUM_CORES=$(HANDOFF_THREADS) \
+	  TYPICAL_LIB_FILES='$$$$(TC_NLDM_LIB_FILES) $$$$(MACRO_LIBS) $(handoff_slice_views_$(1))/mxq_slice_typical.lib' \
 	  run-abstract
 	for view in mxq.lef mxq_slow.lib mxq_typical.lib mxq_fast.lib; do \
 	  test -s $(call handoff_top_views,$(1))/$$$$view || { echo "handoff: run-abstract wrote no $$$$view" >&2; exit 1; }; \

@@ -252,14 +252,16 @@ endef
 $(eval $(call kit_eco,mxq_slice,slice))
 $(eval $(call kit_eco,mxq,top))
 
-# the slice's views for the top's ECO, one corner a session, with the updated kit's Liberty
-# (the typical view is written last); the hand-off writes the top's own (flow/handoff.mk)
+# the slice's views for the top's ECO, one corner a session, with the updated kit's Liberty: the
+# LEF, then the views with slew tables (view_tables in the Makefile), the typical one last; the
+# hand-off writes the top's own (flow/handoff.mk)
 .PHONY: abstract-kit-slice
 abstract-kit-slice: $(KIT_SLICE)/mxq_slice_typical.lib
 
-$(KIT_SLICE)/mxq_slice_typical.lib: $(KIT_SLICE)/6_final.odb $(COMMON)/abstract.tcl
+$(KIT_SLICE)/mxq_slice_typical.lib: $(KIT_SLICE)/6_final.odb $(COMMON)/abstract.tcl $(PROJECT)/flow/scripts/slew_tables.py
 	rm -f $@
 	$(call kit_orfs,mxq_slice) run-abstract
+	$(call view_tables,$(call kit_orfs,mxq_slice),$(KIT_SLICE),$(BUILD)/mxq_slice/objects/asap7/mxq_slice/$(KIT_VARIANT)/slews)
 
 .PHONY: eco-check-slice eco-check-top eco-check-bad
 

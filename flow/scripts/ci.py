@@ -20,6 +20,7 @@ LANES = {
     ],
     "function": [
         ("reference model tests", "make model-test"),
+        ("slice view slew tables, and the refusal of a mismatched model", "make check-slew-tables"),
         ("top function sign-off", "make signoff-function-top"),
         ("slice function sign-off", "make signoff-function-slice"),
         ("bench stops an engine that writes after a reset", "make bench-bad-engine"),
