@@ -160,24 +160,36 @@ eco2-top: eco-top
 	    && $(call orfs,mxq) run RUN_SCRIPT=$(PROJECT)/flow/mxq/eco2.tcl RUN_LOG_NAME_STEM=5_5_eco2 \
 	    && mv $(top_results)/5_5_eco2.odb $(top_results)/5_route.odb'
 
-# Third ECO round of the top (flow/mxq/eco3.tcl): setup by threshold voltage, which changes no
-# wire, and the M8 and M9 straps of flow/mxq/grid_straps.tcl, on the extracted wires of the second
-# round's route
-# (5_6_eco2.odb, a copy of its 5_route.odb taken whenever that stage has run again). Its recipe has
-# the second round's shape, but a shared macro would change the second round's command line, which
-# its stamp covers.
+# Third ECO round of the top, on the second round's route (5_6_eco2.odb, a copy of its 5_route.odb
+# taken whenever that stage has run again), with the slice's views with slew tables: repairs of
+# slew, setup and hold on the extracted wires (flow/mxq/eco3_repair.tcl), the detailed route of every
+# signal net along its guide (eco3_route.tcl), then setup and hold by threshold voltage alone on the
+# new route's extracted wires and the M8 and M9 straps of flow/mxq/grid_straps.tcl (eco3.tcl). Its
+# recipe has the second round's shape, but a shared macro would change the second round's command
+# line, which its stamp covers.
+eco3_orfs = $(call orfs,mxq) SLICE_RESULTS=$(SLICE_TABLES)
 .PHONY: eco3-top
-eco3-top: eco2-top
+eco3-top: eco2-top tables-slice
 	if [ ! -f $(top_results)/5_6_eco2.odb ] || [ $(top_stamps)/eco2.sha -nt $(top_results)/5_6_eco2.odb ]; then \
 	  cp $(top_results)/5_route.odb $(top_results)/5_6_eco2.odb && rm -f $(top_stamps)/eco3.sha; fi
 	$(STAGE) --stamp $(top_stamps)/eco3.sha \
-	  --inputs $(top_stamps)/eco2.sha $(PROJECT)/flow/mxq/eco3.tcl $(PROJECT)/flow/mxq/eco3_extract.tcl $(PROJECT)/flow/mxq/legal_names.tcl $(PROJECT)/flow/mxq/grid_straps.tcl \
-	    $(COMMON)/vt_setup.tcl $(COMMON)/connect.tcl \
+	  --inputs $(top_stamps)/eco2.sha $(slice_tables) $(addprefix $(PROJECT)/flow/mxq/,eco3.tcl eco3_extract.tcl \
+	      eco3_repair.tcl eco3_route.tcl legal_names.tcl grid_straps.tcl trunk_keep.tcl) \
+	    $(addprefix $(COMMON)/,vt_setup.tcl slew_split.tcl wire_hold.tcl connect.tcl) $(PROJECT)/flow/kit/replace.tcl \
 	  --outputs $(top_results)/5_route.odb \
-	  -- sh -c 'rm -f $(top_objects)/eco3_timing.spef $(top_results)/5_6_eco3.odb \
-	    && $(call orfs,mxq) run RUN_SCRIPT=$(PROJECT)/flow/mxq/eco3_extract.tcl RUN_LOG_NAME_STEM=5_6_eco3_extract \
+	  -- sh -c 'rm -f $(top_objects)/eco3_timing.spef $(top_objects)/eco3_routed.spef $(top_results)/5_6_eco3_placed.odb \
+	      $(top_results)/5_6_eco3_routed.odb $(top_results)/5_6_eco3.odb \
+	    && $(eco3_orfs) run RUN_SCRIPT=$(PROJECT)/flow/mxq/eco3_extract.tcl RUN_LOG_NAME_STEM=5_6_eco3_extract \
+	      ECO3_DB=5_6_eco2.odb ECO3_SPEF=$(top_objects)/eco3_timing.spef \
 	    && test -s $(top_objects)/eco3_timing.spef \
-	    && $(call orfs,mxq) run RUN_SCRIPT=$(PROJECT)/flow/mxq/eco3.tcl RUN_LOG_NAME_STEM=5_6_eco3 \
+	    && $(eco3_orfs) run RUN_SCRIPT=$(PROJECT)/flow/mxq/eco3_repair.tcl RUN_LOG_NAME_STEM=5_6_eco3_repair \
+	    && test -s $(top_results)/5_6_eco3_placed.odb \
+	    && $(eco3_orfs) run RUN_SCRIPT=$(PROJECT)/flow/mxq/eco3_route.tcl RUN_LOG_NAME_STEM=5_6_eco3_route \
+	    && test -s $(top_results)/5_6_eco3_routed.odb \
+	    && $(eco3_orfs) run RUN_SCRIPT=$(PROJECT)/flow/mxq/eco3_extract.tcl RUN_LOG_NAME_STEM=5_6_eco3_extract_routed \
+	      ECO3_DB=5_6_eco3_routed.odb ECO3_SPEF=$(top_objects)/eco3_routed.spef \
+	    && test -s $(top_objects)/eco3_routed.spef \
+	    && $(eco3_orfs) run RUN_SCRIPT=$(PROJECT)/flow/mxq/eco3.tcl RUN_LOG_NAME_STEM=5_6_eco3 \
 	    && mv $(top_results)/5_6_eco3.odb $(top_results)/5_route.odb'
 
 # The slice's timing and layout views for the top, from its routed database

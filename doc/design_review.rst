@@ -352,6 +352,32 @@ the layout of the first full pass.
        among the kept wires stopped twice with DRT-1231 and left 1,692 markers in the store
        merges' band, so the slew misses stay open.
      - ``mxq-final-6``
+   * - K20
+     - The slice's timing view, from ``write_timing_model``, gives each input one setup and one
+       hold constraint, computed at no input slew and at no derate. At ``acc_wdata[116]`` of slice
+       3, with 127 ps arriving at SS, its setup constraint was 19.5 ps where the slice's own
+       checks give 38.1 ps, and flat timing of the top failed there by 21.26 ps while every repair
+       of the top and its sign-off, which time the slice through the view, passed it.
+     - serious
+     - ``tables-slice`` writes views whose input constraints are tables of the arriving slew (2
+       to 480 ps), each value from the slice session's checks with the SDC's derates, and with a
+       320 ps slew limit on every input, which also gives K14 its limit in these views. The top's
+       third ECO round, final stage and sign-off, the kit-update ECO and the hand-off read them;
+       the stages before the third round keep the scalar views until the next full run of the top.
+     - ``mxq-final-8``
+   * - K21
+     - The second ECO round's detailed route of every signal net laid repeater and store merge
+       nets in the band above the slices up to 1.7 times the wire that its repair estimated (221
+       um on a span of about 130 um): 16 pins over 320 ps at SS, up to 492 ps, which the third
+       round, by threshold voltage alone, could not mend; the kit-update ECO's route of every
+       signal net left 20 and one capacitance miss.
+     - serious
+     - The third round now repairs slew to 280 ps on the second round's extracted wires, with a
+       buffer halfway along each routed net still over it (``flow/common/slew_split.tcl``), and
+       routes every signal net again before its threshold voltage step. The top's kit-update ECO
+       repairs slew to 280 ps with the same split on the frozen layout's extracted wires, and
+       capacitance 10% under its limit.
+     - ``mxq-final-8``
 
 Noted, not faults
 -----------------

@@ -33,8 +33,12 @@ foreach net [$block getNets] {
 
 # The ECO's targets: setup at least 15 ps and hold at least 6 ps at both corners (flat timing takes
 # 4 to 6 ps of hold inside the slice), slew at most 296 ps on every pin that is not a macro's, 7.5%
-# under the Liberty limit of 320 ps.
-set slew_target 296.0
+# under the Liberty limit of 320 ps. At the top, whose detailed route of every signal net laid nets
+# longer than their estimate (20 pins over 320 ps, up to 518.7 ps, in mxq-kit-eco-3), 280 ps, with
+# each routed net still over it split by a buffer on its extracted wire, and capacitance 10% under
+# its limit (one pin 1.4% over in mxq-kit-eco-3).
+set slew_target [expr {[kit_is_top] ? 280.0 : 296.0}]
+set cap_margin [expr {[kit_is_top] ? 10.0 : 0.0}]
 set setup_margin 20.0
 set hold_margin 10.0
 
@@ -63,33 +67,7 @@ set cells [kit_snapshot]
 set held [kit_held_nets]
 set replaced [kit_replace_banned $::env(KIT_REPLACEMENTS)]
 
-# The cells on held nets are held too while the repairs run, since a new size would move their pins
-# off the held wires.
-set held_cells {}
-foreach inst [$block getInsts] {
-  if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net isDoNotTouch]} {
-      $inst setDoNotTouch 1
-      lappend held_cells $inst
-      break
-    }
-  }
-}
-utl::info FLW 816 "[dict size $held] held nets, [llength $held_cells] cells on them held for the repairs"
-# The resizer stops with RSZ-3006 where it would put a buffer before a held cell's input (a clock
-# gate's enable at the top), so the other nets on the held cells are held for the repairs too.
-set held_pin_nets {}
-foreach inst $held_cells {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isDoNotTouch] || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
-    $net setDoNotTouch 1
-    lappend held_pin_nets $net
-  }
-}
-utl::info FLW 838 "[llength $held_pin_nets] other nets on held cells held for the repairs"
+set hold [kit_hold_for_repairs]
 
 # Extracted parasitics of the frozen database, the same for both corners, since ASAP7 has one set
 # of rules. The estimate comes first, so that a net that the repairs change is estimated from its
@@ -115,15 +93,19 @@ kit_timing "replacements, updated kit"
 # The slice's timing view carries no slew limit on its inputs, so at the top the kit's 320 ps is
 # set as the design's own, as in the flow's ECO stage (eco.tcl, design review K14).
 if {$top} { set_max_transition 320 [current_design] }
-repair_design -slew_margin [expr {100.0 * (1.0 - $slew_target / 320.0)}]
+repair_design -slew_margin [expr {100.0 * (1.0 - $slew_target / 320.0)}] -cap_margin $cap_margin
 kit_timing "slew repair"
+if {$top} {
+  source $::env(MXQ_FLOW)/common/slew_split.tcl
+  set split [slew_split $slew_target BUFx12f_ASAP7_75t_R kit_slew]
+  kit_timing "slew buffers ($split)"
+}
 repair_timing -setup -setup_margin $setup_margin
 kit_timing "setup repair"
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 kit_timing "hold repair"
 
-foreach inst $held_cells { $inst setDoNotTouch 0 }
-foreach net $held_pin_nets { $net setDoNotTouch 0 }
+kit_release_after_repairs $hold
 set changed [kit_changed_since $cells]
 kit_legalize $changed
 

@@ -217,6 +217,7 @@ $(call kit_results,$(1))/frozen_kit.spef: $(call kit_results,$(1))/frozen.odb $(
 $(call kit_results,$(1))/5_route.odb: $(call kit_results,$(1))/frozen.odb $(call kit_results,$(1))/frozen_kit.spef \
   $(call kit_results,$(1))/5_route.sdc $(KIT)/kit.done $(KIT_SCRIPTS)/eco_kit.tcl $(KIT_SCRIPTS)/eco_kit_route.tcl \
   $(KIT_SCRIPTS)/replace.tcl $(KIT_SCRIPTS)/config.mk $(PROJECT)/flow/mxq/trunk_keep.tcl $(COMMON)/wire_hold.tcl \
+  $(COMMON)/slew_split.tcl \
   $(kit_reads_$(1)) $(kit_vt_inputs_$(1))
 	rm -f $$@
 	KIT_SPEF=$(call kit_results,$(1))/frozen_kit.spef KIT_REPLACEMENTS=$(KIT)/replacements.txt \

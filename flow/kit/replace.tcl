@@ -133,6 +133,43 @@ proc kit_changed_nets {insts} {
   return [lsort -unique $nets]
 }
 
+# The cells on held nets are held too while repairs run, since a new size would move their pins off
+# the held wires. The resizer stops with RSZ-3006 where it would put a buffer before a held cell's
+# input (a clock gate's enable at the top), so the other nets on the held cells are held for the
+# repairs too. Returns what kit_release_after_repairs lets go again.
+proc kit_hold_for_repairs {} {
+  set held_cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend held_cells $inst
+        break
+      }
+    }
+  }
+  utl::info FLW 816 "[llength $held_cells] cells on held nets held for the repairs"
+  set held_pin_nets {}
+  foreach inst $held_cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isDoNotTouch] || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+      $net setDoNotTouch 1
+      lappend held_pin_nets $net
+    }
+  }
+  utl::info FLW 838 "[llength $held_pin_nets] other nets on held cells held for the repairs"
+  return [list $held_cells $held_pin_nets]
+}
+
+proc kit_release_after_repairs {hold} {
+  lassign $hold held_cells held_pin_nets
+  foreach inst $held_cells { $inst setDoNotTouch 0 }
+  foreach net $held_pin_nets { $net setDoNotTouch 0 }
+}
+
 # Legalizes the given instances alone: every other placed instance is locked meanwhile.
 proc kit_legalize {changed} {
   set moving [dict create]

@@ -1,20 +1,16 @@
-# Third ECO round of the top, on the second round's routed database (5_6_eco2.odb) and its
-# extracted parasitics (eco3_extract.tcl). Writes 5_6_eco3.odb, which the stage moves to
-# 5_route.odb for the final stage.
+# Third ECO round of the top, last session: on the round's own route (5_6_eco3_routed.odb, from
+# eco3_repair.tcl and eco3_route.tcl) and its extracted wires (eco3_extract.tcl), with the slice
+# read through its views with slew tables, setup and hold by threshold voltage alone, which keeps
+# each cell's footprint, pins and wires, and the M8 and M9 straps. Writes 5_6_eco3.odb, which the
+# stage moves to 5_route.odb for the final stage.
 #
-# The second round repaired setup to +20.7 ps on its estimate, and its detailed route of every
-# signal net gave back 82 ps of it (setup -61.6 ps at SS in mxq-signoff-4). This round changes no
-# signal wire: setup is repaired by threshold voltage alone, which keeps each cell's footprint,
-# pins and wires. A first version also buffered the 44 nets over 296 ps and routed them and one
-# marked net again among the kept wires. Its router stopped twice with DRT-1231 at a scan enable
-# that no change had touched and ended with 1,692 markers, every rerouted net among them, in the
-# crowded band above the slices where the store merges stand (runs/mxq-final-6.rst), so the slew
-# misses stay open.
+# The route of every signal net gives back some of what the repairs gained on their estimate (82 ps
+# of setup in the second round, mxq-signoff-4), and this session takes it back without a wire.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(MXQ_FLOW)/common/vt_setup.tcl
 # the same names as in the extraction (eco3_extract.tcl), then the wires and the SDC as the
 # sign-off reads them
-read_routed_timing 5_6_eco2.odb $::env(OBJECTS_DIR)/eco3_timing.spef $::env(MXQ_FLOW)/mxq/legal_names.tcl
+read_routed_timing 5_6_eco3_routed.odb $::env(OBJECTS_DIR)/eco3_routed.spef $::env(MXQ_FLOW)/mxq/legal_names.tcl
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
 timing_line "extracted"
