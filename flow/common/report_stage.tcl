@@ -135,11 +135,12 @@ if {[catch {check_placement} message]} {
 # router's markers
 if {$stage in {route eco final}} {
   set markers 0
-  # the last route's markers: the top's second ECO round (5_5) at the final stage, else the ECO's
-  # once it has routed, else the detailed router's
+  # the last route's markers: the top's third ECO round (5_6) or second (5_5) at the final stage,
+  # else the ECO's once it has routed, else the detailed router's
   set drc_file 5_route_drc.rpt
   if {$stage ne "route" && [file exists $::env(REPORTS_DIR)/5_4_eco_drc.rpt]} { set drc_file 5_4_eco_drc.rpt }
   if {$stage eq "final" && [file exists $::env(REPORTS_DIR)/5_5_eco2_drc.rpt]} { set drc_file 5_5_eco2_drc.rpt }
+  if {$stage eq "final" && [file exists $::env(REPORTS_DIR)/5_6_eco3_drc.rpt]} { set drc_file 5_6_eco3_drc.rpt }
   set report [open $::env(REPORTS_DIR)/$drc_file]
   foreach text [split [read $report] \n] {
     if {[string match "violation type:*" [string trim $text]]} { incr markers }
