@@ -280,9 +280,10 @@ the layout of the first full pass.
        INVx8 for four slices over 405 um). Each such pin meets a kit buffer inside the slice.
      - serious
      - The top's ECO stage takes the kit's 320 ps as the design's limit where slices stand, so its
-       slew repair buffers those nets. The view itself does not carry the limit yet, so the top's
-       earlier stages still leave them to the ECO.
-     - ``mxq-route-13``
+       slew repair buffers those nets. The slice's views with slew tables (K20) carry the limit on
+       every input, and the top's third ECO round, final stage and sign-off read them; the stages
+       before the third round still read the scalar views, which do not, until the next full run.
+     - ``mxq-route-13``, ``mxq-final-8``
    * - K15
      - The route stage's trim of the M5 straps beside the slices' north pins took out every via of
        the strap's special wire inside the band above each slice, which included the M1-M2 via

@@ -72,7 +72,8 @@ Clock insertion
 ~~~~~~~~~~~~~~~
 
 Each Liberty view gives the clock's path from its clock pin to the block's registers and macros as
-``min_clock_tree_path`` and ``max_clock_tree_path``, timed with the 5% derate of the functional SDC.
+``min_clock_tree_path`` and ``max_clock_tree_path``, as ``write_timing_model`` times it: at no
+derate, since it wrote the same arcs whatever derates its session set (tried on the slice at SS).
 A chip timer that balances its own trees against the block reads them from there. The figures below
 are for the rising edge, in ps.
 
@@ -88,14 +89,14 @@ TT         127.7                   155.6
 FF         104.5                   126.7
 ========== ======================= =======================
 
-The top's views are made by ``make handoff-base`` from the routed database of mxq-final-7. Its
-final report gives ``clk`` arrivals at the top's own sinks from 329.7 ps (the queue macros) to
-565.6 ps at SS, 547.3 ps on average.
+The top's views are made by ``make handoff-base`` from the routed database of mxq-final-8. Its
+final report gives ``clk`` arrivals at the top's own sinks from 330.4 ps (the queue macros) to
+565.3 ps at SS, 547.0 ps on average.
 
 The limit of 595 ps and 100 ps is checked flat, through the slices' own trees. On the present
 floorplan, a trial of the tree on global routes (mxq-cts-10) read 538.1 ps of insertion and 43.0 ps
-of skew at SS, and 326.5 and 34.5 ps at FF. The routed mxq-final-7 reads 565.6 ps and 47.3 ps at SS,
-and 367.3 and 33.7 ps at FF (``make check-clock-tree``).
+of skew at SS, and 326.5 and 34.5 ps at FF. The routed mxq-final-8 reads 565.3 ps and 46.4 ps at SS,
+and 367.4 and 33.9 ps at FF (``make check-clock-tree``).
 The plan derives the split of the 595 ps between the trunk and the slices (section "Clock
 insertion").
 
@@ -278,7 +279,9 @@ LEF              ``<level>.lef``                         ``run-abstract`` at SS,
                                                          ``make abstract-slice``, the top's in the
                                                          hand-off
 Liberty          ``<level>_slow.lib``, ``_typical.lib``, ``run-abstract``, one session a corner, from
-                 ``_fast.lib``                           the SPEF below
+                 ``_fast.lib``                           the SPEF below; the slice's with slew tables
+                                                         (``make tables-slice`` before the ECO,
+                                                         ``abstract-kit-slice`` after it)
 netlist          ``<level>.v``                           the final stage, from the final database
 SPEF             ``<level>.spef``                        the hand-off, with the state's extraction rules
 SDC              ``<level>.func.sdc``, ``.shift.sdc``    the constraints of the checkout
@@ -289,8 +292,14 @@ The GDS holds the layout of both levels' cells. The macros ``fakeram_256x64`` an
 ``fakeregfile_64x64`` have no layout in the kit, so their cells in the GDS are empty. The LEF is an
 abstract with the outline, the pins and an obstruction over every layer. Each Liberty view is the
 extracted timing model of the routed level at one corner (SS 0.63 V 100 C, TT 0.70 V 25 C, FF
-0.77 V 0 C), with the tree's latency propagated, the SDC's derates and no driving cell. The top's
-views take the slice's views of the same state. The netlist is scan stitched and leaves out taps,
+0.77 V 0 C), with the tree's latency propagated and no driving cell. ``write_timing_model``, which
+writes it, prices every path at no derate (a session of the slice with other derates gave the same
+arcs) and gives each input one constraint at no input slew. In
+the slice's views each input's setup and hold constraint is instead a table of the arriving slew
+(2 to 480 ps), each value from the slice's own checks with the SDC's 5% derates, and each input
+carries a 320 ps ``max_transition``; their other arcs, and every arc of the top's views, are the
+model's, at no derate, so a chip timer should derate them as its own cells. The top's views take
+the slice's views of the same state. The netlist is scan stitched and leaves out taps,
 fill and decap. The top's netlist has the slice as a cell, whose netlist is the slice's own. The kit
 has one set of extraction rules, so one SPEF a level serves all three corners. It comes from the
 same extraction as the flow's final stage, with the installed rules before the ECO and the updated
@@ -304,9 +313,9 @@ size in bytes, SHA-256 and the database or file that it was made from. ``build/h
 the logs and the top's view sessions and is not part of the hand-off.
 
 The views before the ECO come from mxq_slice-final-5 (rebuilt with the same figures) and
-mxq-final-7, those after it from the kit-update ECO of each level (the slice's of
-mxq_slice-kit-eco-2, the top's of mxq-kit-eco-3, which is not signed off). ``make handoff`` wrote
-both states, 37 files, on the databases of those runs.
+mxq-final-8, those after it from the kit-update ECO of each level (the slice's of
+mxq_slice-kit-eco-3, the top's of mxq-kit-eco-4, which is not signed off). ``make handoff`` has not
+yet run on these layouts; it last wrote both states, 37 files, on mxq-final-7 and mxq-kit-eco-3.
 
 The macros ``fakeram_256x64`` and ``fakeregfile_64x64`` have a typical timing view only. They are
 derated by 10% instead of 5%, and figures that rest on them are estimates.

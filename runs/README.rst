@@ -212,4 +212,12 @@ mxq_slice-kit-eco-2   kit ECO,     +70.1     0.0      +13.3     n/a       0     
 mxq-kit-eco-3         kit-update   -4.2      -4       +8.1      n/a       0      10,799
                       ECO on
                       mxq-final-7
+mxq-final-8           final        +6.5      0        +8.4      n/a       0      10,765
+                      (third
+                      round of
+                      629f9cd,
+                      slew
+                      tables)
+mxq_slice-kit-eco-3   kit ECO,     +70.1     0.0      +13.3     n/a       0      n/a
+                      sign-off
 ====================  ===========  ========  =======  ========  ========  =====  ==========

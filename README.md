@@ -8,7 +8,7 @@ and lets it read and write tile rows over four lanes. A scoreboard on the 32 til
 two sides, so loads run ahead of compute. The block is a top level `mxq` with four hardened
 `mxq_slice` partitions and 19 SRAM macros, on ASAP7 at 900 MHz.
 
-![routed mxq with its four slices, on the current RTL, before its kit-update ECO (run mxq-final-7, third ECO round of commit 0cce2dc)](runs/mxq.png)
+![routed mxq with its four slices, on the current RTL, before its kit-update ECO (run mxq-final-8, third ECO round of commit 629f9cd)](runs/mxq.png)
 
 The specification is in doc/: the plan (doc/plan.rst), the interface specification
 (doc/interface.rst), the design review (doc/design_review.rst) and the integration notes
@@ -16,40 +16,55 @@ The specification is in doc/: the plan (doc/plan.rst), the interface specificati
 
 ## Status
 
-The block is **not signed off**. The top's sign-off on the current RTL, `signoff run
-signoff/mxq.toml` on the routed top of mxq-final-7 (mxq-signoff-6, on the database of the flow of
-commit 0cce2dc), ended in **SIGNOFF OPEN**: 27 checks passed, among them setup (+21.8 ps at SS),
-hold (+6.9 ps at FF), routing, DRC, LVS, IR (VDD 1.68%, VSS 1.75%) and the slice's level, and no
-check failed. Three stay open, each on its pending row: 16 pins over the 320 ps slew limit at SS
-(worst 492.3 ps), the row throughput goal (53.39 against 56), and the record, which waits for a
-run whose checks all pass.
+The block is **not signed off**. The top's sign-off on the current layout, `signoff run
+signoff/mxq.toml` on the routed top of mxq-final-8 (mxq-signoff-7, on the database of the flow of
+commit 629f9cd), ended in **SIGNOFF OPEN**: 28 checks passed, among them setup (+20.5 ps at SS),
+hold (+8.4 ps at FF), electrical (no pin over the 320 ps slew limit, worst 309.5 ps at SS),
+routing, DRC, LVS, IR (VDD 1.68%, VSS 1.75%) and the slice's level, and no check failed. Two stay
+open, each on its pending row: the row throughput goal (53.39 against 56), and the record, which
+waits for a run whose checks all pass.
 
 The current RTL is that of commit 54621ea: the register handshake between hclk and clk no longer
 rewinds its toggles on a reset, so a short reset of either domain cannot replay a register access,
 and the AHB slave is idle from the second hclk edge of `hresetn` whatever state it powered up in
 (plan section "Clocks and crossings"). The slice's RTL did not change. The top was laid out again
 on it from an empty build folder: mxq-place-16, mxq-route-15 (global route without overflow,
-detailed route without markers) and the three ECO rounds and final stage of mxq-final-7 (final
-report: setup +8.7 ps at SS, hold +6.9 ps at FF, no router marker, 16 slew misses). The picture
-above is that layout. Every figure of the top below is of this layout unless a row names another
-run. The layout of the RTL of commit 7428944 (mxq-final-6, mxq-signoff-5) is superseded.
+detailed route without markers) and the first and second ECO rounds of mxq-final-7; then the
+third ECO round and final stage of mxq-final-8, which read the slice through its views with slew
+tables, repaired slew on the second round's extracted wires and routed every signal net again
+(final report: setup +6.5 ps at SS, hold +8.4 ps at FF, no slew or capacitance miss, no router
+marker). The picture above is that layout. Every figure of the top below is of this layout unless
+a row names another run. The layout of mxq-final-7, whose third round is the threshold-voltage
+round of commit 0cce2dc (`flow/mxq/eco3.tcl` at that commit, on the second round's route), is
+superseded, as is that of the RTL of commit 7428944 (mxq-final-6, mxq-signoff-5).
 
 The slice is signed off before and after the kit-update ECO, on the GDS that the top reads. The
-project's flat clock tree, floorplan, Vt, scan and four-state checks pass on the routed pair; its
-flat timing **fails** on one endpoint into a slice (setup -21.26 ps at SS, below). The kit-update ECO of the top, the hand-off views and the release are
-described under "What is open".
+project's own checks pass on the routed pair (mxq-final-8 with the slice of the same build): flat
+timing, the flat clock tree, floorplan, Vt, scan shift and four-state. The kit-update ECO of the
+top, the hand-off views and the release are described under "What is open".
 
 What changed for closure, in the flow of the commit that carries this file:
-- A third ECO round of the top (`eco3-top`, `flow/mxq/eco3.tcl`, design review K19) repairs
-  setup by threshold voltage alone on the extracted wires of the second round's route, so no wire
-  changes and its figure is the one that the final stage extracts. It reads those wires before
-  the project's SDC, as the sign-off does, so that each port budget counts from the register
-  nearest the mean clock arrival on them, then repairs hold by slower twins where it misses
-  (`read_routed_timing` and `hold_by_threshold` in `flow/common/vt_setup.tcl`): 247 cells to SLVT
-  took setup from -66.9 ps to +22.0 ps on its reading, hold reading +6.9 ps (mxq-final-7). The
-  same step ends the top's kit-update ECO (`flow/kit/eco_kit_vt.tcl`). A version that also
-  buffered the slew nets and routed them among the kept wires could not finish its route
-  (runs/mxq-final-6.rst).
+- The slice's timing views that the top's last ECO round, its final stage, its sign-off, the
+  kit-update ECO and the hand-off read give each input's setup and hold constraint as a table of
+  the arriving slew, each value from the slice session's own checks with the SDC's derates, and a
+  320 ps slew limit on each input (`make tables-slice`, `flow/scripts/slew_tables.py`, design
+  review K20 and K14). `write_timing_model`'s single constraint, at no slew and no derate, read
+  `acc_wdata[116]` of slice 3 at 19.5 ps where the slice's checks give 38.1 ps, and flat timing
+  failed there by 21.26 ps while every repair and the sign-off passed it (mxq-final-7). The
+  stages before the third ECO round still read the scalar views, which came out byte for byte as
+  before, so their stamps hold until the next full run of the top.
+- A third ECO round of the top (`eco3-top`, design review K19 and K21) repairs on the second
+  round's extracted wires with those views: setup by threshold voltage, slew to 280 ps by the
+  resizer and then by a buffer halfway along each routed net still over it
+  (`flow/common/slew_split.tcl`), setup and hold repair (`flow/mxq/eco3_repair.tcl`); it routes
+  every signal net again along its guide (`eco3_route.tcl`) and then repairs setup and hold by
+  threshold voltage alone on the new route's extracted wires (`eco3.tcl`), reading them before
+  the project's SDC, as the sign-off does (`read_routed_timing` and `hold_by_threshold` in
+  `flow/common/vt_setup.tcl`). In mxq-final-8: 34 split buffers, 345 cells changed, 0 router
+  markers, setup +8.4 ps extracted and +20.9 ps after 56 SLVT swaps, no slew miss. The top's
+  kit-update ECO splits its slew nets the same way on the frozen layout's extracted wires, to
+  280 ps, with capacitance 10% under its limit, and ends with the same threshold-voltage step
+  (`flow/kit/eco_kit_vt.tcl`).
 - The third round also renames the names with a bus bracket that is not escaped
   (`flow/mxq/legal_names.tcl`): the first round names the buffer of a bare input port after the
   port, and the SPEF reader found no such net, so that net went untimed and sign-off refused the
@@ -65,7 +80,8 @@ What changed for closure, in the flow of the commit that carries this file:
 - The VDD cut stack beside `_12310_` that the sign-off's routing check and DRC marked on the
   layout of commit 7428944 was removed in that layout's third round. That block now stands in
   `flow/mxq/eco3_cut_stack.tcl`, outside the build and CI. It belongs to the layout of commit
-  7428944, whose `flow/mxq/eco3.tcl` runs it; the current layout has no such spot.
+  7428944, whose `flow/mxq/eco3.tcl` runs it; the current layout has no such spot. The third
+  round of the superseded layout of mxq-final-7 is `flow/mxq/eco3.tcl` of commit 0cce2dc.
 - The slices stand on a lane strip of 12 top rows above the die's south edge, 135.0 um apart. Each
   lane port stands on the die's edge straight under its slice pin, with a port buffer of the top's
   own in the strip, so every port of the top has a cell and a wire of its own. The core is a row
@@ -115,31 +131,33 @@ replaced clock inverters again: the 29 banned instances replaced, 10 slew buffer
 instances changed beyond the replacements, setup +70.1 ps and hold +13.3 ps on the updated kit.
 `signoff run signoff/mxq_slice_eco.toml` on it ended in **SIGNOFF PASS** (30 passed, 4 not
 applicable), and the ECO's own checks pass and fail each of their four bad inputs (`make
-eco-check-slice-kit eco-check-bad`).
+eco-check-slice-kit eco-check-bad`). Run again with the kit scripts of commit 629f9cd
+(mxq_slice-kit-eco-3), it gave the same figures and the same GDS, and its views for the top's ECO
+now have slew tables; its sign-off passed again (SIGNOFF PASS, 30 passed).
 
 The figures below come from the runs named (records in runs/). The slice's are from
-mxq_slice-final-5; the top's routed figures are from mxq-final-7 and mxq-signoff-6, made with the
-flow of commit 0cce2dc on the database of mxq-route-15 (mxq-place-16).
+mxq_slice-final-5; the top's routed figures are from mxq-final-8 and mxq-signoff-7, made with the
+flow of commit 629f9cd on the second ECO round of mxq-final-7 (mxq-route-15, mxq-place-16).
 
 | target (the specification's) | measured | run | state |
 |---|---|---|---|
 | 900 MHz, SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty: slice | setup +95.9 ps (sign-off, both modes) | mxq_slice-final-5 | **met** |
 | hold at FF, 10 ps uncertainty: slice | +13.5 ps (sign-off) | mxq_slice-final-5 | **met** |
-| the same: top | setup +21.8 ps at SS, hold +6.9 ps at FF (sign-off, both modes); flat func setup -21.26 ps at SS on one endpoint, hold +6.87 ps at FF (`make check-flat-timing`) | mxq-signoff-6, mxq-final-7 | met in sign-off; flat setup **missed** |
-| routed without router markers, DRC and LVS clean | slice clean; top: 0 markers in the sign-off's routing check, DRC clean on the 216 of 1,080 windows that the deck ran, LVS clean | mxq_slice-final-5, mxq-signoff-6 | met |
-| slew at most 320 ps | slice 293.2 ps; top 16 pins over at SS, 5 at TT and FF (worst 492.3 ps) | mxq_slice-final-5, mxq-signoff-6 | slice met, top **missed** |
-| clock insertion at most 595 ps, skew 100 ps, flat, at SS and FF | 565.6 ps at SS, 367.3 ps at FF; skew 47.3 and 33.7 ps (`make check-clock-tree`) | mxq-final-7 | met |
-| SLVT at most 25% of cells | slice 18.9%, top 8.8% (routed) | mxq_slice-final-5, mxq-final-7 | met |
+| the same: top | setup +20.5 ps at SS, hold +8.4 ps at FF (sign-off, both modes); flat func setup +20.93 ps at SS, hold +8.43 ps at FF (`make check-flat-timing`) | mxq-signoff-7, mxq-final-8 | met |
+| routed without router markers, DRC and LVS clean | slice clean; top: 0 markers in the sign-off's routing check, DRC clean on the 216 of 1,080 windows that the deck ran, LVS clean | mxq_slice-final-5, mxq-signoff-7 | met |
+| slew at most 320 ps | slice 293.2 ps; top 309.5 ps at SS, no pin over | mxq_slice-final-5, mxq-signoff-7 | met |
+| clock insertion at most 595 ps, skew 100 ps, flat, at SS and FF | 565.3 ps at SS, 367.4 ps at FF; skew 46.4 and 33.9 ps (`make check-clock-tree`) | mxq-final-8 | met |
+| SLVT at most 25% of cells | slice 18.9%, top 8.8% (routed) | mxq_slice-final-5, mxq-final-8 | met |
 | slices start at 53% utilization | 53.0% | mxq_slice-final-5 | met |
 | channels between slices at most 12 um | 10.33, 10.19 and 10.33 um | mxq-place-13 | met |
 | die area (goal): slice 15,561 um2, top 105,560 um2 | 15,560 and 105,559 um2 (the outlines fixed at RTL freeze) | both levels | met |
-| static IR drop 3% per rail (1% slice, 2% top) | slice 0.28%; top 1.68% on VDD and 1.75% on VSS, each slice at its own run's 35.0 mW | mxq_slice-final-5, mxq-signoff-6 | met |
+| static IR drop 3% per rail (1% slice, 2% top) | slice 0.28%; top 1.68% on VDD and 1.75% on VSS, each slice at its own run's 35.0 mW | mxq_slice-final-5, mxq-signoff-7 | met |
 | row bytes per cycle at least 56 | 53.39 (53.86 before the store-wait bound) | bench `workload` | **missed** after four attempts, runs/bench-workload.rst |
 | engine bytes per cycle at least 56 | 56.42 | bench `workload` | met |
 | transposed bytes per cycle at least 32 | 34.93 on the stream of transposed moves (30.06 in the mixed workload, no goal) | bench `workload` | met |
-| kit-update ECO and hand-off | slice: SIGNOFF PASS on the updated kit (setup +70.1 ps, hold +13.3 ps); top: the ECO on mxq-final-7 reads setup -4.2 ps at SS on one endpoint, 20 slew misses and 1 capacitance miss, with no open net (`signoff/mxq_eco.toml`: SIGNOFF FAIL); its own change check passes (1.32% changed); `make handoff` wrote both states (37 files) | mxq_slice-kit-eco-2, mxq-kit-eco-3 | slice met, top **missed** |
+| kit-update ECO and hand-off | slice: SIGNOFF PASS on the updated kit (setup +70.1 ps, hold +13.3 ps); top: the ECO on mxq-final-8 is not yet signed off (mxq-kit-eco-4, below); `make handoff` has not run on mxq-final-8 | mxq_slice-kit-eco-3, mxq-kit-eco-4 | slice met, top **open** |
 
-Function and logic, from mxq-signoff-6 (the RTL and testbench of commit 21e8c65, unchanged since):
+Function and logic, from mxq-signoff-7 (the RTL and testbench of commit 21e8c65, unchanged since):
 design and bench pass (16 runs at the top), coverage is
 100% of lines (1,072) and branches (431), and the mutant check passes (29 of 30 overall and 20 of 20 in control logic; tb/README.rst
 lists the survivor, an equivalent mutant). `make bench-bad-engine` shows the lane-write assertion
@@ -148,30 +166,31 @@ million states). The pipeline model holds the accumulation chains, the aging of 
 fills at a scaled-down limit and the credits that the model's own loads keep, but not the aging of
 drains or TZERO rows, nor a read stream that keeps the last credit.
 
-The project's own checks on the routed pair of mxq-signoff-6 (mxq-final-7 with the slice of the
-same build, both at SS and FF): the floorplan rules, the Vt mix (slice 18.9%, top 8.7% SLVT), the
-flat clock tree (insertion 565.6 ps at SS and 367.3 ps at FF, skew 47.3 and 33.7 ps) and the
-four-state check (574 samples, every register read answered) pass. Flat timing **fails** on one
-endpoint: func setup at SS reads -21.26 ps from the L2 interface's `beat_q[116]` of band 0 to
-`u_slice3/beat_q[116]` (hold +6.87 ps at FF, shift passes). The third ECO round's session, which times the
-slice through its Liberty view as the sign-off does, reads +30.86 ps at that slice pin
-(`5_6_eco3_setup.rpt`): the flat run needs the beat at the pin 49 ps earlier, through the slice's
-own input and hold buffers (195 ps) and its clock. The scan shift check through all 21 chains of the top and the slice's four passes (`make
-check-scan`). Each check fails on its bad input (`make own-checks-bad`, run again on these databases: 6 of 6).
+The project's own checks on the routed pair of mxq-signoff-7 (mxq-final-8 with the slice of the
+same build, both at SS and FF) pass: the floorplan rules, the Vt mix (slice 18.9%, top 8.8% SLVT),
+flat timing of both netlists with their extracted wires (func setup +20.93 ps at SS and hold +8.43
+ps at FF; shift setup +107.37 ps, hold +8.52 ps), the flat clock tree (insertion 565.3 ps at SS
+and 367.4 ps at FF, skew 46.4 and 33.9 ps), the scan shift through all 21 chains of the top and
+the slice's four (`make check-scan`) and the four-state check (574 samples, every register read
+answered). Each check fails on its bad input (`make own-checks-bad`, run again
+on these databases: 6 of 6).
 
 Known weaknesses, besides the open rows above:
-- The top's hold at FF passes by 6.9 ps in sign-off and 6.87 ps flat. The third round's
-  hold step (`hold_by_threshold`) swapped no cell in mxq-final-7, since hold already read +6.9 ps
-  there; it has not yet been seen to repair a miss.
-- The slice's Liberty view times a slice input's setup more kindly than flat timing of both
-  netlists: at `u_slice3/acc_wdata[116]` by 49 ps in mxq-final-7 (the view +30.86 ps, flat
-  -21.26 ps), on a path through the slice's input and hold buffers. Every repair of the top times
-  the slice through its view, so none of them saw that path; only `make check-flat-timing` does.
-  The view's setup and hold constraints on that pin are scalars (setup -21.7 ps for a rise in
-  `mxq_slice_slow.lib`), so the edge's slew at the pin is not in them; flat, the edge arrives with
-  127 ps of slew after 41 ps of wire from a `BUFx16f`, and the first hold buffer inside the slice
-  takes 67 ps. How much of the 49 ps that slew explains, against clock latency and derates inside
-  the slice, has not been measured.
+- The top's hold at FF passes by 8.4 ps in sign-off and 8.43 ps flat. The third round's
+  hold step (`hold_by_threshold`) swapped no cell in mxq-final-7 or mxq-final-8, since hold
+  already read +6.9 and +8.6 ps there; it has not yet been seen to repair a miss.
+- The slice's views with slew tables take their input constraints from the slice session with an
+  ideal clock edge at the slice's clock pin, where the top delivers about 22 ps of slew, so they
+  read an input's setup a few ps harder than flat timing and its hold a few ps easier (setup 4.2
+  ps harder at `u_slice3/acc_wdata[116]` on the layout of mxq-final-7). Their clock-to-output
+  arcs are `write_timing_model`'s, which prices paths at no derate; they were not compared with
+  the slice's own checks, and only flat timing, which passes, judges the paths out of the slice
+  with their derates.
+- The top's stages up to the second ECO round read the slice's scalar views (design review K20),
+  whose input constraints leave out the arriving slew and the derates and which carry no slew
+  limit on the inputs (K14); only the third round and later read the tables. They stay so until
+  the next full run of the top, since a change of the views those stages read would call for all
+  of them again.
 - Only the third ECO round and the kit-update ECO's last step read the port budgets as the
   sign-off does. The first and second rounds time against the reference register that the tree
   stage chose (kept in `5_route.sdc`), and the flow's stage reports (`report_stage.tcl`) choose
@@ -182,9 +201,10 @@ Known weaknesses, besides the open rows above:
   call for the first round again, an hour and a half at the top, so it waits for the next full run.
 - Every ECO route of the top that keeps other wires has failed: around the changed nets it stops
   with DRT-1231 on a pin that no change touched, or leaves markers it cannot clear (1,692 in the
-  third round's second attempt). Each ECO round and the kit-update ECO therefore route every
-  signal net again, which costs 80 to 100 ps of setup against the repairs' estimate, and only a
-  threshold-voltage step after the route keeps what it repairs.
+  third round's second attempt on the layout of commit 7428944). Each ECO round and the
+  kit-update ECO therefore route every signal net again, which cost 80 to 100 ps of setup against
+  the repairs' estimate in the first two rounds and 13.6 ps in the third round of mxq-final-8, and
+  only a threshold-voltage step after the route keeps what it repairs.
 - The top's IR figure puts each slice's current in at the nodes on its centre line (75% of slice
   0's current through 23 V6 arrays, runs/mxq-final-6.rst), which is pessimistic; the figure also
   rests on 16 um bump pads, an assumption that chip integration must confirm (doc/integration.rst).
@@ -217,24 +237,25 @@ Known weaknesses, besides the open rows above:
   route stage's chains then took the 257 scan inputs and queue macro write pins left below 0 ps.
 - The global-route re-balance of the tree (`cts_rebalance.tcl`) is not called: after its edits the
   resizer refused the global route stage's repairs (EST-0104, mxq-route-12).
-- The slice's timing view has no slew limit on its inputs (K14). The top's ECO stage supplies the
-  limit, but its earlier stages leave those nets to the ECO, and the flat checks do not judge slew.
+- The flat checks do not judge slew; the sign-off's electrical check does, through the slice's
+  views.
 - The clock trunk's first ECO round still copies the trunk and puts it back after its route; only
   the second round and the kit-update ECO hold it out with its shapes as obstructions (K17).
 - Repeated code: the guide-following detailed route of every signal net is written in
-  `flow/mxq/eco2.tcl` and in `flow/kit/replace.tcl`; the second and third rounds' make recipes have
-  the same shape. Folding them changes the stamped inputs or command lines of stages that took
-  over an hour each, so it waits for the next full run of the top.
+  `flow/mxq/eco2.tcl` and in `flow/kit/replace.tcl`, and the split of routed slew nets in
+  `eco2.tcl` and `flow/common/slew_split.tcl`; `flow/mxq/eco3_route.tcl` and
+  `flow/kit/eco_kit_route.tcl` share their last lines; the second and third rounds' make recipes
+  have the same shape. Folding them changes the stamped inputs or command lines of stages that
+  took over an hour each, so it waits for the next full run of the top.
 
-What is open, in order: the top's slew misses (16 in mxq-signoff-6: repeater and store merge nets
-that the second ECO round's detailed route laid longer than its repair estimated, and that the kept
-wires of every later round have left no room to route again); the row throughput goal; the
-record; the flat setup miss at `u_slice3/beat_q[116]` (above), which the sign-off's view of the
-slice does not show; the top's kit-update ECO (mxq-kit-eco-3: setup -4.2 ps at SS on one endpoint,
-20 slew misses and 1 capacitance miss at SS, `signoff/mxq_eco.toml`: SIGNOFF FAIL on those and
-the record, with LVS, routing, DRC and IR passing); the hand-off views, which `make handoff` builds but which rest on a top that is not
-signed off; the slice view's input slew limit (K14); a `make signoff` from a clean checkout and the
-release.
+What is open, in order: the row throughput goal; the record; the top's kit-update ECO on mxq-final-8 (mxq-kit-eco-4: its route of
+every signal net left three router markers against held clock shapes, which a reroute of the
+marked nets, `flow/kit/route_markers.tcl`, is to clear; its threshold-voltage step read setup +4.3
+ps and hold +6.5 ps, against the ECO's own goal of 15 ps of setup, with 5 slew misses on the
+flow's reading), then its sign-off; the hand-off
+views, which `make handoff` builds but which rest on a top that is not signed off; the next full
+run of the top, to read the slice's views with slew tables from its first stage; a `make signoff`
+from a clean checkout and the release.
 
 ## Layout of the repository
 
