@@ -220,4 +220,7 @@ mxq-final-8           final        +6.5      0        +8.4      n/a       0     
                       tables)
 mxq_slice-kit-eco-3   kit ECO,     +70.1     0.0      +13.3     n/a       0      n/a
                       sign-off
+mxq-kit-eco-4         kit-update   +4.3      0        +6.5      n/a       3      10,932
+                      ECO on
+                      mxq-final-8
 ====================  ===========  ========  =======  ========  ========  =====  ==========

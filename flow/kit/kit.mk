@@ -194,11 +194,6 @@ kit_vt = $(call trial_extract,$(call kit_results,$(1))/5_route.odb,$(call kit_re
 kit_signoff_needs_mxq_slice := abstract-kit-slice
 kit_signoff_needs_mxq :=
 
-# what the final stage of each level's ECO starts from: at the top, the route with its markers
-# routed again (route_markers.tcl)
-kit_routed_mxq_slice := 5_route.odb
-kit_routed_mxq := markers.done
-
 # $(1) level, $(2) name in the targets
 define kit_eco
 .PHONY: eco-kit-$(2) signoff-eco-$(2) eco-check-$(2)-kit
@@ -230,18 +225,8 @@ $(call kit_results,$(1))/5_route.odb: $(call kit_results,$(1))/frozen.odb $(call
 	test -f $$@
 	$(if $(kit_vt_inputs_$(1)),$$(call kit_vt,$(1)))
 
-# At the top, the router's markers, where the route of every signal net left some: each marked signal
-# net routed again (route_markers.tcl), in place in 5_route.odb, once the threshold voltage step has
-# run. The slice's route keeps no held shapes in the way and goes to the final stage as it is.
-$(call kit_results,$(1))/markers.done: $(call kit_results,$(1))/5_route.odb $(KIT_SCRIPTS)/route_markers.tcl
-	rm -f $$@ $(call kit_results,$(1))/5_route_markers.odb
-	$$(call kit_orfs,$(1)) run RUN_SCRIPT=$(KIT_SCRIPTS)/route_markers.tcl RUN_LOG_NAME_STEM=5_4_kit_markers
-	test -f $(call kit_results,$(1))/5_route_markers.odb
-	mv $(call kit_results,$(1))/5_route_markers.odb $(call kit_results,$(1))/5_route.odb
-	touch $$@
-
 # the final stage as the flow runs it: extraction with the updated rules, netlist, SPEF and GDS
-$(call kit_results,$(1))/6_final.odb: $(call kit_results,$(1))/$(kit_routed_$(1))
+$(call kit_results,$(1))/6_final.odb: $(call kit_results,$(1))/5_route.odb
 	$$(call kit_orfs,$(1)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	$$(call kit_orfs,$(1)) run-report-stage MXQ_STAGE=final
 

@@ -155,7 +155,7 @@ flow of commit 629f9cd on the second ECO round of mxq-final-7 (mxq-route-15, mxq
 | row bytes per cycle at least 56 | 53.39 (53.86 before the store-wait bound) | bench `workload` | **missed** after four attempts, runs/bench-workload.rst |
 | engine bytes per cycle at least 56 | 56.42 | bench `workload` | met |
 | transposed bytes per cycle at least 32 | 34.93 on the stream of transposed moves (30.06 in the mixed workload, no goal) | bench `workload` | met |
-| kit-update ECO and hand-off | slice: SIGNOFF PASS on the updated kit (setup +70.1 ps, hold +13.3 ps); top: the ECO on mxq-final-8 is not yet signed off (mxq-kit-eco-4, below); `make handoff` has not run on mxq-final-8 | mxq_slice-kit-eco-3, mxq-kit-eco-4 | slice met, top **open** |
+| kit-update ECO and hand-off | slice: SIGNOFF PASS on the updated kit (setup +70.1 ps, hold +13.3 ps); top: the ECO on mxq-final-8 reads setup +4.3 ps at SS and hold +6.5 ps at FF, 5 pins over the slew limit at SS (worst 332.6 ps), no capacitance miss, and 3 router markers against held clock shapes (`signoff/mxq_eco.toml --only electrical,slack,routing`: fails on slew and routing); its own change check passes (1.48% changed); `make handoff` has not run on mxq-final-8 | mxq_slice-kit-eco-3, mxq-kit-eco-4 | slice met, top **missed** |
 
 Function and logic, from mxq-signoff-7 (the RTL and testbench of commit 21e8c65, unchanged since):
 design and bench pass (16 runs at the top), coverage is
@@ -201,7 +201,8 @@ Known weaknesses, besides the open rows above:
   call for the first round again, an hour and a half at the top, so it waits for the next full run.
 - Every ECO route of the top that keeps other wires has failed: around the changed nets it stops
   with DRT-1231 on a pin that no change touched, or leaves markers it cannot clear (1,692 in the
-  third round's second attempt on the layout of commit 7428944). Each ECO round and the
+  third round's second attempt on the layout of commit 7428944; 274 in a reroute of the three
+  nets that mxq-kit-eco-4's route left marked). Each ECO round and the
   kit-update ECO therefore route every signal net again, which cost 80 to 100 ps of setup against
   the repairs' estimate in the first two rounds and 13.6 ps in the third round of mxq-final-8, and
   only a threshold-voltage step after the route keeps what it repairs.
@@ -248,14 +249,14 @@ Known weaknesses, besides the open rows above:
   have the same shape. Folding them changes the stamped inputs or command lines of stages that
   took over an hour each, so it waits for the next full run of the top.
 
-What is open, in order: the row throughput goal; the record; the top's kit-update ECO on mxq-final-8 (mxq-kit-eco-4: its route of
-every signal net left three router markers against held clock shapes, which a reroute of the
-marked nets, `flow/kit/route_markers.tcl`, is to clear; its threshold-voltage step read setup +4.3
-ps and hold +6.5 ps, against the ECO's own goal of 15 ps of setup, with 5 slew misses on the
-flow's reading), then its sign-off; the hand-off
-views, which `make handoff` builds but which rest on a top that is not signed off; the next full
-run of the top, to read the slice's views with slew tables from its first stage; a `make signoff`
-from a clean checkout and the release.
+What is open, in order: the row throughput goal; the record; the top's kit-update ECO on mxq-final-8
+(mxq-kit-eco-4: its route of every signal net left three router markers between store merge nets and
+held clock shapes, which a reroute of the marked nets among the kept wires could not clear (DRT-1231
+twice, then hundreds of markers); 5 pins over 320 ps at SS, worst 332.6 ps; setup +4.3 ps against
+the ECO's own goal of 15 ps; its full sign-off has not run); the hand-off views, which `make
+handoff` builds but which rest on a top that is not signed off; the next full run of the top, to
+read the slice's views with slew tables from its first stage; a `make signoff` from a clean checkout
+and the release.
 
 ## Layout of the repository
 
