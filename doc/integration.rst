@@ -223,11 +223,12 @@ chain (``scan_in``,          clock    flops a chain  inverting     pins
 Chains 0 to 15 are the slices' own: bit ``4k + j`` of the block's scan ports is chain ``j`` of
 slice ``k`` (``scan_in[3:0]``, ``scan_out[3:0]`` at the slice, on its north edge). Every chain has
 an even number of inverting stages, so it returns its input unchanged after as many ``clk`` or
-``hclk`` edges as it holds flops. The flop counts are those that the stitching reports at placement
-(the slice's of mxq_slice-final-5, the top's of the placement of the present RTL). The scan shift
-check traced the slice's inverting stages through the hand-off and final netlists of
-mxq_slice-final-5 and shifted a pattern through its four chains. The top's stages are one for each
-flop of the stitching, and the check has not yet traced them on the layout of the present RTL.
+``hclk`` edges as it holds flops. The table's flop and inverting stage counts are those that the
+scan shift check (``make check-scan``) measured by walking each chain from ``scan_in`` to
+``scan_out`` in the final netlists of mxq_slice-final-5 and mxq-final-8 (the top's chains 0 to
+15 through the slices' netlist); they agree with the flop counts that the stitching reports at
+placement. The check then shifted a pattern through all 21 chains of the top and the slice's four,
+and each returned it uninverted after as many cycles as it holds flops.
 
 Power
 -----
