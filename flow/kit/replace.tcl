@@ -218,7 +218,7 @@ proc kit_unroute {nets} {
 # incrementally again. At the top the wires of the nets of that cell and of the cells within 1 um
 # of it go, held nets aside, and the nets without wires are routed globally again, as in the
 # flow's ECO stages (eco.tcl, mxq/eco2.tcl).
-proc kit_detailed_route {drc_report fastroute} {
+proc kit_detailed_route {drc_report fastroute {iterations 10}} {
   set block [ord::get_db_block]
   set top [kit_is_top]
   if {$top} {
@@ -241,7 +241,7 @@ proc kit_detailed_route {drc_report fastroute} {
     set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
       -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
     utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter 10 -verbose 1} message]
+    set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter $iterations -verbose 1} message]
     set output [utl::teeStringEnd]
     if {!$failed} break
     if {$attempt == 5 || ![regexp {Pin (\S+)/([^/\s]+) does not have access point} $output -> name pin]} {
