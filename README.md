@@ -155,7 +155,7 @@ flow of commit 629f9cd on the second ECO round of mxq-final-7 (mxq-route-15, mxq
 | row bytes per cycle at least 56 | 53.39 (53.86 before the store-wait bound) | bench `workload` | **missed** after four attempts, runs/bench-workload.rst |
 | engine bytes per cycle at least 56 | 56.42 | bench `workload` | met |
 | transposed bytes per cycle at least 32 | 34.93 on the stream of transposed moves (30.06 in the mixed workload, no goal) | bench `workload` | met |
-| kit-update ECO and hand-off | slice: SIGNOFF PASS on the updated kit (setup +70.1 ps, hold +13.3 ps); top: the ECO on mxq-final-8 reads setup +4.3 ps at SS and hold +6.5 ps at FF, 5 pins over the slew limit at SS (worst 332.6 ps), no capacitance miss, and 3 router markers against held clock shapes (`signoff/mxq_eco.toml --only electrical,slack,routing`: fails on slew and routing); its own change check passes (1.48% changed); `make handoff` has not run on mxq-final-8 | mxq_slice-kit-eco-3, mxq-kit-eco-4 | slice met, top **missed** |
+| kit-update ECO and hand-off | slice: SIGNOFF PASS on the updated kit (setup +70.1 ps, hold +13.3 ps); top: the ECO on mxq-final-8 reads setup +4.3 ps at SS and hold +6.5 ps at FF, 5 pins over the slew limit at SS (worst 332.6 ps), no capacitance miss, and 3 router markers against held clock shapes (`signoff/mxq_eco.toml --only electrical,slack,routing`: fails on slew and routing); its own change check passes (1.48% changed); `make handoff-base` wrote the views before the ECO from mxq-final-8, those after it are not written yet | mxq_slice-kit-eco-3, mxq-kit-eco-4 | slice met, top **missed** |
 
 Function and logic, from mxq-signoff-7 (the RTL and testbench of commit 21e8c65, unchanged since):
 design and bench pass (16 runs at the top), coverage is
@@ -242,6 +242,9 @@ Known weaknesses, besides the open rows above:
   views.
 - The clock trunk's first ECO round still copies the trunk and puts it back after its route; only
   the second round and the kit-update ECO hold it out with its shapes as obstructions (K17).
+- The third ECO round's stamp counts `flow/kit/replace.tcl` among its inputs. Commit 7ecfb08
+  gave its detailed route an iteration count whose default keeps the round's ten, so the round
+  would route as before, but `make final-top` in the build of mxq-final-8 would run it again.
 - Repeated code: the guide-following detailed route of every signal net is written in
   `flow/mxq/eco2.tcl` and in `flow/kit/replace.tcl`, and the split of routed slew nets in
   `eco2.tcl` and `flow/common/slew_split.tcl`; `flow/mxq/eco3_route.tcl` and
@@ -253,8 +256,12 @@ What is open, in order: the row throughput goal; the record; the top's kit-updat
 (mxq-kit-eco-4: its route of every signal net left three router markers between store merge nets and
 held clock shapes, which a reroute of the marked nets among the kept wires could not clear (DRT-1231
 twice, then hundreds of markers); 5 pins over 320 ps at SS, worst 332.6 ps; setup +4.3 ps against
-the ECO's own goal of 15 ps; its full sign-off has not run); the hand-off views, which `make
-handoff` builds but which rest on a top that is not signed off; the next full run of the top, to
+the ECO's own goal of 15 ps; its full sign-off has not run). The kit scripts of commit 7ecfb08,
+whose detailed route runs up to 24 iterations and whose last step gives the driver of each pin
+still over 296 ps on the new route its SLVT twin (five drivers, 5 to 3 pins over 320 ps, in a
+session on mxq-kit-eco-4's database), have not yet finished a run at the top. Then the hand-off
+views after the ECO (`make handoff-base` wrote those before it from mxq-final-8), which rest on a
+top that is not signed off; the next full run of the top, to
 read the slice's views with slew tables from its first stage; a `make signoff` from a clean checkout
 and the release.
 
