@@ -133,7 +133,10 @@ instances changed beyond the replacements, setup +70.1 ps and hold +13.3 ps on t
 applicable), and the ECO's own checks pass and fail each of their four bad inputs (`make
 eco-check-slice-kit eco-check-bad`). Run again with the kit scripts of commit 629f9cd
 (mxq_slice-kit-eco-3), it gave the same figures and the same GDS, and its views for the top's ECO
-now have slew tables; its sign-off passed again (SIGNOFF PASS, 30 passed).
+now have slew tables; its sign-off passed again (SIGNOFF PASS, 30 passed). With the kit scripts of
+commit 7ecfb08 (mxq_slice-kit-eco-4) its route stopped at the fourth iteration without a marker as
+before, the GDS came out the same record for record, and its sign-off passed again (SIGNOFF PASS,
+30 passed).
 
 The figures below come from the runs named (records in runs/). The slice's are from
 mxq_slice-final-5; the top's routed figures are from mxq-final-8 and mxq-signoff-7, made with the
@@ -155,7 +158,7 @@ flow of commit 629f9cd on the second ECO round of mxq-final-7 (mxq-route-15, mxq
 | row bytes per cycle at least 56 | 53.39 (53.86 before the store-wait bound) | bench `workload` | **missed** after four attempts, runs/bench-workload.rst |
 | engine bytes per cycle at least 56 | 56.42 | bench `workload` | met |
 | transposed bytes per cycle at least 32 | 34.93 on the stream of transposed moves (30.06 in the mixed workload, no goal) | bench `workload` | met |
-| kit-update ECO and hand-off | slice: SIGNOFF PASS on the updated kit (setup +70.1 ps, hold +13.3 ps); top: the ECO on mxq-final-8 reads setup +4.3 ps at SS and hold +6.5 ps at FF, 5 pins over the slew limit at SS (worst 332.6 ps), no capacitance miss, and 3 router markers against held clock shapes (`signoff/mxq_eco.toml --only electrical,slack,routing`: fails on slew and routing); its own change check passes (1.48% changed); `make handoff-base` wrote the views before the ECO from mxq-final-8, those after it are not written yet | mxq_slice-kit-eco-3, mxq-kit-eco-4 | slice met, top **missed** |
+| kit-update ECO and hand-off | slice: SIGNOFF PASS on the updated kit (setup +70.1 ps, hold +13.3 ps); top: the ECO on mxq-final-8 reads setup +4.3 ps at SS and hold +6.5 ps at FF, 5 pins over the slew limit at SS (worst 332.6 ps), no capacitance miss, and 3 router markers against held clock shapes (`signoff/mxq_eco.toml --only electrical,slack,routing`: fails on slew and routing); its own change check passes (1.48% changed); `make handoff-base` wrote the views before the ECO from mxq-final-8, those after it are not written yet | mxq_slice-kit-eco-4, mxq-kit-eco-4 | slice met, top **missed** |
 
 Function and logic, from mxq-signoff-7 (the RTL and testbench of commit 21e8c65, unchanged since):
 design and bench pass (16 runs at the top), coverage is
