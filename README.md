@@ -63,8 +63,9 @@ What changed for closure, in the flow of the commit that carries this file:
   `flow/common/vt_setup.tcl`). In mxq-final-8: 34 split buffers, 345 cells changed, 0 router
   markers, setup +8.4 ps extracted and +20.9 ps after 56 SLVT swaps, no slew miss. The top's
   kit-update ECO splits its slew nets the same way on the frozen layout's extracted wires, to
-  280 ps, with capacitance 10% under its limit, and ends with the same threshold-voltage step
-  (`flow/kit/eco_kit_vt.tcl`).
+  280 ps, with capacitance 10% under its limit, routes in detail for up to 24 iterations, and
+  ends with the same threshold-voltage step, after which the driver of each pin still over 296 ps
+  on the new route takes its SLVT twin (`flow/kit/eco_kit_vt.tcl`).
 - The third round also renames the names with a bus bracket that is not escaped
   (`flow/mxq/legal_names.tcl`): the first round names the buffer of a bare input port after the
   port, and the SPEF reader found no such net, so that net went untimed and sign-off refused the
@@ -138,6 +139,14 @@ commit 7ecfb08 (mxq_slice-kit-eco-4) its route stopped at the fourth iteration w
 before, the GDS came out the same record for record, and its sign-off passed again (SIGNOFF PASS,
 30 passed).
 
+The top's kit-update ECO (`make eco-kit-top`, runs/mxq-kit-eco-5.rst) on a copy of mxq-final-8,
+with the same kit scripts, replaced the 609 banned instances, repaired on the frozen wires and
+routed every signal net again; the route ended without a marker at its sixteenth pass. On the
+updated kit it reads setup +4.3 ps at SS and hold +6.5 ps at FF, no capacitance miss and 3 pins
+over the 320 ps slew limit at SS (worst 325.9 ps), with 1.48% of the instances changed beyond the
+replacements (`make eco-check-top-kit` passes). `signoff run signoff/mxq_eco.toml --only
+electrical,slack,routing` on it passes slack and routing and fails on slew alone.
+
 The figures below come from the runs named (records in runs/). The slice's are from
 mxq_slice-final-5; the top's routed figures are from mxq-final-8 and mxq-signoff-7, made with the
 flow of commit 629f9cd on the second ECO round of mxq-final-7 (mxq-route-15, mxq-place-16).
@@ -158,7 +167,7 @@ flow of commit 629f9cd on the second ECO round of mxq-final-7 (mxq-route-15, mxq
 | row bytes per cycle at least 56 | 53.39 (53.86 before the store-wait bound) | bench `workload` | **missed** after four attempts, runs/bench-workload.rst |
 | engine bytes per cycle at least 56 | 56.42 | bench `workload` | met |
 | transposed bytes per cycle at least 32 | 34.93 on the stream of transposed moves (30.06 in the mixed workload, no goal) | bench `workload` | met |
-| kit-update ECO and hand-off | slice: SIGNOFF PASS on the updated kit (setup +70.1 ps, hold +13.3 ps); top: the ECO on mxq-final-8 reads setup +4.3 ps at SS and hold +6.5 ps at FF, 5 pins over the slew limit at SS (worst 332.6 ps), no capacitance miss, and 3 router markers against held clock shapes (`signoff/mxq_eco.toml --only electrical,slack,routing`: fails on slew and routing); its own change check passes (1.48% changed); `make handoff-base` wrote the views before the ECO from mxq-final-8, those after it are not written yet | mxq_slice-kit-eco-4, mxq-kit-eco-4 | slice met, top **missed** |
+| kit-update ECO and hand-off | slice: SIGNOFF PASS on the updated kit (setup +70.1 ps, hold +13.3 ps); top: the ECO on mxq-final-8 reads setup +4.3 ps at SS and hold +6.5 ps at FF, 3 pins over the slew limit at SS (worst 325.9 ps), no capacitance miss and no router marker; `signoff/mxq_eco.toml --only electrical,slack,routing` passes slack and routing and fails on slew alone; its own change check passes (1.48% changed); `make handoff-base` wrote the views before the ECO from mxq-final-8, those after it are not written yet | mxq_slice-kit-eco-4, mxq-kit-eco-5 | slice met, top **missed** |
 
 Function and logic, from mxq-signoff-7 (the RTL and testbench of commit 21e8c65, unchanged since):
 design and bench pass (16 runs at the top), coverage is
@@ -255,18 +264,15 @@ Known weaknesses, besides the open rows above:
   have the same shape. Folding them changes the stamped inputs or command lines of stages that
   took over an hour each, so it waits for the next full run of the top.
 
-What is open, in order: the row throughput goal; the record; the top's kit-update ECO on mxq-final-8
-(mxq-kit-eco-4: its route of every signal net left three router markers between store merge nets and
-held clock shapes, which a reroute of the marked nets among the kept wires could not clear (DRT-1231
-twice, then hundreds of markers); 5 pins over 320 ps at SS, worst 332.6 ps; setup +4.3 ps against
-the ECO's own goal of 15 ps; its full sign-off has not run). The kit scripts of commit 7ecfb08,
-whose detailed route runs up to 24 iterations and whose last step gives the driver of each pin
-still over 296 ps on the new route its SLVT twin (five drivers, 5 to 3 pins over 320 ps, in a
-session on mxq-kit-eco-4's database), have not yet finished a run at the top. Then the hand-off
-views after the ECO (`make handoff-base` wrote those before it from mxq-final-8), which rest on a
-top that is not signed off; the next full run of the top, to
-read the slice's views with slew tables from its first stage; a `make signoff` from a clean checkout
-and the release.
+What is open, in order: the row throughput goal; the record; on the top's kit-update ECO
+(mxq-kit-eco-5, with the kit scripts of commit 7ecfb08), the 3 pins over 320 ps at SS (worst
+325.9 ps, on nets whose route grew past the frozen wires that the repairs read and whose drivers
+are SLVT already) and the ECO's own setup goal of 15 ps (+4.3 ps, on the reset release into slice
+3), each on its pending row; the full sign-off of that ECO, started on mxq-kit-eco-5 but not
+finished when this file was written; the hand-off views after the ECO (`make handoff-base` wrote
+those before it from mxq-final-8), which rest on a top that is not signed off; the next full run
+of the top, to read the slice's views with slew tables from its first stage; a `make signoff` from
+a clean checkout and the release.
 
 ## Layout of the repository
 
