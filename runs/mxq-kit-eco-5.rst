@@ -76,3 +76,16 @@ router markers                              3                     0
 
 ``make eco-check-top-kit`` passes: no banned instance, 1,090 of 73,504 instances changed beyond
 the replacements (1.48%: 621 added, 469 resized, 16 moved), supplies and macros as frozen.
+
+``signoff run signoff/mxq_eco.toml -j 7 --out build/signoff/mxq_eco``, 50 minutes, the ECO's
+first full sign-off::
+
+    SIGNOFF FAIL mxq_eco (not signed off): 28 passed; failed: electrical, goals; open: record; not applicable: antenna, rebuilt, faults
+
+Electrical fails on the three slew pins above at SS (both modes), and goals on the ECO's own
+setup goal (0.004255 ns against at least 0.015 ns). Their pending rows were added while the run
+was going, and the command reads the list when it starts, so they did not count. The row
+throughput goal and the record were on their rows. Everything else passes: setup +4.3 ps at SS
+and hold +6.5 ps at FF in both modes, routing with no marker, DRC (on the deck's 216 of 1,080
+windows), LVS, IR drop 1.69% on VDD and 1.76% on VSS, 165.5 mW, the frozen ports, pins, outline
+and layers, and the bench, gate-level simulation and mutants.
