@@ -89,3 +89,7 @@ throughput goal and the record were on their rows. Everything else passes: setup
 and hold +6.5 ps at FF in both modes, routing with no marker, DRC (on the deck's 216 of 1,080
 windows), LVS, IR drop 1.69% on VDD and 1.76% on VSS, 165.5 mW, the frozen ports, pins, outline
 and layers, and the bench, gate-level simulation and mutants.
+
+With the rows in place, ``signoff run signoff/mxq_eco.toml --only electrical -j 3 --out
+build/signoff/mxq_eco_keys`` read electrical as open on its row (SIGNOFF PARTIAL, open:
+electrical).

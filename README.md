@@ -148,7 +148,8 @@ replacements (`make eco-check-top-kit` passes). Its full sign-off, `signoff run 
 ended in **SIGNOFF FAIL**: 28 checks passed (setup, hold, routing, DRC, LVS, IR at 1.69% and 1.76%,
 the frozen ports, pins and layers among them), electrical failed on the 3 slew pins and goals on
 the ECO's own setup goal of 15 ps. Both now stand on pending rows, which that run did not read
-because they were added while it ran; the row goal and the record were on theirs.
+because they were added while it ran (a run of the electrical check alone then read it as open);
+the row goal and the record were on theirs.
 
 The figures below come from the runs named (records in runs/). The slice's are from
 mxq_slice-final-5; the top's routed figures are from mxq-final-8 and mxq-signoff-7, made with the
