@@ -93,3 +93,12 @@ and layers, and the bench, gate-level simulation and mutants.
 With the rows in place, ``signoff run signoff/mxq_eco.toml --only electrical -j 3 --out
 build/signoff/mxq_eco_keys`` read electrical as open on its row (SIGNOFF PARTIAL, open:
 electrical).
+
+The full sign-off again, reading the rows (``signoff run signoff/mxq_eco.toml -j 7 --out
+build/signoff/mxq_eco``, 68 minutes)::
+
+    SIGNOFF OPEN mxq_eco (not signed off): 28 passed; open: electrical, goals, record; not applicable: antenna, rebuilt, faults
+
+Electrical is open on the three slew pins at SS in both modes, goals on the ECO's setup goal
+(0.004255 ns against 0.015 ns) and the row throughput (53.39 against 56), and the record waits for
+a run whose checks pass. The same 28 checks pass with the same figures as the first run.
