@@ -349,9 +349,11 @@ the layout of the first full pass.
      - A third round repairs setup by threshold voltage alone on the extracted wires of the second
        round's route (``flow/common/vt_setup.tcl``), which changes no wire, so its figure is the
        one that the final stage extracts. The kit-update ECO of the top ends with the same step
-       (``flow/kit/eco_kit_vt.tcl``). A version that also buffered 44 slew nets and routed them
-       among the kept wires stopped twice with DRT-1231 and left 1,692 markers in the store
-       merges' band, so the slew misses stay open.
+       (``flow/kit/eco_kit_vt.tcl``), and then gives the launch register of each path still under
+       its setup goal the SLVT twin (``flow/kit/eco_kit_launch.tcl``). A version that also
+       buffered 44 slew nets and routed them among the kept wires stopped twice with DRT-1231 and
+       left 1,692 markers in the store merges' band, and a split of five slew nets after the
+       kit-update ECO's route left 349 (``mxq-kit-eco-6``), so the slew misses stay open.
      - ``mxq-final-6``
    * - K20
      - The slice's timing view, from ``write_timing_model``, gives each input one setup and one

@@ -182,13 +182,20 @@ kit_frozen_layers_mxq := V7 M8 V8 M9
 
 # At the top the routed ECO database then gets setup by threshold voltage on its extracted wires
 # (eco_kit_vt.tcl), since the detailed route of every signal net gives back what the repairs gained
-# on their estimate. The slice's ECO keeps its margin without it.
+# on their estimate, and then the launch register of each path still under the ECO's setup goal
+# (eco_kit_launch.tcl). The slice's ECO keeps its margin without them.
 kit_vt_inputs_mxq_slice :=
-kit_vt_inputs_mxq := $(KIT_SCRIPTS)/eco_kit_vt.tcl $(COMMON)/vt_setup.tcl
+kit_vt_inputs_mxq := $(KIT_SCRIPTS)/eco_kit_vt.tcl $(KIT_SCRIPTS)/eco_kit_launch.tcl $(COMMON)/vt_setup.tcl
 kit_vt = $(call trial_extract,$(call kit_results,$(1))/5_route.odb,$(call kit_results,$(1))/5_route_kit.spef,$(KIT_PLATFORM)/rcx_patterns.rules,$(kit_threads_$(1))) \
 	&& KIT_SPEF=$(call kit_results,$(1))/5_route_kit.spef $(call kit_orfs,$(1)) run RUN_SCRIPT=$(KIT_SCRIPTS)/eco_kit_vt.tcl \
 	  RUN_LOG_NAME_STEM=5_4_kit_vt \
-	&& test -f $(call kit_results,$(1))/5_4_kit_vt.odb && mv $(call kit_results,$(1))/5_4_kit_vt.odb $(call kit_results,$(1))/5_route.odb
+	&& test -f $(call kit_results,$(1))/5_4_kit_vt.odb && mv $(call kit_results,$(1))/5_4_kit_vt.odb $(call kit_results,$(1))/5_route.odb \
+	&& $(call kit_launch,$(1))
+# the launch step reads the threshold-voltage step's database with the wires extracted before it,
+# which neither step changes
+kit_launch = KIT_SPEF=$(call kit_results,$(1))/5_route_kit.spef $(call kit_orfs,$(1)) run RUN_SCRIPT=$(KIT_SCRIPTS)/eco_kit_launch.tcl \
+	  RUN_LOG_NAME_STEM=5_4_kit_launch \
+	&& test -f $(call kit_results,$(1))/5_4_kit_launch.odb && mv $(call kit_results,$(1))/5_4_kit_launch.odb $(call kit_results,$(1))/5_route.odb
 
 # what the sign-off of each level's ECO needs besides its database: the slice's, its views for the top
 kit_signoff_needs_mxq_slice := abstract-kit-slice

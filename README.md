@@ -65,7 +65,10 @@ What changed for closure, in the flow of the commit that carries this file:
   kit-update ECO splits its slew nets the same way on the frozen layout's extracted wires, to
   280 ps, with capacitance 10% under its limit, routes in detail for up to 24 iterations, and
   ends with the same threshold-voltage step, after which the driver of each pin still over 296 ps
-  on the new route takes its SLVT twin (`flow/kit/eco_kit_vt.tcl`).
+  on the new route takes its SLVT twin (`flow/kit/eco_kit_vt.tcl`); last, the launch register
+  of each path still under the ECO's 15 ps setup goal takes its SLVT twin where every hold check
+  from it keeps 10 ps (`flow/kit/eco_kit_launch.tcl`), since the threshold-voltage step swaps
+  only the cells after the launch.
 - The third round also renames the names with a bus bracket that is not escaped
   (`flow/mxq/legal_names.tcl`): the first round names the buffer of a bare input port after the
   port, and the SPEF reader found no such net, so that net went untimed and sign-off refused the
@@ -217,7 +220,9 @@ Known weaknesses, besides the open rows above:
 - Every ECO route of the top that keeps other wires has failed: around the changed nets it stops
   with DRT-1231 on a pin that no change touched, or leaves markers it cannot clear (1,692 in the
   third round's second attempt on the layout of commit 7428944; 274 in a reroute of the three
-  nets that mxq-kit-eco-4's route left marked). Each ECO round and the
+  nets that mxq-kit-eco-4's route left marked; 349 in a route of five slew nets split by a buffer
+  on mxq-kit-eco-5's route, after two stops on scan enable pins, runs/mxq-kit-eco-6.rst). Each
+  ECO round and the
   kit-update ECO therefore route every signal net again, which cost 80 to 100 ps of setup against
   the repairs' estimate in the first two rounds and 13.6 ps in the third round of mxq-final-8, and
   only a threshold-voltage step after the route keeps what it repairs.
