@@ -315,8 +315,8 @@ the logs and the top's view sessions and is not part of the hand-off.
 
 The views before the ECO come from mxq_slice-final-5 (rebuilt with the same figures) and
 mxq-final-8, those after it from the kit-update ECO of each level (the slice's of
-mxq_slice-kit-eco-4, the top's of mxq-kit-eco-5, which is not signed off). ``make handoff`` wrote both
-states, 37 files, on these layouts at commit 49c7177.
+mxq_slice-kit-eco-4, the top's of mxq-kit-eco-6, which is not signed off). ``make handoff`` wrote both
+states, 37 files, on these layouts at commit 212ed43.
 
 The macros ``fakeram_256x64`` and ``fakeregfile_64x64`` have a typical timing view only. They are
 derated by 10% instead of 5%, and figures that rest on them are estimates.

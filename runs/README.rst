@@ -228,4 +228,9 @@ mxq_slice-kit-eco-4   kit ECO,     +70.1     0.0      +13.3     n/a       0     
 mxq-kit-eco-5         kit-update   +4.3      0        +6.5      n/a       0      10,932
                       ECO on
                       mxq-final-8
+mxq-kit-eco-6         kit-update   +15.0     0        +6.5      n/a       0      10,932
+                      ECO on
+                      mxq-final-8,
+                      launch
+                      register
 ====================  ===========  ========  =======  ========  ========  =====  ==========

@@ -71,3 +71,21 @@ router markers                              0                     0
 
 ``make eco-check-top-kit`` passes: 1,091 of 73,504 instances changed beyond the replacements
 (1.48%: 621 added, 470 resized, 16 moved), supplies and macros as frozen.
+
+``make handoff`` then wrote both states again, 37 files, the top's after-state views from this
+database (manifest at commit 212ed43, clean tree).
+
+Sign-off
+--------
+
+``signoff run signoff/mxq_eco.toml -j 7 --out build/signoff/mxq_eco``, 58 minutes, with the
+ECO's setup goal row taken out of the pending list before it started::
+
+    SIGNOFF OPEN mxq_eco (not signed off): 28 passed; open: electrical, goals, record; not applicable: antenna, rebuilt, faults
+
+The ECO's own setup goal passes (``setup_slack_ns`` 0.015046 against at least 0.015, the reset
+release into ``u_slice3/rst_n``); goals stays open on the row throughput alone (53.39 against
+56). Electrical is open on the same three slew pins at SS in both modes (worst 325.9 ps), and the
+record waits for a run whose checks pass. Hold +6.5 ps at FF, routing with no marker, DRC (on the
+deck's 216 of 1,080 windows), LVS, IR drop 1.69% on VDD and 1.76% on VSS, 165.5 mW, the frozen
+ports, pins, outline and layers, the bench, gate-level simulation and mutants pass.

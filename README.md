@@ -142,16 +142,18 @@ commit 7ecfb08 (mxq_slice-kit-eco-4) its route stopped at the fourth iteration w
 before, the GDS came out the same record for record, and its sign-off passed again (SIGNOFF PASS,
 30 passed).
 
-The top's kit-update ECO (`make eco-kit-top`, runs/mxq-kit-eco-5.rst) on a copy of mxq-final-8,
-with the same kit scripts, replaced the 609 banned instances, repaired on the frozen wires and
-routed every signal net again; the route ended without a marker at its sixteenth pass. On the
-updated kit it reads setup +4.3 ps at SS and hold +6.5 ps at FF, no capacitance miss and 3 pins
-over the 320 ps slew limit at SS (worst 325.9 ps), with 1.48% of the instances changed beyond the
-replacements (`make eco-check-top-kit` passes). Its full sign-off, `signoff run signoff/mxq_eco.toml`,
-ended in **SIGNOFF OPEN**: 28 checks passed (setup, hold, routing, DRC, LVS, IR at 1.69% and 1.76%,
-the frozen ports, pins and layers among them) and none failed; electrical is open on the 3 slew
-pins, goals on the ECO's own setup goal of 15 ps and the row goal, and the record waits for a run
-whose checks pass, each on its pending row.
+The top's kit-update ECO (`make eco-kit-top`, runs/mxq-kit-eco-5.rst and runs/mxq-kit-eco-6.rst)
+on a copy of mxq-final-8, with the kit scripts of commit 212ed43, replaced the 609 banned
+instances, repaired on the frozen wires and routed every signal net again; the route ended
+without a marker at its sixteenth pass, and the last step gave the reset synchronizer's output
+register, which launches the worst path, its SLVT twin. On the updated kit it reads setup +15.0 ps
+at SS and hold +6.5 ps at FF, no capacitance miss and 3 pins over the 320 ps slew limit at SS
+(worst 325.9 ps), with 1.48% of the instances changed beyond the replacements (`make
+eco-check-top-kit` passes). Its full sign-off, `signoff run signoff/mxq_eco.toml` (mxq-kit-eco-6),
+ended in **SIGNOFF OPEN**: 28 checks passed (setup +15.0 ps, which meets the ECO's own goal of 15
+ps, hold, routing, DRC, LVS, IR at 1.69% and 1.76%, the frozen ports, pins and layers among them)
+and none failed; electrical is open on the 3 slew pins, goals on the row goal alone, and the
+record waits for a run whose checks pass, each on its pending row.
 
 The figures below come from the runs named (records in runs/). The slice's are from
 mxq_slice-final-5; the top's routed figures are from mxq-final-8 and mxq-signoff-7, made with the
@@ -173,7 +175,7 @@ flow of commit 629f9cd on the second ECO round of mxq-final-7 (mxq-route-15, mxq
 | row bytes per cycle at least 56 | 53.39 (53.86 before the store-wait bound) | bench `workload` | **missed** after four attempts, runs/bench-workload.rst |
 | engine bytes per cycle at least 56 | 56.42 | bench `workload` | met |
 | transposed bytes per cycle at least 32 | 34.93 on the stream of transposed moves (30.06 in the mixed workload, no goal) | bench `workload` | met |
-| kit-update ECO and hand-off | slice: SIGNOFF PASS on the updated kit (setup +70.1 ps, hold +13.3 ps); top: the ECO on mxq-final-8 reads setup +4.3 ps at SS and hold +6.5 ps at FF, 3 pins over the slew limit at SS (worst 325.9 ps), no capacitance miss and no router marker; `signoff run signoff/mxq_eco.toml`: SIGNOFF OPEN, 28 passed, open on slew, the ECO's own setup goal, the row goal and the record; its own change check passes (1.48% changed); `make handoff` wrote both states, 37 files, from mxq-final-8 and mxq-kit-eco-5 (with the slice's of mxq_slice-final-5 and mxq_slice-kit-eco-4) | mxq_slice-kit-eco-4, mxq-kit-eco-5 | slice met, top **missed** |
+| kit-update ECO and hand-off | slice: SIGNOFF PASS on the updated kit (setup +70.1 ps, hold +13.3 ps); top: the ECO on mxq-final-8 reads setup +15.0 ps at SS (the ECO's own goal: 15 ps, met) and hold +6.5 ps at FF, 3 pins over the slew limit at SS (worst 325.9 ps), no capacitance miss and no router marker; `signoff run signoff/mxq_eco.toml`: SIGNOFF OPEN, 28 passed, open on slew, the row goal and the record; its own change check passes (1.48% changed); `make handoff` wrote both states, 37 files, from mxq-final-8 and mxq-kit-eco-6 (with the slice's of mxq_slice-final-5 and mxq_slice-kit-eco-4) | mxq_slice-kit-eco-4, mxq-kit-eco-6 | slice met, top **missed** |
 
 Function and logic, from mxq-signoff-7 (the RTL and testbench of commit 21e8c65, unchanged since):
 design and bench pass (16 runs at the top), coverage is
@@ -197,6 +199,9 @@ Known weaknesses, besides the open rows above:
 - The top's hold at FF passes by 8.4 ps in sign-off and 8.43 ps flat. The third round's
   hold step (`hold_by_threshold`) swapped no cell in mxq-final-7 or mxq-final-8, since hold
   already read +6.9 and +8.6 ps there; it has not yet been seen to repair a miss.
+- The top's kit-update ECO meets its own setup goal by 0.05 ps (0.015046 ns against 0.015 ns in
+  the sign-off of mxq-kit-eco-6), on one path, the reset release into slice 3; the launch step
+  that takes it there swapped one register, and every cell after it was SLVT already.
 - The slice's views with slew tables take their input constraints from the slice session with an
   ideal clock edge at the slice's clock pin, where the top delivers about 22 ps of slew, so they
   read an input's setup a few ps harder than flat timing and its hold a few ps easier (setup 4.2
@@ -273,13 +278,12 @@ Known weaknesses, besides the open rows above:
   took over an hour each, so it waits for the next full run of the top.
 
 What is open, in order: the row throughput goal; the record; on the top's kit-update ECO
-(mxq-kit-eco-5, with the kit scripts of commit 7ecfb08), the 3 pins over 320 ps at SS (worst
+(mxq-kit-eco-6, with the kit scripts of commit 212ed43), the 3 pins over 320 ps at SS (worst
 325.9 ps, on nets whose route grew past the frozen wires that the repairs read and whose drivers
-are SLVT already) and the ECO's own setup goal of 15 ps (+4.3 ps, on the reset release into slice
-3), each on its pending row; the hand-off views, which `make handoff` wrote on these layouts
-but which rest on a top that is not signed off; the next full run
-of the top, to read the slice's views with slew tables from its first stage; a `make signoff` from
-a clean checkout and the release.
+are SLVT already), on its pending row; the hand-off views, which `make handoff` wrote on these
+layouts but which rest on a top that is not signed off; the next full run of the top, to read the
+slice's views with slew tables from its first stage; a `make signoff` from a clean checkout and
+the release.
 
 ## Layout of the repository
 
